@@ -1,0 +1,133 @@
+Design review
+=============
+
+Before design work the plan was read by reviewers who had no part in it and
+were given only the requirements and the plan. Each found fault below has
+its failing case, its severity, the fix and the test or run that covers it.
+A second set of cases (S1 to S5) was read from the plan and the
+requirements, with nothing run. Where a row names a run that has not
+happened yet, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A bypass beat landed one cycle after its grant while slice beats of
+       the same ID took three, so beats of one burst left out of order and
+       RLAST moved.
+     - serious
+     - Every source lands in the output register the same number of cycles
+       after its grant (four, see S5), so beats leave in grant order.
+     - Bench run ``alternate``; RTL assertion that at most one beat lands
+       per cycle.
+   * - R2
+     - With two skid entries, ``axi_rready`` falling during a slice drain
+       lost beats that had been granted in the cycles before.
+     - serious
+     - Credits taken at the grant and returned when the beat is accepted,
+       one for each place in the output stage, sized to the round trip.
+     - Bench runs ``backpressure`` and ``workload``.
+   * - R3
+     - The unused upper half of the last chunk of an odd-length burst never
+       left, so its slot was never freed and the ring stopped.
+     - serious
+     - A slot is freed when the beats of its burst in it have left. The
+       discarded half is written and ignored.
+     - Bench run ``odd_wrap``; message model deadlock check.
+   * - R4
+     - An error beat that was parked in a slice left with OKAY, because no
+       per-beat status was stored.
+     - serious
+     - One error flag per slice word, in ``aclk`` flip-flops, read with the
+       word.
+     - Bench runs ``errors`` and ``reset_dfi``.
+   * - R5
+     - After ``aresetn`` alone, a return for a discarded burst was written
+       into a reallocated context and slot and left as the new burst's
+       data.
+     - serious
+     - An epoch bit for each channel, returned with every allocation and
+       checked on every return (see S1 and S3 for its final form).
+     - Bench run ``reset_aclk``.
+   * - R6
+     - Counting the chunks of the late ``desc_map`` in the cycle it arrives
+       missed timing by more than 230 ps.
+     - serious
+     - ``desc_ready`` comes from a register, and the descriptor is
+       allocated from the input register in a later cycle, with the
+       allocation returned on ``desc_alloc_valid``.
+     - Bench run ``alloc_wait``; placed timing at SS on the descriptor
+       path.
+   * - R7
+     - Flop count and macro area disagreed with the units and the kit.
+     - minor
+     - Flops derived unit by unit, macro area from the kit's single-port
+       view times 1.4, outline taken from the first synthesis.
+     - Cell count at the first synthesis; the floorplan check.
+   * - R8
+     - A 50 ps early tap on the macro write clocks grew to about 64 ps at
+       SS and used most of the skew budget.
+     - minor
+     - A tap of about 30 ps at SS, on the slice write clocks only.
+     - Skew script at every corner and macro hold at FF. Not run yet,
+       because the clock tree is not built yet.
+   * - R9
+     - In shift mode, functional paths between trees stay timed, and the
+       small ``reg_clk`` tree was about 200 ps from the others.
+     - minor
+     - Trees balanced for shift mode. The shift constraints may set the
+       hand-off registers' data paths false, because ``scan_en`` selects
+       the scan input there.
+     - Hold in shift mode at FF, and the scan shift simulation. Not run
+       yet.
+   * - S1
+     - A dfi reset cleared the epoch bit to its old value, so a read that
+       was allocated before the reset and issued after it matched a new
+       burst in the same context.
+     - serious
+     - The epoch bit is inverted at the end of a lone reset of either
+       domain and cleared only while both are in reset. No allocation is
+       made while an epoch change is pending.
+     - Bench run ``reset_dfi`` (a read held in the splitter across the
+       reset).
+   * - S2
+     - A reset asserted asynchronously into logic with synchronous resets
+       reached some flip-flops of a capture register before a clock edge
+       and others after it, giving a false tag.
+     - serious
+     - Every reset synchroniser asserts and releases on an edge of its own
+       clock, so every synchronous reset changes on a timed edge.
+     - Crossing check of the reset synchronisers; bench reset runs.
+   * - S3
+     - Two ``aresetn`` pulses within one read latency restored the old epoch
+       bit, and a stale return was accepted.
+     - serious
+     - New input ``chN_drained``. After any reset the block allocates
+       nothing until every old read of the channel has returned or been
+       discarded.
+     - Bench run ``reset_aclk`` (two pulses); message model.
+   * - S4
+     - Padding the dfi trees to the ``aclk`` insertion was feared to break
+       the 60 ps input hold on all 558 channel inputs.
+     - minor
+     - Port budgets count from the mean clock arrival at the capture
+       registers, so insertion cancels at the ports. The functional dfi
+       trees are still kept short, because the mid-period hand-off already
+       has a full ``aclk`` period of hold margin, and any padding for shift
+       mode goes into the ``scan_clk`` branch ahead of each clock mux.
+     - Input hold at FF once the trees are built. Not run yet.
+   * - S5
+     - A slice read needs four cycles from the grant to the output
+       register, so three-cycle landing was wrong and four credits gave
+       80% throughput.
+     - serious
+     - Every source lands four cycles after its grant. Five credits, the
+       output register and four skid entries. The bypass takes exactly the
+       six cycles allowed.
+     - Bench runs ``workload`` and ``latency``; pipeline model.
