@@ -117,7 +117,8 @@ bottom edge, centred on M5 tracks and spaced every fourth track
 (0.192 um). The write port fills the west half and the read port the east
 half, and bit indices rise away from the centre. ``VDD`` and ``VSS`` are
 horizontal M4 stripes, 0.096 um wide, repeating every 0.768 um for each
-net.
+net, starting above the pin band so that no supply via can land on a
+signal pin.
 
 M1 to M4 are obstructed over the whole outline, because the memory's own
 wiring is assumed to stay on those layers. M5 and above are left open, so

@@ -149,8 +149,11 @@ def rect(box):
 
 
 def stripes(width, height, offset):
+    # Start above the M5 pin band, so that no via stack to a stripe can land on a pin.
     boxes = []
     bottom = offset
+    while bottom < PIN_DEPTH + SLOT_CLEARANCE + KEEPOUT_CAP:
+        bottom += STRIPE_PITCH
     while bottom + STRIPE_WIDTH <= height:
         boxes.append((STRIPE_INSET, bottom, width - STRIPE_INSET, bottom + STRIPE_WIDTH))
         bottom += STRIPE_PITCH
