@@ -18,21 +18,63 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "aclk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "dfi_clk0", "period_ns": 1.874, "target_ns": 1.874},
-    {"port": "dfi_clk1", "period_ns": 1.874, "target_ns": 1.874},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "aclk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "dfi_clk0",
+      "period_ns": 1.874,
+      "target_ns": 1.874
+    },
+    {
+      "port": "dfi_clk1",
+      "period_ns": 1.874,
+      "target_ns": 1.874
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "aresetn", "active": "low", "sync": false},
+  "reset": {
+    "port": "aresetn",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "dfi_rst0_n", "active": "low", "sync": false},
-    {"port": "dfi_rst1_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "dfi_rst0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "dfi_rst1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rrm_tb",
-    "files": ["views/sram_128x64_2clk.sv", "views/sram_128x64_1clk.sv", "tb/rrm_ref_model.sv", "tb/rrm_tb.sv"],
+    "files": [
+      "views/sram_128x64_2clk.sv",
+      "views/sram_128x64_1clk.sv",
+      "tb/rrm_ref_model.sv",
+      "tb/rrm_agents.sv",
+      "tb/rrm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,9 +96,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/rrm_ref_model.sv",
-  "macros": ["sram_128x64_2clk", "sram_128x64_1clk"],
+  "macros": [
+    "sram_128x64_2clk",
+    "sram_128x64_1clk"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/rrm_func.sdc"]},
-  "goal": {"figure": "bench_throughput_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rrm_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

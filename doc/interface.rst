@@ -8,9 +8,9 @@ AXI4 R stream of 256-bit beats. This page gives what you see at the ports
 and registers. It is the reference for the testbench and the reference
 model.
 
-The sizing parameter is ``OUTSTANDING`` (64 to 128, 128 as built). It sets
+The sizing parameter is ``OUTSTANDING`` (64 to 128, 64 as built). It sets
 the number of contexts, that is, of bursts that can be live at once.
-``CTX_W`` is log2(``OUTSTANDING``), 7 as built.
+``CTX_W`` is log2(``OUTSTANDING``), 6 as built.
 
 Clocks and resets
 -----------------

@@ -1,0 +1,1581 @@
+// Kranj-RRM testbench
+`timescale 1ns/1ps
+
+module rrm_tb;
+  import rrm_ref_pkg::*;
+  import rrm_agent_pkg::*;
+
+  // Context ports are as wide as the build, and IDENT gives the count
+  localparam int CTX_W       = $clog2(BUILT_CONTEXTS);
+  localparam int ERROR_LIMIT = 20;
+  localparam int CSR_TIMEOUT = 200;
+  localparam int ALLOC_LIMIT = 40;
+  localparam int COUNTER_LAG = 8;
+
+  localparam bit [5:0] ADDR_IDENT   = 6'h00;
+  localparam bit [5:0] ADDR_CONTROL = 6'h01;
+  localparam bit [5:0] ADDR_STATUS  = 6'h02;
+  localparam bit [5:0] ADDR_BEATS   = 6'h04;
+
+  // Map kinds of the descriptor generator
+  localparam int MAP_RANDOM      = 0;
+  localparam int MAP_INTERLEAVED = 1;
+  localparam int MAP_CHANNEL0    = 2;
+  localparam int MAP_CHANNEL1    = 3;
+  localparam int MAP_MIXED       = 4;
+
+  // Ports
+  logic                 aclk;
+  logic                 dfi_clk0;
+  logic                 dfi_clk1;
+  logic                 reg_clk;
+  logic                 scan_clk;
+  logic                 aresetn;
+  logic                 dfi_rst0_n;
+  logic                 dfi_rst1_n;
+  logic                 reg_rst_n;
+
+  logic                 desc_valid;
+  logic                 desc_ready;
+  logic [7:0]           desc_id;
+  logic [5:0]           desc_beats;
+  logic [31:0]          desc_map;
+  logic                 desc_alloc_valid;
+  logic [CTX_W-1:0]     desc_ctx;
+  logic [5:0]           desc_slot0;
+  logic [5:0]           desc_slot1;
+  logic [1:0]           desc_epoch;
+
+  logic                 ch0_valid;
+  logic [255:0]         ch0_data;
+  logic [CTX_W-1:0]     ch0_ctx;
+  logic [4:0]           ch0_chunk;
+  logic [5:0]           ch0_slot;
+  logic                 ch0_beat;
+  logic                 ch0_error;
+  logic                 ch0_epoch;
+  logic                 ch0_drained;
+  logic                 ch1_valid;
+  logic [255:0]         ch1_data;
+  logic [CTX_W-1:0]     ch1_ctx;
+  logic [4:0]           ch1_chunk;
+  logic [5:0]           ch1_slot;
+  logic                 ch1_beat;
+  logic                 ch1_error;
+  logic                 ch1_epoch;
+  logic                 ch1_drained;
+
+  logic                 axi_rvalid;
+  logic                 axi_rready;
+  logic [255:0]         axi_rdata;
+  logic [7:0]           axi_rid;
+  logic [1:0]           axi_rresp;
+  logic                 axi_rlast;
+
+  logic                 csr_req;
+  logic                 csr_write;
+  logic [5:0]           csr_addr;
+  logic [31:0]          csr_wdata;
+  logic                 csr_ack;
+  logic [31:0]          csr_rdata;
+
+  logic                 test_mode;
+  logic                 scan_en;
+  logic [15:0]          scan_in;
+  logic [15:0]          scan_out;
+
+  // Channel inputs as the controller models drive them
+  logic                 ch_valid   [2];
+  logic [255:0]         ch_data    [2];
+  logic [CTX_W-1:0]     ch_ctx     [2];
+  logic [4:0]           ch_chunk   [2];
+  logic [5:0]           ch_slot    [2];
+  logic                 ch_beat    [2];
+  logic                 ch_error   [2];
+  logic                 ch_epoch   [2];
+  logic                 ch_drained [2];
+  logic                 ch_stray   [2];
+
+  assign ch0_valid   = ch_valid[0];
+  assign ch0_data    = ch_data[0];
+  assign ch0_ctx     = ch_ctx[0];
+  assign ch0_chunk   = ch_chunk[0];
+  assign ch0_slot    = ch_slot[0];
+  assign ch0_beat    = ch_beat[0];
+  assign ch0_error   = ch_error[0];
+  assign ch0_epoch   = ch_epoch[0];
+  assign ch0_drained = ch_drained[0];
+  assign ch1_valid   = ch_valid[1];
+  assign ch1_data    = ch_data[1];
+  assign ch1_ctx     = ch_ctx[1];
+  assign ch1_chunk   = ch_chunk[1];
+  assign ch1_slot    = ch_slot[1];
+  assign ch1_beat    = ch_beat[1];
+  assign ch1_error   = ch_error[1];
+  assign ch1_epoch   = ch_epoch[1];
+  assign ch1_drained = ch_drained[1];
+
+  rrm dut (
+    .aclk             (aclk),
+    .dfi_clk0         (dfi_clk0),
+    .dfi_clk1         (dfi_clk1),
+    .reg_clk          (reg_clk),
+    .scan_clk         (scan_clk),
+    .aresetn          (aresetn),
+    .dfi_rst0_n       (dfi_rst0_n),
+    .dfi_rst1_n       (dfi_rst1_n),
+    .reg_rst_n        (reg_rst_n),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_id          (desc_id),
+    .desc_beats       (desc_beats),
+    .desc_map         (desc_map),
+    .desc_alloc_valid (desc_alloc_valid),
+    .desc_ctx         (desc_ctx),
+    .desc_slot0       (desc_slot0),
+    .desc_slot1       (desc_slot1),
+    .desc_epoch       (desc_epoch),
+    .ch0_valid        (ch0_valid),
+    .ch0_data         (ch0_data),
+    .ch0_ctx          (ch0_ctx),
+    .ch0_chunk        (ch0_chunk),
+    .ch0_slot         (ch0_slot),
+    .ch0_beat         (ch0_beat),
+    .ch0_error        (ch0_error),
+    .ch0_epoch        (ch0_epoch),
+    .ch0_drained      (ch0_drained),
+    .ch1_valid        (ch1_valid),
+    .ch1_data         (ch1_data),
+    .ch1_ctx          (ch1_ctx),
+    .ch1_chunk        (ch1_chunk),
+    .ch1_slot         (ch1_slot),
+    .ch1_beat         (ch1_beat),
+    .ch1_error        (ch1_error),
+    .ch1_epoch        (ch1_epoch),
+    .ch1_drained      (ch1_drained),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rid          (axi_rid),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .csr_req          (csr_req),
+    .csr_write        (csr_write),
+    .csr_addr         (csr_addr),
+    .csr_wdata        (csr_wdata),
+    .csr_ack          (csr_ack),
+    .csr_rdata        (csr_rdata),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Bench state
+  rrm_ref_model model;
+  rrm_channel   chan [2];
+  rrm_desc      desc_queue[$];
+  rrm_desc      desc_current;
+  rrm_desc      desc_accepted[$];
+  bit           desc_enable;
+  int           desc_gap_permille;
+  int           feed_left;
+  int           feed_outstanding;
+  longint       dfi_cycle;
+  longint       reg_edge;
+  longint       last_accept;
+  longint       last_alloc;
+  int           alloc_stall;
+  longint       watchdog_cycles;
+  string        test_name;
+  real          period_ns;
+  int           ctx_span;
+
+  // Descriptor generator
+  int           gen_beats[$];
+  bit [7:0]     gen_ids[$];
+  int           gen_map_kind;
+  int           gen_order;
+  int           gen_error_permille;
+  int           gen_delay_max;
+
+  // R sink
+  int           rready_permille;
+  int           rready_backlog;
+  int           rready_pattern[$];
+  int           rready_index;
+  int           rready_left;
+  bit           rready_level;
+  logic         prev_rvalid;
+  logic         prev_rready;
+  logic [255:0] prev_rdata;
+  logic [7:0]   prev_rid;
+  logic [1:0]   prev_rresp;
+  logic         prev_rlast;
+
+  // Resets, counted in edges of their own clocks
+  longint       areset_fall;
+  longint       areset_rise;
+  longint       dfi_fall [2];
+  longint       dfi_rise [2];
+  longint       dfi_fall_cycle [2];
+  bit           dfi_marked [2];
+  bit           stray_enable [2];
+  longint       reg_fall;
+  longint       reg_rise;
+
+  // Epoch change pending, as far as the ports show it
+  bit           pend [2];
+  longint       pend_fall [2];
+  longint       pend_release [2];
+  longint       pend_end [2];
+
+  // CONTROL as last written
+  bit           control_hold;
+  longint       control_cycle;
+  bit           control_write;
+  bit [31:0]    control_next;
+  longint       ack_rise_cycle;
+
+  // Throughput window
+  bit           measuring;
+  longint       measure_beats;
+  longint       measure_ready;
+  longint       measure_starved;
+
+  // Generate aclk and both dfi clocks in one loop, so every second aclk edge is a dfi edge
+  initial begin : clock_aclk_dfi
+    realtime high_time;
+    realtime low_time;
+    bit      dfi_phase;
+    aclk      = 0;
+    dfi_clk0  = 0;
+    dfi_clk1  = 0;
+    dfi_phase = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.937;
+    high_time = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_time  = period_ns - high_time;
+    forever begin
+      #(low_time);
+      dfi_phase = !dfi_phase;
+      dfi_clk0  = dfi_phase;
+      dfi_clk1  = dfi_phase;
+      aclk      = 1;
+      #(high_time);
+      aclk      = 0;
+    end
+  end
+
+  // Offset reg_clk by an odd amount to keep its edges away from aclk edges
+  initial begin : clock_reg
+    reg_clk = 0;
+    #3.217;
+    forever #5.0 reg_clk = !reg_clk;
+  end
+
+  initial begin : bench_state
+    scan_clk   = 0;
+    test_mode  = 0;
+    scan_en    = 0;
+    scan_in    = '0;
+    aresetn    = 0;
+    dfi_rst0_n = 0;
+    dfi_rst1_n = 0;
+    reg_rst_n  = 0;
+    desc_valid = 0;
+    desc_id    = '0;
+    desc_beats = '0;
+    desc_map   = '0;
+    axi_rready = 0;
+    csr_req    = 0;
+    csr_write  = 0;
+    csr_addr   = '0;
+    csr_wdata  = '0;
+    for (int ch = 0; ch < 2; ch++) begin
+      ch_valid[ch]       = 0;
+      ch_data[ch]        = '0;
+      ch_ctx[ch]         = '0;
+      ch_chunk[ch]       = '0;
+      ch_slot[ch]        = '0;
+      ch_beat[ch]        = 0;
+      ch_error[ch]       = 0;
+      ch_epoch[ch]       = 0;
+      ch_drained[ch]     = 1;
+      ch_stray[ch]       = 0;
+      dfi_fall[ch]       = 0;
+      dfi_rise[ch]       = -1;
+      dfi_fall_cycle[ch] = 0;
+      dfi_marked[ch]     = 1;
+      stray_enable[ch]   = 0;
+      pend[ch]           = 1;
+      pend_fall[ch]      = 0;
+      pend_release[ch]   = -1;
+      pend_end[ch]       = 0;
+      chan[ch]           = new();
+      chan[ch].index     = ch;
+    end
+    model              = new();
+    desc_current       = null;
+    desc_enable        = 0;
+    desc_gap_permille  = 0;
+    feed_left          = 0;
+    feed_outstanding   = 1000;
+    cycle              = 0;
+    errors             = 0;
+    dfi_cycle          = 0;
+    reg_edge           = 0;
+    last_accept        = -10;
+    last_alloc         = -10;
+    alloc_stall        = 0;
+    watchdog_cycles    = 200000;
+    ctx_span           = MAX_CONTEXTS;
+    gen_map_kind       = MAP_RANDOM;
+    gen_order          = -1;
+    gen_error_permille = 0;
+    gen_delay_max      = 0;
+    rready_permille    = 1000;
+    rready_backlog     = 0;
+    rready_index       = 0;
+    rready_left        = 0;
+    rready_level       = 1;
+    prev_rvalid        = 0;
+    prev_rready        = 0;
+    prev_rdata         = '0;
+    prev_rid           = '0;
+    prev_rresp         = '0;
+    prev_rlast         = 0;
+    areset_fall        = 0;
+    areset_rise        = -1;
+    reg_fall           = 0;
+    reg_rise           = -1;
+    control_hold       = 0;
+    control_cycle      = 0;
+    control_write      = 0;
+    control_next       = '0;
+    ack_rise_cycle     = 0;
+    measuring          = 0;
+    measure_beats      = 0;
+    measure_ready      = 0;
+    measure_starved    = 0;
+  end
+
+  // Port checks and bench models, all in one process on aclk
+
+  function automatic bit areset_window();
+    return areset_fall >= 0 && cycle > areset_fall && (areset_rise < 0 || cycle <= areset_rise + 3);
+  endfunction
+
+  function automatic bit channel_reset_active();
+    return dfi_rise[0] < 0 || dfi_rise[1] < 0
+        || dfi_cycle <= dfi_rise[0] + 3 || dfi_cycle <= dfi_rise[1] + 3;
+  endfunction
+
+  function automatic void check_aclk_reset();
+    if (areset_fall >= 0 && cycle >= areset_fall + 4 && (areset_rise < 0 || cycle <= areset_rise + 3)) begin
+      if (desc_ready !== 1'b0) fail("desc_ready high while the aclk domain is in reset");
+      if (desc_alloc_valid !== 1'b0) fail("desc_alloc_valid high while the aclk domain is in reset");
+      if (axi_rvalid !== 1'b0) fail("axi_rvalid high while the aclk domain is in reset");
+    end
+    if (areset_rise >= 0 && cycle == areset_rise + 4 && desc_ready !== 1'b1)
+      fail("desc_ready low in the first cycle after aresetn");
+  endfunction
+
+  function automatic void sample_r();
+    bit skip;
+    skip = areset_window() || (areset_rise >= 0 && cycle == areset_rise + 4);
+    if (!skip) begin
+      if ($isunknown(axi_rvalid))
+        fail("axi_rvalid unknown");
+      else if (axi_rvalid && $isunknown({axi_rid, axi_rresp, axi_rlast}))
+        fail("RID, RRESP or RLAST unknown while axi_rvalid is high");
+      if (prev_rvalid === 1'b1 && prev_rready === 1'b0
+          && (axi_rvalid !== 1'b1 || axi_rdata !== prev_rdata || axi_rid !== prev_rid
+              || axi_rresp !== prev_rresp || axi_rlast !== prev_rlast))
+        fail($sformatf("R outputs changed while axi_rready was low (RID %02h, RLAST %b)",
+                       prev_rid, prev_rlast));
+    end
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+      model.r_accept(axi_rdata, axi_rid, axi_rresp, axi_rlast);
+      if (measuring) measure_beats++;
+    end
+    if (measuring && axi_rready === 1'b1) measure_ready++;
+    if (measuring && model.waiting_beats() == 0) measure_starved++;
+    prev_rvalid = axi_rvalid;
+    prev_rready = axi_rready;
+    prev_rdata  = axi_rdata;
+    prev_rid    = axi_rid;
+    prev_rresp  = axi_rresp;
+    prev_rlast  = axi_rlast;
+  endfunction
+
+  // Queue the chunk reads of a burst in the splitter once it is allocated
+  function automatic void split_burst(rrm_desc d, rrm_burst b);
+    int list[$];
+    chunk_order(d.order, b.chunks, list);
+    foreach (list[i]) begin
+      rrm_read r;
+      int      k;
+      int      ch;
+      k  = list[i];
+      ch = b.map[k];
+      r  = new();
+      r.setup(ch, b.ctx, k, b.chunk_slot[k], b.epoch[ch]);
+      r.error[0]      = d.error_halves[2 * k];
+      r.error[1]      = d.error_halves[2 * k + 1];
+      r.release_cycle = cycle + longint'(d.issue_delay);
+      chan[ch].splitter.push_back(r);
+    end
+  endfunction
+
+  function automatic void sample_alloc();
+    rrm_burst b;
+    rrm_desc  d;
+    int       ctx;
+    if (areset_window()) return;
+    if ($isunknown(desc_alloc_valid)) begin
+      fail("desc_alloc_valid unknown");
+      return;
+    end
+    if (!desc_alloc_valid) return;
+    ctx = int'(desc_ctx) & (ctx_span - 1);
+    if ($isunknown({desc_ctx & CTX_W'(ctx_span - 1), desc_slot0, desc_slot1, desc_epoch}))
+      fail("allocation outputs unknown during desc_alloc_valid");
+    for (int ch = 0; ch < 2; ch++)
+      if (pend[ch] && cycle > pend_fall[ch] + 12)
+        fail($sformatf("allocation while channel %0d has an epoch change pending", ch));
+    if (control_hold && cycle >= control_cycle + 5)
+      fail("allocation while CONTROL holds allocation");
+    b = model.allocate(ctx, int'(desc_slot0), int'(desc_slot1), desc_epoch);
+    d = desc_accepted.size() > 0 ? desc_accepted.pop_front() : null;
+    if (b != null && d != null) split_burst(d, b);
+    last_alloc  = cycle;
+    alloc_stall = 0;
+  endfunction
+
+  function automatic void sample_desc();
+    if (areset_window()) return;
+    if ($isunknown(desc_ready)) begin
+      fail("desc_ready unknown");
+      return;
+    end
+    if (desc_ready && model.waiting.size() > 0)
+      fail("desc_ready high while a descriptor waits for allocation");
+    if (desc_ready && cycle == last_accept + 1)
+      fail("desc_ready high in the cycle after an acceptance");
+    if (!desc_ready && model.waiting.size() == 0 && cycle > last_accept + 1 && cycle > last_alloc + 2
+        && !(areset_rise >= 0 && cycle <= areset_rise + 4))
+      fail("desc_ready low although the input register is empty");
+    if (desc_valid && desc_ready && desc_current != null) begin
+      void'(model.accept(desc_current.id, desc_current.beats, desc_current.map));
+      desc_accepted.push_back(desc_current);
+      desc_current = null;
+      last_accept  = cycle;
+    end
+  endfunction
+
+  // Build a stray return for a channel in reset. It carries either an old
+  // epoch, which would count as dropped, or the current tag of a chunk that the
+  // reset marked, which would clear its error. The block must ignore both.
+  function automatic rrm_read make_stray(int ch);
+    rrm_read r;
+    int      ctx;
+    int      chunk;
+    int      slot;
+    if (chance(500))
+      for (int q = 0; q < QUEUES; q++)
+        foreach (model.order[q][i]) begin
+          rrm_burst b;
+          b = model.order[q][i];
+          for (int k = 0; k < b.chunks; k++)
+            if (b.map[k] == ch && (b.marked[2 * k] || (2 * k + 1 < b.beats && b.marked[2 * k + 1]))) begin
+              r = new();
+              r.setup(ch, b.ctx, k, b.chunk_slot[k], model.epoch[ch]);
+              r.upper_only = chance(500);
+              return r;
+            end
+        end
+    ctx   = urange(0, model.contexts - 1);
+    chunk = urange(0, 31);
+    slot  = urange(0, RING_SLOTS - 1);
+    r = new();
+    r.setup(ch, ctx, chunk, slot, !model.epoch[ch]);
+    r.upper_only = chance(500);
+    return r;
+  endfunction
+
+  function automatic void sample_channels();
+    for (int ch = 0; ch < 2; ch++) begin
+      logic             valid;
+      logic [255:0]     data;
+      logic [CTX_W-1:0] ctx;
+      logic [4:0]       chunk;
+      logic [5:0]       slot;
+      logic             half;
+      logic             error;
+      logic             epoch;
+      bit               ignored;
+      valid   = ch == 1 ? ch1_valid : ch0_valid;
+      data    = ch == 1 ? ch1_data : ch0_data;
+      ctx     = ch == 1 ? ch1_ctx : ch0_ctx;
+      chunk   = ch == 1 ? ch1_chunk : ch0_chunk;
+      slot    = ch == 1 ? ch1_slot : ch0_slot;
+      half    = ch == 1 ? ch1_beat : ch0_beat;
+      error   = ch == 1 ? ch1_error : ch0_error;
+      epoch   = ch == 1 ? ch1_epoch : ch0_epoch;
+      ignored = dfi_fall[ch] >= 0 && dfi_cycle >= dfi_fall[ch] + 3
+                && (dfi_rise[ch] < 0 || dfi_cycle <= dfi_rise[ch] + 3);
+      if (valid && ch_stray[ch]) begin
+        if (!ignored) fail($sformatf("bench drove a stray return on channel %0d outside its reset", ch));
+      end else if (valid && ignored) begin
+        fail($sformatf("bench controller %0d returned a beat while its ingress is in reset", ch));
+      end else if (valid) begin
+        model.capture(ch, int'(ctx), int'(chunk), int'(slot), half, error, epoch, data);
+      end
+    end
+
+    // Mark the chunks that a channel reset cut off
+    for (int ch = 0; ch < 2; ch++)
+      if (!dfi_marked[ch] && dfi_cycle >= dfi_fall[ch] + 1) begin
+        model.channel_reset(ch, dfi_fall_cycle[ch]);
+        dfi_marked[ch] = 1;
+      end
+    model.settle();
+
+    // End a pending epoch change
+    for (int ch = 0; ch < 2; ch++)
+      if (pend[ch] && pend_release[ch] >= 0 && dfi_cycle >= pend_release[ch] + 2
+          && (ch == 1 ? ch1_drained : ch0_drained) === 1'b1) begin
+        pend[ch]     = 0;
+        pend_end[ch] = cycle;
+      end
+
+    // Release a controller with its ingress, and inject strays while it is held
+    for (int ch = 0; ch < 2; ch++) begin
+      if (chan[ch].in_reset && dfi_rise[ch] >= 0 && dfi_cycle >= dfi_rise[ch] + 3) begin
+        chan[ch].in_reset = 0;
+        chan[ch].release_splitter();
+        stray_enable[ch] = 0;
+      end
+      if (stray_enable[ch] && dfi_fall[ch] >= 0 && dfi_cycle >= dfi_fall[ch] + 3
+          && (dfi_rise[ch] < 0 || dfi_cycle <= dfi_rise[ch] + 1) && chance(600))
+        chan[ch].stray = make_stray(ch);
+    end
+  endfunction
+
+  // Expect an allocation once nothing that the ports show stands in its way
+  function automatic void check_allocation_progress();
+    bit expected;
+    expected = model.can_allocate() && !pend[0] && !pend[1] && !control_hold
+               && cycle > control_cycle + 8 && !areset_window() && !channel_reset_active()
+               && cycle > pend_end[0] + 16 && cycle > pend_end[1] + 16;
+    alloc_stall = expected ? alloc_stall + 1 : 0;
+    if (alloc_stall > ALLOC_LIMIT) begin
+      fail($sformatf("no allocation for %0d cycles although ring room and a context are free (%s)",
+                     ALLOC_LIMIT, model.describe()));
+      alloc_stall = 0;
+    end
+  endfunction
+
+  function automatic rrm_desc generate_desc();
+    rrm_desc   d;
+    int        beats;
+    bit [7:0]  id;
+    bit [31:0] map;
+    int        kind;
+    beats = gen_beats.size() > 0 ? gen_beats[urange(0, gen_beats.size() - 1)] : urange(1, 64);
+    id    = gen_ids.size() > 0 ? gen_ids[urange(0, gen_ids.size() - 1)] : 8'(urange(0, 255));
+    kind  = gen_map_kind == MAP_MIXED ? urange(MAP_INTERLEAVED, MAP_CHANNEL1) : gen_map_kind;
+    case (kind)
+      MAP_INTERLEAVED: map = interleaved_map(chance(500));
+      MAP_CHANNEL0:    map = '0;
+      MAP_CHANNEL1:    map = '1;
+      default:         map = random_map();
+    endcase
+    d = new();
+    d.setup(id, beats, map, gen_order < 0 ? order_e'(urange(0, 4)) : order_e'(gen_order));
+    for (int h = 0; h < 2 * ((beats + 1) / 2); h++)
+      d.error_halves[h] = chance(gen_error_permille);
+    d.issue_delay = urange(0, gen_delay_max);
+    return d;
+  endfunction
+
+  function automatic void stop_run(string text);
+    $display("BENCH FAIL: %s", text);
+    $fatal(1, "run failed");
+  endfunction
+
+  always @(posedge aclk) begin : bench_aclk
+    bit dfi_edge;
+    cycle++;
+    dfi_edge = dfi_clk0 === 1'b1;
+    if (dfi_edge) dfi_cycle++;
+
+    // Check the outputs once the reset has acted
+    if (cycle >= 4) begin
+      check_aclk_reset();
+      sample_r();
+      sample_alloc();
+      sample_desc();
+    end
+    if (dfi_edge) sample_channels();
+    if (areset_fall >= 0 && cycle == areset_fall + 3) begin
+      model.clear();
+      desc_accepted.delete();
+      chan[0].splitter.delete();
+      chan[1].splitter.delete();
+    end
+    check_allocation_progress();
+    model.record_history();
+
+    // Drive the descriptor port. The null test stands alone, because in a
+    // compound condition here it is dropped by Verilator 5.046.
+    if (desc_enable) begin
+      if (desc_current == null) begin
+        if (desc_queue.size() == 0 && feed_left != 0 && chan[0].outstanding() < feed_outstanding
+            && chan[1].outstanding() < feed_outstanding) begin
+          desc_queue.push_back(generate_desc());
+          if (feed_left > 0) feed_left--;
+        end
+        if (desc_queue.size() > 0 && !chance(desc_gap_permille)) desc_current = desc_queue.pop_front();
+      end
+    end
+    if (desc_enable && desc_current != null) begin
+      desc_valid <= 1'b1;
+      desc_id    <= desc_current.id;
+      desc_beats <= 6'(desc_current.beats - 1);
+      desc_map   <= desc_current.map;
+    end else begin
+      desc_valid <= 1'b0;
+    end
+
+    // Drive axi_rready
+    if (rready_backlog > 0) begin
+      axi_rready <= model.waiting_beats() >= rready_backlog;
+    end else if (rready_pattern.size() > 0) begin
+      if (rready_left == 0) begin
+        rready_level = rready_pattern[rready_index] > 0;
+        rready_left  = rready_level ? rready_pattern[rready_index] : -rready_pattern[rready_index];
+        rready_index = (rready_index + 1) % rready_pattern.size();
+      end
+      axi_rready <= rready_level;
+      rready_left--;
+    end else begin
+      axi_rready <= chance(rready_permille);
+    end
+
+    // Issue reads and drive the channels
+    chan[0].issue();
+    chan[1].issue();
+    if (dfi_edge)
+      for (int ch = 0; ch < 2; ch++) begin
+        chan[ch].step();
+        ch_valid[ch]   <= chan[ch].out_valid;
+        ch_stray[ch]   <= chan[ch].out_stray;
+        ch_drained[ch] <= chan[ch].out_drained;
+        if (chan[ch].out_valid) begin
+          ch_data[ch]  <= chan[ch].out_data;
+          ch_ctx[ch]   <= CTX_W'(chan[ch].out_ctx);
+          ch_chunk[ch] <= 5'(chan[ch].out_chunk);
+          ch_slot[ch]  <= 6'(chan[ch].out_slot);
+          ch_beat[ch]  <= chan[ch].out_half;
+          ch_error[ch] <= chan[ch].out_error;
+          ch_epoch[ch] <= chan[ch].out_epoch;
+        end
+      end
+
+    if (errors >= ERROR_LIMIT) stop_run($sformatf("stopped after %0d errors", errors));
+    if (cycle > watchdog_cycles)
+      stop_run($sformatf("watchdog: test %s still running after %0d cycles (%s)",
+                         test_name, watchdog_cycles, model.describe()));
+  end
+
+  // Register port
+
+  always @(posedge reg_clk) begin : bench_reg
+    reg_edge++;
+    if (reg_fall >= 0 && reg_edge >= reg_fall + 4 && (reg_rise < 0 || reg_edge <= reg_rise + 3)
+        && csr_ack !== 1'b0)
+      fail("csr_ack high while the register block is in reset");
+  end
+
+  // Apply a CONTROL write at the rise of its acknowledge
+  always @(posedge csr_ack) begin
+    ack_rise_cycle = cycle;
+    if (control_write) begin
+      control_hold   = control_next[1];
+      control_cycle  = cycle;
+      control_write  = 0;
+    end
+  end
+
+  // Drive on the falling edge of reg_clk and sample on the rising edge. A
+  // drive on the rising edge is seen on that same edge by one simulator and
+  // on the next by another.
+  task automatic register_access(input bit write, input bit [5:0] addr, input bit [31:0] wdata,
+                                 output bit [31:0] rdata, output longint req_cycle);
+    int waited;
+    control_write = write && addr == ADDR_CONTROL;
+    control_next  = wdata;
+    @(negedge reg_clk);
+    csr_req   = 1'b1;
+    csr_write = write;
+    csr_addr  = addr;
+    csr_wdata = wdata;
+    req_cycle = cycle;
+    waited    = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT);
+    rdata = csr_rdata;
+    if (csr_ack !== 1'b1) fail($sformatf("no csr_ack for the access to 0x%02h", addr));
+    else if (!write && $isunknown(csr_rdata)) fail($sformatf("csr_rdata unknown for 0x%02h", addr));
+    @(negedge reg_clk);
+    csr_req = 1'b0;
+    waited  = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+    if (csr_ack !== 1'b0) fail("csr_ack stays high after csr_req fell");
+  endtask
+
+  task automatic read_register(input bit [5:0] addr, output bit [31:0] value);
+    longint req_cycle;
+    register_access(0, addr, '0, value, req_cycle);
+  endtask
+
+  task automatic write_register(input bit [5:0] addr, input bit [31:0] value);
+    bit [31:0] unused;
+    longint    req_cycle;
+    register_access(1, addr, value, unused, req_cycle);
+  endtask
+
+  task automatic expect_register(input bit [5:0] addr, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    read_register(addr, value);
+    if (value !== expected) fail($sformatf("%s = 0x%08h, expected 0x%08h", name, value, expected));
+  endtask
+
+  // Accept any counter value of the access window, since the counter may move during it
+  task automatic expect_counter(input int index, input bit exact);
+    bit [31:0]       value;
+    longint          req_cycle;
+    longint unsigned low;
+    longint unsigned high;
+    register_access(0, 6'(ADDR_BEATS + index), '0, value, req_cycle);
+    high = model.count[index];
+    low  = exact ? high : model.count_at(index, req_cycle - COUNTER_LAG);
+    if (value < 32'(low) || value > 32'(high))
+      fail($sformatf("counter 0x%02h = %0d, expected %0d to %0d", ADDR_BEATS + index, value, low, high));
+  endtask
+
+  task automatic check_counters(input string when);
+    bit [31:0] beats;
+    bit [31:0] bypass;
+    report($sformatf("%s: checking counters (%0d beats, %0d bursts, %0d/%0d dropped, %0d error beats)",
+                     when, model.count[CNT_BEATS], model.count[CNT_BURSTS], model.count[CNT_DROP0],
+                     model.count[CNT_DROP1], model.count[CNT_ERRORS]));
+    foreach (model.count[i])
+      if (i != CNT_BYPASS) expect_counter(i, 1);
+    read_register(6'(ADDR_BEATS + CNT_BEATS), beats);
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass);
+    if (bypass > beats) fail($sformatf("BYPASS_BEATS %0d exceeds BEATS %0d", bypass, beats));
+  endtask
+
+  function automatic bit [31:0] status_value();
+    return {20'd0, pend[1], pend[0], model.epoch, 8'(model.live)};
+  endfunction
+
+  // Resets
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge aclk);
+  endtask
+
+  // Stop the controllers at a chunk boundary first. A chunk that straddled
+  // the reset would return its upper half to a burst that no longer exists.
+  task automatic pulse_aresetn(input int length);
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    @(negedge aclk);
+    while (chan[0].current != null || chan[1].current != null || chan[0].out_valid || chan[1].out_valid)
+      @(negedge aclk);
+    aresetn      = 0;
+    areset_fall  = cycle;
+    areset_rise  = -1;
+    desc_enable  = 0;
+    pend         = '{1, 1};
+    pend_fall    = '{cycle, cycle};
+    pend_release = '{-1, -1};
+    chan[0].splitter.delete();
+    chan[1].splitter.delete();
+    repeat (length) @(negedge aclk);
+    aresetn      = 1;
+    areset_rise  = cycle;
+    model.epoch  = ~model.epoch;
+    pend_release = '{dfi_cycle, dfi_cycle};
+  endtask
+
+  // Restart the controllers so that the first beat lands in the first cycle after the reset
+  task automatic resume_controllers();
+    for (int ch = 0; ch < 2; ch++) begin
+      chan[ch].resume_cycle = areset_rise + 2;
+      chan[ch].hold         = 0;
+    end
+  endtask
+
+  task automatic pulse_channel_reset(input int ch, input int dfi_cycles);
+    @(negedge aclk);
+    if (ch == 0) dfi_rst0_n = 0;
+    else dfi_rst1_n = 0;
+    dfi_fall[ch]       = dfi_cycle;
+    dfi_rise[ch]       = -1;
+    dfi_fall_cycle[ch] = cycle;
+    dfi_marked[ch]     = 0;
+    pend[ch]           = 1;
+    pend_fall[ch]      = cycle;
+    pend_release[ch]   = -1;
+    chan[ch].reset_controller();
+    repeat (2 * dfi_cycles) @(negedge aclk);
+    if (ch == 0) dfi_rst0_n = 1;
+    else dfi_rst1_n = 1;
+    dfi_rise[ch]      = dfi_cycle;
+    model.epoch[ch]   = !model.epoch[ch];
+    pend_release[ch]  = dfi_cycle;
+  endtask
+
+  task automatic pulse_reg_reset(input int length);
+    @(negedge reg_clk);
+    reg_rst_n      = 0;
+    reg_fall       = reg_edge;
+    reg_rise       = -1;
+    control_hold   = 0;
+    control_cycle  = cycle + 64;
+    repeat (length) @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_rise  = reg_edge;
+  endtask
+
+  // Release the channels first, so both epoch bits start at 1
+  task automatic initial_reset();
+    #60.0;
+    @(negedge aclk);
+    dfi_rst0_n = 1;
+    dfi_rst1_n = 1;
+    dfi_rise   = '{dfi_cycle, dfi_cycle};
+    repeat (16) @(negedge aclk);
+    aresetn      = 1;
+    areset_rise  = cycle;
+    model.epoch  = 2'b11;
+    pend_release = '{dfi_cycle, dfi_cycle};
+    @(negedge reg_clk);
+    reg_rst_n = 1;
+    reg_rise  = reg_edge;
+    repeat (6) @(negedge reg_clk);
+    report($sformatf("reset done, aclk period %0.3f ns", period_ns));
+    read_contexts();
+  endtask
+
+  // Read the number of contexts from IDENT, since the block may be built with 64 to 128
+  task automatic read_contexts();
+    bit [31:0] value;
+    read_register(ADDR_IDENT, value);
+    if (value[31:8] !== IDENT_BUILT[31:8] || value[7:0] < 63 || value[7:0] > 127) begin
+      fail($sformatf("IDENT = 0x%08h", value));
+      return;
+    end
+    model.contexts = value[7:0] + 1;
+    ctx_span = 1;
+    while (ctx_span < model.contexts) ctx_span *= 2;
+    report($sformatf("IDENT 0x%08h: %0d contexts", value, model.contexts));
+  endtask
+
+  // Stimulus helpers
+
+  task automatic set_channels(input int latency_min, input int latency_max, input int window,
+                              input int gap_permille);
+    for (int ch = 0; ch < 2; ch++) begin
+      chan[ch].latency_min  = latency_min;
+      chan[ch].latency_max  = latency_max;
+      chan[ch].window       = window;
+      chan[ch].gap_permille = gap_permille;
+    end
+  endtask
+
+  task automatic send(input rrm_desc d);
+    desc_queue.push_back(d);
+    desc_enable = 1;
+  endtask
+
+  function automatic rrm_desc directed(bit [7:0] id, int beats, bit [31:0] map, order_e order,
+                                       bit [63:0] error_halves = '0);
+    rrm_desc d;
+    d = new();
+    d.setup(id, beats, map, order);
+    d.error_halves = error_halves;
+    return d;
+  endfunction
+
+  function automatic bit traffic_idle();
+    return model.idle() && desc_queue.size() == 0 && desc_current == null && feed_left == 0
+           && desc_accepted.size() == 0 && chan[0].empty() && chan[1].empty();
+  endfunction
+
+  task automatic wait_idle(input int limit, input string when);
+    int waited;
+    waited = 0;
+    while (!traffic_idle() && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (!traffic_idle())
+      fail($sformatf("%s: traffic still open after %0d cycles: %s", when, limit, model.describe()));
+    else
+      report($sformatf("%s: all traffic done", when));
+  endtask
+
+  // Let the input register empty, so that no allocation races a channel reset
+  task automatic quiesce_descriptors(input string when);
+    int waited;
+    feed_left = 0;
+    waited    = 0;
+    while ((desc_current != null || desc_queue.size() > 0 || model.waiting.size() > 0) && waited < 5000) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (model.waiting.size() > 0) fail($sformatf("%s: the input register did not empty", when));
+  endtask
+
+  task automatic wait_allocated(input longint count, input int limit, output int waited);
+    waited = 0;
+    while (model.count[CNT_BURSTS] < count && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+  endtask
+
+  // Tests
+
+  // Sustained load on both channels, and the throughput figure. Both channels
+  // together deliver exactly one beat per cycle, so the window starts with a
+  // backlog in the slices, and the master keeps at most 16 chunks outstanding
+  // per channel to leave ring room for it. Four queues keep the ring heads
+  // moving, because with sixteen the round-robin drains the oldest burst too
+  // slowly and the rings fill with freed slots behind it.
+  task automatic test_workload();
+    real percent;
+    set_channels(12, 40, 4, 0);
+    gen_beats        = '{2, 4, 4, 8, 8, 8, 16};
+    gen_ids.delete();
+    for (int i = 0; i < 256; i++)
+      if (i % QUEUES < 4) gen_ids.push_back(8'(i));
+    gen_map_kind     = MAP_INTERLEAVED;
+    gen_order        = ORDER_ANY;
+    feed_outstanding = 16;
+    rready_backlog   = 160;
+    feed_left        = -1;
+    desc_enable      = 1;
+    report("workload: building a backlog of deliverable beats");
+    wait_cycles(1500);
+    rready_backlog  = 0;
+    rready_permille = 1000;
+    report("workload: axi_rready high, settling");
+    wait_cycles(200);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    measuring = 1;
+    wait_cycles(6000);
+    measuring = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    percent = 100.0 * measure_beats / (measure_ready > 0 ? measure_ready : 1);
+    report($sformatf("workload: %0d beats in %0d cycles with axi_rready high, %0d cycles with no beat deliverable",
+                     measure_beats, measure_ready, measure_starved));
+    $display("FIGURE throughput_pct %0.2f", percent);
+    feed_left = 0;
+    wait_idle(4000, "workload");
+    check_counters("workload");
+  endtask
+
+  // Slice and bypass beats of one ID take turns
+  task automatic test_alternate();
+    chan[0].latency_min = 14;
+    chan[0].latency_max = 14;
+    chan[1].latency_min = 8;
+    chan[1].latency_max = 8;
+    chan[0].window      = 1;
+    chan[1].window      = 1;
+    gen_beats    = '{8, 10, 12, 16, 7, 15};
+    gen_ids      = '{8'h25, 8'h35};
+    gen_map_kind = MAP_MIXED;
+    gen_order    = ORDER_PAIRS;
+    report("alternate: queue 5 with axi_rready high");
+    feed_left   = 60;
+    desc_enable = 1;
+    wait_idle(6000, "alternate, ready");
+    report("alternate: queues 5 and 10 with back-pressure");
+    gen_ids         = '{8'h25, 8'h35, 8'h4A};
+    rready_permille = 700;
+    feed_left       = 60;
+    wait_idle(8000, "alternate, back-pressure");
+    check_counters("alternate");
+  endtask
+
+  // Long slice drains under every short stall pattern
+  task automatic test_backpressure();
+    set_channels(6, 10, 1, 0);
+    gen_beats      = '{64, 64, 32};
+    gen_map_kind   = MAP_MIXED;
+    gen_order      = ORDER_FIRST_LAST;
+    rready_pattern = '{6, -1, 6, -2, 6, -3, 6, -4, 12, -60, 8, -1, 1, -1, 1, -2, 3, -1, 2};
+    report("backpressure: 64-beat bursts that drain from the slices");
+    feed_left   = 30;
+    desc_enable = 1;
+    wait_idle(20000, "backpressure");
+    rready_pattern.delete();
+    check_counters("backpressure");
+  endtask
+
+  // Odd bursts that wrap both slot rings several times
+  task automatic test_odd_wrap();
+    set_channels(8, 30, 8, 100);
+    gen_beats       = '{1, 1, 1, 3, 3, 3, 5, 5, 7, 9, 11, 13, 15, 33, 63};
+    gen_map_kind    = MAP_RANDOM;
+    gen_order       = ORDER_ANY;
+    rready_permille = 900;
+    report("odd_wrap: 400 odd bursts");
+    feed_left   = 400;
+    desc_enable = 1;
+    wait_idle(20000, "odd_wrap");
+    report($sformatf("odd_wrap: ring 0 wrapped %0d times, ring 1 %0d times", model.wraps[0], model.wraps[1]));
+    if (model.wraps[0] < 3 || model.wraps[1] < 3) fail("odd_wrap: a ring wrapped fewer than three times");
+    check_counters("odd_wrap");
+  endtask
+
+  // Error beats on the bypass and on the slice path
+  task automatic test_errors();
+    set_channels(6, 6, 1, 0);
+    report("errors: in-order returns through the bypass");
+    send(directed(8'h01, 2, '0, ORDER_FORWARD, 64'h1));
+    send(directed(8'h02, 2, '1, ORDER_FORWARD, 64'h2));
+    send(directed(8'h03, 8, interleaved_map(0), ORDER_FORWARD, 64'h84));
+    send(directed(8'h04, 5, '0, ORDER_FORWARD, 64'h30));
+    send(directed(8'h05, 3, '1, ORDER_FORWARD, 64'h8));
+    send(directed(8'h06, 16, interleaved_map(1), ORDER_FORWARD, 64'hFFFF));
+    wait_idle(2000, "errors, bypass");
+    report("errors: out-of-order returns through the slices");
+    send(directed(8'h11, 8, '0, ORDER_FIRST_LAST, 64'h24));
+    send(directed(8'h12, 12, '1, ORDER_REVERSE, 64'h801));
+    send(directed(8'h13, 9, interleaved_map(0), ORDER_FIRST_LAST, 64'h3C0));
+    send(directed(8'h14, 64, interleaved_map(1), ORDER_FIRST_LAST, 64'h8000_0000_0000_0204));
+    wait_idle(2000, "errors, slices");
+    report("errors: random error beats in random order");
+    set_channels(6, 30, 8, 50);
+    gen_beats          = '{};
+    gen_order          = -1;
+    gen_error_permille = 60;
+    rready_permille    = 800;
+    feed_left          = 120;
+    desc_enable        = 1;
+    wait_idle(12000, "errors, random");
+    check_counters("errors");
+  endtask
+
+  // aresetn alone during traffic, then two pulses within one read latency
+  task automatic test_reset_aclk();
+    bit [31:0] value;
+    longint    req_cycle;
+    longint    ack_cycle;
+    int        old_reads[2];
+
+    set_channels(20, 60, 8, 0);
+    gen_beats       = '{1, 2, 4, 8, 16};
+    gen_map_kind    = MAP_RANDOM;
+    gen_order       = -1;
+    rready_permille = 800;
+    feed_left       = -1;
+    desc_enable     = 1;
+    report("reset_aclk: traffic before the reset");
+    wait_cycles(1500);
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    wait_cycles(100);
+
+    // Reset with reads still held by both controllers
+    old_reads = '{chan[0].pool.size(), chan[1].pool.size()};
+    report($sformatf("reset_aclk: aresetn with %0d/%0d reads held by the controllers",
+                     old_reads[0], old_reads[1]));
+    fork
+      pulse_aresetn(24);
+      begin
+        // Read an aclk register, which must wait for the end of the reset
+        wait_cycles(8);
+        register_access(0, ADDR_BEATS, '0, value, req_cycle);
+        ack_cycle = ack_rise_cycle;
+      end
+    join
+    if (ack_cycle < areset_rise + 3)
+      fail($sformatf("BEATS read acknowledged at cycle %0d, before aresetn ended", ack_cycle));
+    if (value != 0) fail($sformatf("BEATS = %0d after aresetn", value));
+
+    // Offer a descriptor in the first cycle after the reset. A few old reads
+    // return at once, and the rest keep the epoch change pending for STATUS.
+    while (cycle < areset_rise + 2) @(negedge aclk);
+    feed_left      = -1;
+    desc_enable    = 1;
+    chan[0].budget = 2;
+    chan[1].budget = 2;
+    resume_controllers();
+    report("reset_aclk: old reads return and must be dropped");
+    wait_cycles(30);
+    if (old_reads[0] > 2 && old_reads[1] > 2) begin
+      read_register(ADDR_STATUS, value);
+      if (value !== {20'd0, 2'b11, model.epoch, 8'd0})
+        fail($sformatf("STATUS = 0x%08h while old reads are held, expected 0x%08h", value,
+                       {20'd0, 2'b11, model.epoch, 8'd0}));
+    end
+    chan[0].budget = -1;
+    chan[1].budget = -1;
+    wait_cycles(1000);
+    feed_left = 0;
+    wait_idle(6000, "reset_aclk, first reset");
+    check_counters("reset_aclk, first reset");
+    if (model.count[CNT_DROP0] == 0 || model.count[CNT_DROP1] == 0)
+      fail("reset_aclk: no old return was dropped on one of the channels");
+
+    // Pulse twice within one read latency
+    set_channels(150, 250, 8, 0);
+    feed_left   = -1;
+    desc_enable = 1;
+    wait_cycles(400);
+    report($sformatf("reset_aclk: first of two pulses, %0d/%0d reads held",
+                     chan[0].pool.size() + chan[0].splitter.size(),
+                     chan[1].pool.size() + chan[1].splitter.size()));
+    pulse_aresetn(16);
+    while (cycle < areset_rise + 2) @(negedge aclk);
+    resume_controllers();
+    wait_cycles(40);
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    wait_cycles(8);
+    expect_counter(CNT_DROP0, 1);
+    expect_counter(CNT_DROP1, 1);
+    report($sformatf("reset_aclk: second pulse, %0d/%0d old reads still held", chan[0].pool.size(),
+                     chan[1].pool.size()));
+    model.tolerate_stale = 1;
+    pulse_aresetn(16);
+    while (cycle < areset_rise + 2) @(negedge aclk);
+    resume_controllers();
+    feed_left   = -1;
+    desc_enable = 1;
+    wait_cycles(600);
+    feed_left = 0;
+    set_channels(20, 60, 8, 0);
+    wait_idle(8000, "reset_aclk, two pulses");
+    report($sformatf("reset_aclk: %0d/%0d old returns carried the current epoch again",
+                     model.stale[0], model.stale[1]));
+    for (int ch = 0; ch < 2; ch++) begin
+      read_register(6'(ADDR_BEATS + CNT_DROP0 + ch), value);
+      if (value < model.count[CNT_DROP0 + ch] || value > model.count[CNT_DROP0 + ch] + model.stale[ch])
+        fail($sformatf("DROPPED%0d = %0d, expected %0d to %0d", ch, value, model.count[CNT_DROP0 + ch],
+                       model.count[CNT_DROP0 + ch] + model.stale[ch]));
+    end
+    foreach (model.count[i])
+      if (i != CNT_BYPASS && i != CNT_DROP0 && i != CNT_DROP1) expect_counter(i, 1);
+  endtask
+
+  // One channel reset at a time during traffic. Random issue delays leave
+  // reads in the splitter as well as in the controller when the reset comes.
+  task automatic test_reset_dfi();
+    set_channels(20, 50, 8, 0);
+    gen_map_kind    = MAP_INTERLEAVED;
+    gen_beats       = '{2, 4, 6, 8, 16, 32};
+    gen_order       = -1;
+    rready_permille = 900;
+    for (int ch = 0; ch < 2; ch++) begin
+      longint dropped_before;
+      report($sformatf("reset_dfi: traffic before the reset of channel %0d", ch));
+      gen_delay_max = 80;
+      feed_left     = -1;
+      desc_enable   = 1;
+      wait_cycles(600);
+
+      quiesce_descriptors("reset_dfi");
+      report($sformatf("reset_dfi: dfi_rst%0d_n with %0d reads in the splitter and %0d in the controller",
+                       ch, chan[ch].splitter.size(), chan[ch].pool.size() + (chan[ch].current != null)));
+      if (chan[ch].splitter.size() == 0 || chan[ch].pool.size() == 0)
+        fail("reset_dfi: the reset found no read in the splitter or none in the controller");
+      dropped_before   = model.count[CNT_DROP0 + ch];
+      stray_enable[ch] = 1;
+      pulse_channel_reset(ch, 12);
+
+      // Offer a descriptor in the first cycle after the reset, allocated once the channel drains
+      while (dfi_cycle < dfi_rise[ch] + 3) @(negedge aclk);
+      gen_delay_max = 0;
+      send(directed(8'h5A, 8, interleaved_map(ch == 1), ORDER_ANY));
+      feed_left = 200;
+      wait_idle(12000, $sformatf("reset_dfi, channel %0d", ch));
+      if (model.count[CNT_DROP0 + ch] == dropped_before)
+        fail($sformatf("reset_dfi: no held read was returned after the reset of channel %0d", ch));
+      check_counters($sformatf("reset_dfi, channel %0d", ch));
+    end
+  endtask
+
+  // reg_rst_n alone during traffic
+  task automatic test_reset_reg();
+    bit [31:0] value;
+    set_channels(10, 40, 8, 50);
+    gen_order       = -1;
+    rready_permille = 850;
+    write_register(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL");
+    feed_left   = -1;
+    desc_enable = 1;
+    wait_cycles(600);
+
+    // Abandon an access in progress
+    report("reset_reg: reg_rst_n during a register access");
+    @(negedge reg_clk);
+    csr_req   = 1'b1;
+    csr_write = 1'b0;
+    csr_addr  = ADDR_BEATS;
+    fork
+      pulse_reg_reset(6);
+      begin
+        @(negedge reg_clk);
+        csr_req = 1'b0;
+      end
+    join
+
+    // Access the registers in the first cycle after the reset
+    while (reg_edge < reg_rise + 2) @(negedge reg_clk);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL after reg_rst_n");
+    expect_register(ADDR_IDENT, model.ident_value(), "IDENT after reg_rst_n");
+    wait_cycles(600);
+    feed_left = 0;
+    wait_idle(6000, "reset_reg");
+    check_counters("reset_reg");
+  endtask
+
+  // Allocation waits for ring room and for a free context
+  task automatic test_alloc_wait();
+    int     waited;
+    longint bursts;
+
+    set_channels(4, 4, 1, 0);
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    report("alloc_wait: two 64-beat bursts fill ring 0");
+    send(directed(8'h10, 64, '0, ORDER_FORWARD));
+    send(directed(8'h21, 64, '0, ORDER_FORWARD));
+    send(directed(8'h32, 2, '0, ORDER_FORWARD));
+    send(directed(8'h43, 2, '0, ORDER_FORWARD));
+    wait_cycles(200);
+    if (model.count[CNT_BURSTS] != 2) fail("alloc_wait: expected exactly two allocations with ring 0 full");
+    if (desc_valid !== 1'b1 || desc_ready !== 1'b0) fail("alloc_wait: the next descriptor is not held back");
+
+    // Free exactly one slot, then stop the R channel
+    report("alloc_wait: one chunk leaves, then axi_rready stays low");
+    rready_permille = 1000;
+    chan[0].hold    = 0;
+    while (model.ring_free(0) < 1) @(negedge aclk);
+    rready_permille = 0;
+    bursts = model.count[CNT_BURSTS];
+    wait_allocated(bursts + 1, 100, waited);
+    if (model.count[CNT_BURSTS] == bursts)
+      fail("alloc_wait: no allocation within 100 cycles of ring room for one chunk");
+    else report($sformatf("alloc_wait: allocated %0d cycles after room appeared", waited));
+    rready_permille = 1000;
+    wait_idle(4000, "alloc_wait, ring room");
+
+    // Make every context live at once
+    report($sformatf("alloc_wait: %0d one-chunk bursts hold every context", model.contexts));
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    for (int i = 0; i < model.contexts; i++) send(directed(8'(i), 2, i % 2 == 1 ? '1 : '0, ORDER_FORWARD));
+    send(directed(8'hA5, 2, '1, ORDER_FORWARD));
+    bursts = model.count[CNT_BURSTS];
+    wait_allocated(bursts + model.contexts, 4000, waited);
+    wait_cycles(100);
+    if (model.live != model.contexts)
+      fail($sformatf("alloc_wait: %0d bursts live, expected %0d", model.live, model.contexts));
+    expect_register(ADDR_STATUS, status_value(), "STATUS with every context live");
+    report("alloc_wait: one burst on channel 1 completes");
+    chan[1].budget = 1;
+    chan[1].hold   = 0;
+    wait_allocated(bursts + model.contexts + 1, 400, waited);
+    if (model.count[CNT_BURSTS] < bursts + model.contexts + 1)
+      fail("alloc_wait: no allocation after a context was freed");
+    wait_cycles(20);
+    expect_register(ADDR_STATUS, status_value(), "STATUS after one context was reused");
+    chan[1].budget = -1;
+    chan[0].hold   = 0;
+    wait_idle(6000, "alloc_wait, contexts");
+    check_counters("alloc_wait");
+  endtask
+
+  // Register map, reset values and the CONTROL bits
+  task automatic test_registers();
+    int        waited;
+    bit [31:0] bypass_before;
+    bit [31:0] bypass_after;
+    longint    bursts;
+
+    report("registers: reset values");
+    expect_register(ADDR_IDENT, IDENT_BUILT, "IDENT (as built, 64 contexts)");
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+    expect_register(ADDR_STATUS, status_value(), "STATUS");
+    for (int a = 4; a <= 9; a++) expect_register(6'(a), 32'h0, $sformatf("counter 0x%02h", a));
+
+    report("registers: CONTROL bits, read-only and unused addresses");
+    write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
+    write_register(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL");
+    write_register(ADDR_CONTROL, 32'h1);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+    write_register(ADDR_IDENT, 32'h0);
+    write_register(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int a = 4; a <= 9; a++) write_register(6'(a), 32'h1234_5678);
+    expect_register(ADDR_IDENT, model.ident_value(), "IDENT after a write");
+    expect_register(ADDR_STATUS, status_value(), "STATUS after a write");
+    for (int a = 4; a <= 9; a++) expect_register(6'(a), 32'h0, $sformatf("counter 0x%02h after a write", a));
+    begin
+      bit [5:0] unused_addr[5];
+      unused_addr = '{6'h03, 6'h0A, 6'h10, 6'h21, 6'h3F};
+      foreach (unused_addr[i]) begin
+        write_register(unused_addr[i], 32'hA5A5_A5A5);
+        expect_register(unused_addr[i], 32'h0, $sformatf("unused address 0x%02h", unused_addr[i]));
+      end
+    end
+
+    // Read STATUS with live bursts, and the counters while traffic runs
+    report("registers: STATUS with live bursts, counters during traffic");
+    set_channels(6, 20, 4, 0);
+    chan[0].hold = 1;
+    chan[1].hold = 1;
+    for (int i = 0; i < 5; i++) send(directed(8'(16 * i + 3), 4, interleaved_map(i % 2 == 1), ORDER_ANY));
+    wait_allocated(5, 400, waited);
+    wait_cycles(10);
+    expect_register(ADDR_STATUS, status_value(), "STATUS with five live bursts");
+    chan[0].hold    = 0;
+    chan[1].hold    = 0;
+    rready_permille = 900;
+    gen_order       = -1;
+    feed_left       = 300;
+    desc_enable     = 1;
+    repeat (6) begin
+      wait_cycles(150);
+      for (int i = 0; i < COUNTERS; i++)
+        if (i != CNT_BYPASS) expect_counter(i, 0);
+    end
+    feed_left = 0;
+    wait_idle(8000, "registers, traffic");
+    check_counters("registers");
+
+    // Hold allocation
+    report("registers: allocation hold");
+    write_register(ADDR_CONTROL, 32'h3);
+    bursts = model.count[CNT_BURSTS];
+    for (int i = 0; i < 3; i++) send(directed(8'(i + 7), 6, random_map(), ORDER_ANY));
+    wait_cycles(200);
+    if (model.count[CNT_BURSTS] != bursts) fail("registers: allocation went on under the hold");
+    if (model.waiting.size() != 1) fail("registers: the held descriptor is not in the input register");
+    expect_register(ADDR_STATUS, status_value(), "STATUS under the allocation hold");
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_idle(2000, "registers, hold released");
+
+    // Disable the bypass, so every beat comes from its slice
+    report("registers: bypass disabled");
+    set_channels(6, 6, 1, 0);
+    rready_permille = 1000;
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_cycles(8);
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_before);
+    for (int i = 0; i < 12; i++) begin
+      send(directed(8'(i), 8, interleaved_map(i % 2 == 1), ORDER_FORWARD));
+      wait_idle(400, "registers, no bypass");
+    end
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_after);
+    if (bypass_after != bypass_before)
+      fail($sformatf("BYPASS_BEATS rose from %0d to %0d with the bypass disabled", bypass_before, bypass_after));
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_cycles(8);
+    for (int i = 0; i < 12; i++) begin
+      send(directed(8'(i), 8, interleaved_map(i % 2 == 1), ORDER_FORWARD));
+      wait_idle(400, "registers, bypass");
+    end
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_before);
+    if (bypass_before == bypass_after) fail("BYPASS_BEATS did not count in-order beats with the bypass enabled");
+    check_counters("registers, bypass");
+  endtask
+
+  // Directed bypass and slice latencies without contention
+  task automatic test_latency();
+    rrm_desc cases[$];
+    bit [31:0] bypass_before;
+    bit [31:0] bypass_after;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    wait_cycles(20);
+    model.latency_armed = 1;
+
+    cases.push_back(directed(8'h01, 2, '0, ORDER_FORWARD));
+    cases.push_back(directed(8'h02, 2, '1, ORDER_FORWARD));
+    cases.push_back(directed(8'h03, 1, '0, ORDER_FORWARD));
+    cases.push_back(directed(8'h04, 8, interleaved_map(0), ORDER_FORWARD));
+    cases.push_back(directed(8'h05, 6, '0, ORDER_FIRST_LAST));
+    cases.push_back(directed(8'h06, 16, '1, ORDER_FIRST_LAST));
+    cases.push_back(directed(8'h07, 5, '0, ORDER_REVERSE));
+    cases.push_back(directed(8'h08, 64, interleaved_map(0), ORDER_FIRST_LAST));
+    cases.push_back(directed(8'h09, 32, '1, ORDER_PAIRS));
+
+    report("latency: bypass enabled");
+    model.bypass_enabled = 1;
+    foreach (cases[i]) begin
+      send(cases[i]);
+      wait_idle(600, $sformatf("latency case %0d", i));
+    end
+
+    report("latency: bypass disabled");
+    write_register(ADDR_CONTROL, 32'h0);
+    wait_cycles(8);
+    model.bypass_enabled = 0;
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_before);
+    foreach (cases[i]) begin
+      send(cases[i]);
+      wait_idle(600, $sformatf("latency case %0d without bypass", i));
+    end
+    read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_after);
+    if (bypass_after != bypass_before) fail("BYPASS_BEATS counted with the bypass disabled");
+    model.latency_armed = 0;
+    report($sformatf("latency: %0d beats checked against the bypass limit, %0d against the slice limit",
+                     model.bypass_checks, model.slice_checks));
+    report($sformatf("latency: least margin %0d cycles", model.least_margin));
+    if (model.bypass_checks == 0 || model.slice_checks == 0) fail("latency: a limit was never checked");
+    check_counters("latency");
+  endtask
+
+  // Constrained-random mix
+  task automatic test_random();
+    int rounds;
+    rounds = 12;
+    gen_ids = '{};
+    for (int round = 0; round < rounds; round++) begin
+      int lat_min;
+      int lat_max;
+      int window;
+      int gap;
+      lat_min = urange(2, 30);
+      lat_max = lat_min + urange(0, 60);
+      window  = urange(1, 16);
+      gap     = urange(0, 300);
+      set_channels(lat_min, lat_max, window, gap);
+      gen_beats          = '{};
+      gen_map_kind       = urange(MAP_RANDOM, MAP_MIXED);
+      gen_order          = -1;
+      gen_error_permille = chance(500) ? 0 : urange(1, 80);
+      gen_delay_max      = chance(500) ? 0 : urange(1, 40);
+      desc_gap_permille  = chance(500) ? 0 : urange(100, 800);
+      rready_pattern.delete();
+      rready_index = 0;
+      rready_left  = 0;
+      case (urange(0, 3))
+        0: rready_permille = 1000;
+        1: rready_permille = urange(300, 1000);
+        2: rready_permille = urange(50, 300);
+        default: begin
+          rready_pattern.push_back(urange(1, 40));
+          rready_pattern.push_back(-urange(1, 40));
+          rready_pattern.push_back(urange(1, 10));
+          rready_pattern.push_back(-urange(1, 5));
+        end
+      endcase
+      report($sformatf("random: round %0d, latency %0d..%0d, window %0d, gap %0d, map kind %0d, errors %0d, rready %0d",
+                       round, chan[0].latency_min, chan[0].latency_max, chan[0].window,
+                       chan[0].gap_permille, gen_map_kind, gen_error_permille, rready_permille));
+      feed_left   = -1;
+      desc_enable = 1;
+      wait_cycles(700);
+      if (urange(0, 2) == 0) begin
+        write_register(ADDR_CONTROL, 32'h3);
+        wait_cycles(urange(20, 200));
+        write_register(ADDR_CONTROL, chance(500) ? 32'h1 : 32'h0);
+      end else if (chance(500)) begin
+        write_register(ADDR_CONTROL, chance(500) ? 32'h1 : 32'h0);
+      end
+      wait_cycles(700);
+      for (int i = 0; i < COUNTERS; i++)
+        if (i != CNT_BYPASS) expect_counter(i, 0);
+
+      // Reset one part of the block now and then
+      case (urange(0, 5))
+        0, 1: begin
+          int ch;
+          ch = urange(0, 1);
+          report($sformatf("random: reset of channel %0d", ch));
+          quiesce_descriptors("random");
+          stray_enable[ch] = 1;
+          pulse_channel_reset(ch, urange(4, 16));
+          while (dfi_cycle < dfi_rise[ch] + 3) @(negedge aclk);
+        end
+        2: begin
+          report("random: aresetn");
+          pulse_aresetn(urange(8, 40));
+          while (cycle < areset_rise + 2) @(negedge aclk);
+          resume_controllers();
+          desc_enable = 1;
+        end
+        3: begin
+          report("random: reg_rst_n");
+          pulse_reg_reset(urange(4, 8));
+        end
+        default: ;
+      endcase
+    end
+    feed_left = 0;
+    rready_pattern.delete();
+    rready_permille   = 1000;
+    desc_gap_permille = 0;
+    wait_idle(20000, "random");
+    check_counters("random");
+  endtask
+
+  // Run one test
+
+  initial begin : run
+    longint unsigned seed;
+    #0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    report($sformatf("test %s, seed %0d", test_name, seed));
+    case (test_name)
+      "workload":     watchdog_cycles = 30000;
+      "random":       watchdog_cycles = 80000;
+      default:        watchdog_cycles = 50000;
+    endcase
+    initial_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "alternate":    test_alternate();
+      "backpressure": test_backpressure();
+      "odd_wrap":     test_odd_wrap();
+      "errors":       test_errors();
+      "reset_aclk":   test_reset_aclk();
+      "reset_dfi":    test_reset_dfi();
+      "reset_reg":    test_reset_reg();
+      "alloc_wait":   test_alloc_wait();
+      "registers":    test_registers();
+      "latency":      test_latency();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(20);
+    report($sformatf("%s: %0d beats, %0d bursts in %0d cycles", test_name, model.count[CNT_BEATS],
+                     model.count[CNT_BURSTS], cycle));
+    if (errors != 0) stop_run($sformatf("%0d errors", errors));
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
