@@ -20,6 +20,7 @@ package rrm_agent_pkg;
     order_e    order;
     bit [63:0] error_halves;
     int        issue_delay;
+    bit        park;
 
     // The fields are set by a method, because constructor arguments can
     // arrive corrupted in Verilator 5.046
@@ -30,6 +31,7 @@ package rrm_agent_pkg;
       this.order        = order;
       this.error_halves = '0;
       this.issue_delay  = 0;
+      this.park         = 0;
     endfunction
   endclass
 
@@ -42,6 +44,7 @@ package rrm_agent_pkg;
     bit [255:0] data[2];
     bit         error[2];
     bit         upper_only;
+    bit         parked;
     longint     release_cycle;
     longint     ready_cycle;
 
@@ -55,6 +58,7 @@ package rrm_agent_pkg;
       this.data[1]       = random_data();
       this.error         = '{0, 0};
       this.upper_only    = 0;
+      this.parked        = 0;
       this.release_cycle = 0;
       this.ready_cycle   = 0;
     endfunction
@@ -137,6 +141,14 @@ package rrm_agent_pkg;
       pool.push_back(r);
     endfunction
 
+    // Let parked reads of one context return, or of every context when ctx is negative
+    function void unpark(int ctx);
+      foreach (splitter[i])
+        if (ctx < 0 || splitter[i].ctx == ctx) splitter[i].parked = 0;
+      foreach (pool[i])
+        if (ctx < 0 || pool[i].ctx == ctx) pool[i].parked = 0;
+    endfunction
+
     // Reset the controller, losing every read it holds
     function void reset_controller();
       in_reset = 1;
@@ -155,13 +167,14 @@ package rrm_agent_pkg;
     endfunction
 
     // Return one of the oldest ready reads, so that the channel never idles
-    // while one is ready, and the oldest once it has waited too long
+    // while one is ready, and the oldest once it has waited too long. Parked
+    // reads stay in the pool until the test lets them go.
     function rrm_read pick();
       int      ready[$];
       int      chosen;
       rrm_read r;
       for (int i = 0; i < pool.size() && ready.size() < window; i++)
-        if (pool[i].ready_cycle <= cycle) ready.push_back(i);
+        if (pool[i].ready_cycle <= cycle && !pool[i].parked) ready.push_back(i);
       if (ready.size() == 0) return null;
       chosen = pool[ready[0]].ready_cycle + age_limit < cycle ? ready[0] : ready[urange(0, ready.size() - 1)];
       r = pool[chosen];

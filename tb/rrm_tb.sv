@@ -237,6 +237,11 @@ module rrm_tb;
   bit [31:0]    control_next;
   longint       ack_rise_cycle;
 
+  // R handshakes since the test last cleared the count
+  longint       accept_first;
+  longint       accept_last;
+  longint       accept_count;
+
   // Throughput window
   bit           measuring;
   longint       measure_beats;
@@ -357,6 +362,9 @@ module rrm_tb;
     measure_beats      = 0;
     measure_ready      = 0;
     measure_starved    = 0;
+    accept_first       = 0;
+    accept_last        = 0;
+    accept_count       = 0;
   end
 
   // Port checks and bench models, all in one process on aclk
@@ -396,6 +404,9 @@ module rrm_tb;
     end
     if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
       model.r_accept(axi_rdata, axi_rid, axi_rresp, axi_rlast);
+      if (accept_count == 0) accept_first = cycle;
+      accept_last = cycle;
+      accept_count++;
       if (measuring) measure_beats++;
     end
     if (measuring && axi_rready === 1'b1) measure_ready++;
@@ -423,6 +434,7 @@ module rrm_tb;
       r.error[0]      = d.error_halves[2 * k];
       r.error[1]      = d.error_halves[2 * k + 1];
       r.release_cycle = cycle + longint'(d.issue_delay);
+      r.parked        = d.park;
       chan[ch].splitter.push_back(r);
     end
   endfunction
@@ -917,6 +929,37 @@ module rrm_tb;
     return d;
   endfunction
 
+  // Hold the reads of a burst in the controllers until unpark() lets them go
+  function automatic rrm_desc parked(bit [7:0] id, int beats, bit [31:0] map);
+    rrm_desc d;
+    d = directed(id, beats, map, ORDER_FORWARD);
+    d.park = 1;
+    return d;
+  endfunction
+
+  function automatic void unpark(int ctx);
+    chan[0].unpark(ctx);
+    chan[1].unpark(ctx);
+  endfunction
+
+  function automatic bit burst_arrived(rrm_burst b);
+    for (int beat = 0; beat < b.beats; beat++)
+      if (!b.arrived[beat]) return 0;
+    return 1;
+  endfunction
+
+  // Wait until the model counts enough deliverable beats and no descriptor is left to send
+  task automatic wait_deliverable(input int beats, input int limit, input string when);
+    int waited;
+    waited = 0;
+    while ((model.waiting_beats() < beats || desc_queue.size() > 0 || desc_current != null) && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (model.waiting_beats() < beats)
+      fail($sformatf("%s: %0d of %0d beats deliverable after %0d cycles", when, model.waiting_beats(), beats, limit));
+  endtask
+
   function automatic bit traffic_idle();
     return model.idle() && desc_queue.size() == 0 && desc_current == null && feed_left == 0
            && desc_accepted.size() == 0 && chan[0].empty() && chan[1].empty();
@@ -1032,7 +1075,29 @@ module rrm_tb;
     desc_enable = 1;
     wait_idle(20000, "backpressure");
     rready_pattern.delete();
+    drain_queues();
     check_counters("backpressure");
+  endtask
+
+  // Drain a backlog of four 8-beat bursts from each queue in turn. Once every
+  // beat is deliverable and axi_rready stays high, the block must send one
+  // beat in every cycle, as it does at full rate.
+  task automatic drain_queues();
+    set_channels(4, 4, 1, 0);
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      rready_permille = 0;
+      for (int i = 0; i < 4; i++)
+        send(directed(8'({i[3:0], queue[3:0]}), 8, interleaved_map(i % 2 == 1), ORDER_REVERSE));
+      wait_deliverable(32, 2000, $sformatf("backpressure, queue %0d", queue));
+      accept_count    = 0;
+      rready_permille = 1000;
+      wait_idle(400, $sformatf("backpressure, queue %0d drain", queue));
+      report($sformatf("backpressure: queue %0d sent %0d beats in %0d cycles", queue, accept_count,
+                       accept_last - accept_first + 1));
+      if (accept_count != 32 || accept_last - accept_first != 31)
+        fail($sformatf("queue %0d drained %0d deliverable beats in %0d cycles, expected 32 in 32", queue,
+                       accept_count, accept_last - accept_first + 1));
+    end
   endtask
 
   // Odd bursts that wrap both slot rings several times
@@ -1310,7 +1375,81 @@ module rrm_tb;
     chan[1].budget = -1;
     chan[0].hold   = 0;
     wait_idle(6000, "alloc_wait, contexts");
+    sweep_contexts();
     check_counters("alloc_wait");
+  endtask
+
+  // Give each context a 64-beat burst that waits behind a parked head of
+  // queue 9, and return all its chunks, in reverse, before the next one is
+  // allocated. The block picks the contexts, so the plan assumes the lowest
+  // free one, and the report counts the contexts actually reached.
+  task automatic sweep_contexts();
+    bit     reached[MAX_CONTEXTS];
+    int     first;
+    int     waited;
+    int     total;
+    longint bursts;
+
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    foreach (reached[i]) reached[i] = 0;
+    first = 0;
+    while (first < model.contexts) begin
+      int count;
+      int next;
+      count = first < 2 || first > 32 ? 2 : 3;
+      if (first + count > model.contexts) count = model.contexts - first;
+      report($sformatf("alloc_wait: long bursts for contexts %0d to %0d", first, first + count - 1));
+      bursts = model.count[CNT_BURSTS];
+
+      // Fill the contexts below with one-chunk bursts. The lowest two are
+      // taken by queue 6 and then freed, so that queue 9 can reuse them.
+      if (first < 2) begin
+        send(parked(8'h06, 2, '0));
+        send(parked(8'h16, 2, '1));
+        send(parked(8'h09, 2, '0));
+        send(directed(8'h19, 2, '1, ORDER_FORWARD));
+        wait_allocated(bursts + 4, 400, waited);
+        foreach (model.order[6][i]) unpark(model.order[6][i].ctx);
+        waited = 0;
+        while (model.order[6].size() > 0 && waited < 400) begin
+          @(negedge aclk);
+          waited++;
+        end
+      end else begin
+        send(parked(8'h09, 2, '0));
+        for (int i = 1; i < first; i++) send(directed(8'({i[3:0], 4'h9}), 2, i % 2 == 1 ? '1 : '0, ORDER_FORWARD));
+        wait_allocated(bursts + first, 4000, waited);
+      end
+
+      // Queue the long bursts one at a time
+      for (int i = 0; i < count; i++) begin
+        rrm_burst b;
+        bursts = model.count[CNT_BURSTS];
+        send(directed(8'h39, 64, interleaved_map((first + i) % 2 == 1), ORDER_REVERSE));
+        wait_allocated(bursts + 1, 400, waited);
+        if (model.count[CNT_BURSTS] == bursts) begin
+          fail("alloc_wait: a long burst was not allocated");
+          break;
+        end
+        b = model.order[9][model.order[9].size() - 1];
+        waited = 0;
+        while (!burst_arrived(b) && waited < 400) begin
+          @(negedge aclk);
+          waited++;
+        end
+        reached[b.ctx] = 1;
+      end
+      unpark(-1);
+      wait_idle(4000, $sformatf("alloc_wait, contexts %0d up", first));
+
+      next = first;
+      while (next < model.contexts && reached[next]) next++;
+      first = next > first ? next : first + count;
+    end
+    total = 0;
+    foreach (reached[i]) total += reached[i];
+    report($sformatf("alloc_wait: %0d of %0d contexts held a long burst behind a parked head", total, model.contexts));
   endtask
 
   // Register map, reset values and the CONTROL bits
