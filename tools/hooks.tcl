@@ -1,0 +1,11 @@
+# Router options for the flow scripts
+
+# The tree builder spends skew on timing unless a limit bounds it.
+set CTS_TOOL_ARGS [list -max_skew $CTS_MAX_SKEW]
+
+# Hold repair names each buffer it adds holdN.
+set HOLD_BUFFER_NAMES {^hold[0-9]+$}
+
+# Have wire estimates foretell extraction
+# Clock wires came out of extraction 20 ps faster or slower than the plain estimates.
+proc use_extraction_rules {rules} { set_extraction_rules_file $rules }
