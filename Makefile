@@ -40,8 +40,9 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan_swap global_place place image ci-flow check-constraints check-floorplan \
-        check-constraints-bad check-placed check-floorplan-bad versions clean
+.PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-quick handoff \
+        ci-flow check-constraints check-floorplan check-constraints-bad check-placed check-floorplan-bad \
+        check-markers-bad versions clean
 
 synth:
 	@mkdir -p $(BUILD)/reports
@@ -72,6 +73,70 @@ place: global_place
 image: place
 	$(call stage,image,$(BUILD)/6_dpl.def flow/image.tcl flow/shrink_image.py,\
 	    $(PICTURE) flow/image.tcl && python3 flow/shrink_image.py $(BUILD)/placed.ppm doc/images/placed.png,doc/images/placed.png)
+
+# Clock trees and the repair behind them
+# Both modes are timed at every corner from here on, so the views' other corners count too.
+CORNER_LIBS := $(ADDITIONAL_LIBS:_SS.lib=_TT.lib) $(ADDITIONAL_LIBS:_SS.lib=_FF.lib)
+TIMED := flow/scenes.tcl flow/clock_trees.tcl flow/reports.tcl tools/hooks.tcl $(LAYOUT_COMMON) $(CORNER_LIBS) $(CONSTRAINTS)
+
+cts: place
+	$(call stage,cts,$(BUILD)/6_dpl.def flow/cts.tcl flow/timing_setup.tcl $(TIMED),\
+	    $(LAYOUT) flow/cts.tcl,$(BUILD)/6_1_cts.odb)
+	$(call stage,cts_repair,$(BUILD)/6_1_cts.def flow/cts_repair.tcl $(TIMED),\
+	    $(LAYOUT) flow/cts_repair.tcl,$(BUILD)/6_2_repaired.odb)
+
+route: cts
+	$(call stage,global_route,$(BUILD)/6_2_repaired.def flow/global_route.tcl $(TIMED),\
+	    $(LAYOUT) flow/global_route.tcl,$(BUILD)/6_3_grt.odb)
+	$(call stage,detail_route,$(BUILD)/6_3_grt.def flow/detail_route.tcl $(TIMED),\
+	    $(LAYOUT) flow/detail_route.tcl,$(BUILD)/6_4_route.odb $(BUILD)/6_4_route.spef)
+	$(call stage,eco,$(BUILD)/6_4_route.def $(BUILD)/6_4_route.spef flow/eco.tcl $(TIMED),\
+	    $(LAYOUT) flow/eco.tcl,$(BUILD)/6_5_eco.odb)
+
+# Fill, final checks and the picture of the routed layout
+final: route
+	$(call stage,finish,$(BUILD)/6_5_eco.def flow/finish.tcl flow/reports.tcl $(LAYOUT_COMMON),\
+	    $(LAYOUT) flow/finish.tcl,$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v)
+	$(call stage,final_report,$(BUILD)/6_final.def flow/final_report.tcl $(TIMED),\
+	    $(LAYOUT) flow/final_report.tcl,$(REPORTS_DIR)/final_timing.rpt)
+	$(call stage,routed_image,$(BUILD)/6_final.def flow/routed_image.tcl flow/shrink_image.py,\
+	    $(PICTURE) flow/routed_image.tcl && python3 flow/shrink_image.py --script flow/routed_image.tcl \
+	    $(BUILD)/routed.ppm doc/images/routed.png,doc/images/routed.png)
+
+# GDS with the platform's cells; the SRAMs stay black boxes
+GDS_ENV = GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$(BUILD)/6_final.def GDS_OUT=$(BUILD)/6_final.gds GDS_TOP=$(DESIGN) \
+    GDS_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)" \
+    GDS_CELLS="$(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+    GDS_BLACK_BOXES="$(basename $(notdir $(ADDITIONAL_LEFS)))"
+
+gds: final
+	$(call stage,gds,$(BUILD)/6_final.def flow/merge_gds.py $(ADDITIONAL_LEFS),\
+	    $(GDS_ENV) $(GDS_MERGE),$(BUILD)/6_final.gds)
+
+# Sign-off
+# A whole run takes over 20 minutes and up to 36 GB: start it alone, in the background.
+signoff: gds
+	@mkdir -p $(LOGS)
+	@echo "signoff: running, log in $(LOGS)/signoff.log"
+	$(SIGNOFF) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
+
+signoff-quick: gds
+	@mkdir -p $(LOGS)
+	$(SIGNOFF) --only slack,electrical,clocks --out build/signoff/quick > $(LOGS)/signoff_quick.log 2>&1; \
+	    status=$$?; tail -3 $(LOGS)/signoff_quick.log; exit $$status
+
+# Hand-off views, one timing session a corner
+HANDOFF := $(BUILD)/handoff
+
+HANDOFF_INPUTS := $(BUILD)/6_final.def flow/handoff.tcl $(LAYOUT_COMMON) $(CORNER_LIBS) $(CONSTRAINTS)
+HANDOFF_VIEWS = LIBERTY_CORNER=$(1) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+
+handoff: gds
+	$(call stage,handoff_SS,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,SS),$(HANDOFF)/rrm_SS.lib $(HANDOFF)/rrm.lef)
+	$(call stage,handoff_TT,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,TT),$(HANDOFF)/rrm_TT.lib)
+	$(call stage,handoff_FF,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,FF),$(HANDOFF)/rrm_FF.lib)
+	@cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/scan_chains.txt $(HANDOFF)/
+	@echo "handoff: $$(ls $(HANDOFF) | tr '\n' ' ')"
 
 # Gates for continuous integration
 CHECK_CONSTRAINTS := $(BUILD)/5_gpl.def flow/check_constraints.tcl tools/strict.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)
@@ -116,7 +181,18 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: FAILED, the expected misses were not reported"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
 
-ci-flow: check-constraints check-constraints-bad check-floorplan check-floorplan-bad
+# A router report with a marker in it must stop the layout checks.
+check-markers-bad:
+	@mkdir -p $(LOGS)
+	@echo "check-markers-bad: tests/cases/route_drc_bad.rpt must be refused"
+	@if tclsh <(echo 'source flow/reports.tcl; check_markers check-markers-bad tests/cases/route_drc_bad.rpt') \
+	        > $(LOGS)/check_markers_bad.log 2>&1; then \
+	    echo "check-markers-bad: FAILED, the check passed a report with markers"; exit 1; fi
+	@grep -q "the router left 2 markers" $(LOGS)/check_markers_bad.log || \
+	    { echo "check-markers-bad: FAILED, the check stopped for another reason"; exit 1; }
+	@echo "check-markers-bad: refused as expected"
+
+ci-flow: check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-markers-bad
 	@echo "ci-flow: passed"
 
 versions:
@@ -124,3 +200,15 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# Equivalence, own checks and protocol models
+include tools/equiv.mk
+include tools/checks.mk
+-include model/model.mk
+
+# Test command
+# Sign-off of lock, design, bench and mutants, the flow through global placement with its
+# checks, equivalence of the placed netlist, the early sign-off and the flavour share.
+.PHONY: ci
+ci:
+	scripts/ci.sh

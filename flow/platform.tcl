@@ -7,12 +7,19 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 
-# Read slow-corner Liberty
-foreach vt {LVT SLVT RVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+# Liberty of one corner, cells and macros
+proc corner_libraries {corner} {
+    set libraries {}
+    foreach vt {LVT SLVT RVT} {
+        foreach {group stamp} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
+            lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$stamp
+        }
+    }
+    foreach lib $::env(ADDITIONAL_LIBS) { lappend libraries [regsub {_SS\.lib$} $lib _$corner.lib] }
+    return $libraries
 }
-foreach lib $::env(ADDITIONAL_LIBS) { read_liberty $lib }
+
+# Read the Liberty of one corner
+# Flow stages read the slow corner, and add the others as timing scenes where they need them.
+set liberty_corner [expr {[info exists ::env(LIBERTY_CORNER)] ? $::env(LIBERTY_CORNER) : "SS"}]
+foreach lib [corner_libraries $liberty_corner] { read_liberty $lib }

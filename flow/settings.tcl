@@ -24,9 +24,12 @@ set MIN_CLK_ROUTING_LAYER M4
 set PDN_LAYERS {M8 M9}
 
 # Power grid
+# The mesh and the rail straps are twice as dense as at first, for a static drop under 3%.
 set PDN_STRAP_WIDTH 1.6
-set PDN_STRAP_PITCH 21.6
-set PDN_RAIL_STRAP_PITCH 10.8
+set PDN_STRAP_PITCH 10.8
+set PDN_RAIL_STRAP_PITCH 5.4
+# Rows of cuts in a stack onto the mesh; more would leave M6 pieces taller than 640 nm
+set PDN_STACK_ROWS 5
 
 # Scan
 # The reset synchronisers stay plain flops, off the chains.
@@ -36,3 +39,50 @@ set SCAN_EXCLUDE {u_*_reset_sync*}
 # Placement
 set PLACE_DENSITY 0.62
 set PORT_BUFFER BUFx2_ASAP7_75t_L
+
+# Clock trees
+set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_BUFFERS {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set CTS_MAX_SKEW 55
+set CTS_PORT_BUFFER BUFx4_ASAP7_75t_L
+set CTS_MACRO_BUFFER BUFx8_ASAP7_75t_L
+set CTS_SPINE_BUFFER BUFx12f_ASAP7_75t_L
+set CTS_PAD_BUFFER BUFx4_ASAP7_75t_L
+set CTS_PAD_SIZES {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+# The first padding pass stops this far short of its aim, in ps
+set CTS_PAD_STEP 25
+set CTS_SCAN_BUFFER BUFx12f_ASAP7_75t_L
+# Longest gap between the buffers of a scan clock branch, in um
+set CTS_SCAN_SPACING 100
+# Slice write clocks lead their capture registers by this much at SS, in ps
+set CTS_WRITE_TAP 30
+
+# Timing modes
+set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}
+set TIMING_CORNERS {SS TT FF}
+
+# Repair after the clock trees
+# Setup is repaired to this slack in ps at SS, and hold at every corner and in both modes.
+set SETUP_MARGIN 15
+set HOLD_MARGIN 5
+# Hold buffers may take up to this share of the standard-cell area, in percent
+set HOLD_AREA_SHARE 8
+
+# Global route
+# The platform's own reduction of every routing layer's capacity
+set ROUTING_LAYER_ADJUSTMENT 0.25
+# Rounds against overflow; given, they also keep the router from stopping at one last edge
+set ROUTING_ITERATIONS 100
+
+# Clock balance on the routed wires
+# A scan clock branch is padded where its tree leads the latest by more than ECO_CLOCK_LEAD ps
+# in ECO_SCENE.
+set ECO_SCENE shift_SS
+set ECO_CLOCK_LEAD 10
+
+# Fill
+# The filler must match the threshold flavour of its neighbours, so all three are given.
+set FILL_CELLS {}
+foreach vt {L SL R} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend FILL_CELLS ${cell}_ASAP7_75t_$vt }
+}

@@ -1,6 +1,9 @@
 include = "signoff/rrm.limits.toml"
 design = "design.json"
 
+# The dfi clocks are aclk divided by two from the same PLL, edge-aligned at the ports
+related_clocks = [["aclk", "dfi_clk0", "dfi_clk1"]]
+
 [files]
 synth = "build/rrm/1_synth.v"
 def = "build/rrm/6_final.def"
@@ -53,8 +56,32 @@ what = "constant_output"
 names = ["axi_rresp[0]"]
 reason = "the block returns only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of RRESP is always 0"
 
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[2]", "csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "CONTROL is the only writable register and holds bits 1:0, so the other bits of a write are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis; functional mode holds scan_en low"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["aresetn", "reg_rst_n", "dfi_rst0_n", "dfi_rst1_n"]
+to = ["u_aclk_reset_sync.stage1", "u_reg_reset_sync.stage1", "u_dfi0_reset_sync.stage1", "u_dfi0_reset_sync_a.stage1", "u_dfi1_reset_sync.stage1", "u_dfi1_reset_sync_a.stage1"]
+reason = "each raw reset is sampled by the two-flop synchronisers of the clocks it resets, which assert and release on clock edges"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["dfi_rst0_n", "dfi_rst1_n"]
+reason = "the raw reset reaches the ingress flops only through the test-mode bypass of its synchroniser, which test_mode = 0 holds off in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request", "u_csr.request_address", "u_csr.control", "u_csr.answer", "u_csr.answer_data"]
+reason = "register-port handshake between reg_clk and aclk; the address and read word are held a cycle before their request or answer and pass two-flop synchronisers"

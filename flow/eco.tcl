@@ -1,0 +1,68 @@
+# Clock balance ECO of rrm
+
+source flow/settings.tcl
+source $::env(TOOL_HOOKS)
+source flow/platform.tcl
+source flow/clock_trees.tcl
+source flow/reports.tcl
+read_db $::env(RESULTS_DIR)/6_4_route.odb
+source flow/scenes.tcl
+set block [ord::get_db_block]
+set muxes [clock_muxes]
+
+# Measure the trees on the extracted wires
+read_spef $::env(RESULTS_DIR)/6_4_route.spef
+read_mode_constraints
+set_mode func
+set groups [crossing_groups]
+set own_groups [dict create aclk [lsort -unique [concat {*}[lmap group [dict values $groups] { lindex $group 1 }]]]]
+dict for {tree group} $groups { dict set own_groups $tree [lindex $group 0] }
+set routed [dict map {tree pins} $own_groups { mean_arrival $pins $ECO_SCENE }]
+set latest [tcl::mathfunc::max {*}[dict values $routed]]
+
+# Pad the early scan clock branches
+# Routed scan branches came out up to 20 ps off their estimates. Pads are sized on estimates,
+# for the lead that extraction shows.
+global_route -start_incremental
+set fixed [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+foreach inst $fixed { $inst setPlacementStatus LOCKED }
+estimate_parasitics -placement
+set ::clock_pads {}
+dict for {tree pins} $own_groups {
+    set lead [expr {$latest - [dict get $routed $tree]}]
+    if {$lead < $ECO_CLOCK_LEAD} continue
+    set mux [dict get $muxes $tree]
+    set scan_inputs [lmap iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set driver [[[$iterm getNet] getFirstOutput] getInst]
+        if {[string match clkbuf_scan* [$driver getName]] || [string match clkpad* [$driver getName]]} {
+            format %s/%s [$mux getName] [[$iterm getMTerm] getName]
+        } else continue
+    }]
+    set measure [list mean_arrival $pins $ECO_SCENE]
+    set pads [pad_to [list -load_pins $scan_inputs] [microns {*}[$mux getLocation]] $measure [expr {[{*}$measure] + $lead}]]
+    puts [format "eco: %s led by %.1f ps in shift mode, %d pads" $tree $lead $pads]
+}
+
+# Place and route the pads
+detailed_placement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+foreach pad $::clock_pads {
+    foreach iterm [$pad getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} { odb::dbWire_destroy [[$iterm getNet] getWire] }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+check_markers eco $::env(REPORTS_DIR)/eco_drc.rpt
+
+write_db $::env(RESULTS_DIR)/6_5_eco.odb
+write_def $::env(RESULTS_DIR)/6_5_eco.def
+
+# Report on the extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/6_5_eco.spef
+read_spef $::env(RESULTS_DIR)/6_5_eco.spef
+report_scene_slack eco
+set_mode func
+report_clock_trees $groups $::env(REPORTS_DIR)/clock_trees_eco.rpt

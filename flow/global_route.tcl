@@ -1,0 +1,36 @@
+# Global route of rrm
+
+source flow/settings.tcl
+source $::env(TOOL_HOOKS)
+source flow/platform.tcl
+source flow/reports.tcl
+read_db $::env(RESULTS_DIR)/6_2_repaired.odb
+source flow/scenes.tcl
+
+# Route on a grid
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+global_route -congestion_iterations $ROUTING_ITERATIONS -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# Time on the routes
+estimate_parasitics -global_routing
+read_mode_constraints
+report_scene_slack "global_route: routed"
+
+# Repair on the routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_scene_slack "global_route: repaired"
+
+# Check antennas
+# ASAP7 has no antenna rules and no diode, so only metal bridges could cure a violation.
+set antennas [check_antennas]
+if {$antennas} { repair_antennas "" -jumper_only }
+
+write_db $::env(RESULTS_DIR)/6_3_grt.odb
+write_def $::env(RESULTS_DIR)/6_3_grt.def

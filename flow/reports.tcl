@@ -1,0 +1,97 @@
+# Layout checks and reports
+
+# Count the router's markers
+# A missing report fails as a marker would.
+proc check_markers {step report} {
+    if {![file exists $report]} { error "$step: no router report $report" }
+    set channel [open $report]
+    set markers [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "$step: $markers markers from the router"
+    if {$markers} { error "$step: the router left $markers markers, see $report" }
+}
+
+# Report the worst slack of every scene
+proc report_scene_slack {step} {
+    set lines [lmap scene [lmap scene [sta::scenes] { $scene name }] {
+        format "%-9s setup %8.1f ps  hold %8.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]
+    }]
+    foreach line $lines { puts "$step: $line" }
+    return $lines
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+# Sum the standard-cell area
+proc standard_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    return $area
+}
+
+# Follow buffers to the pins a net feeds
+proc loads_beyond {net} {
+    set found [$net getBTerms]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend found {*}[loads_beyond [output_net [$iterm getInst]]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+
+# Follow buffers and inverters back to a source
+proc source_beyond {net} {
+    if {[llength [$net getBTerms]]} { return [lindex [$net getBTerms] 0] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    if {[regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        return [source_beyond [[[$driver getInst] findITerm A] getNet]]
+    }
+    return $driver
+}
+
+# Sort hold buffers by what they serve
+# A crossing is a register path from another tree.
+proc report_hold_buffers {step buffers} {
+    set tree_of [dict create]
+    dict for {tree mux} [clock_muxes] {
+        foreach pin [clock_sinks [output_net $mux]] { dict set tree_of [lindex [split $pin /] 0] $tree }
+    }
+    set kinds [dict create port 0 macro 0 scan 0 crossing 0 tree 0]
+    set area 0.0
+    foreach buffer $buffers {
+        set area [expr {$area + [cell_area $buffer]}]
+        set load [lindex [loads_beyond [output_net $buffer]] 0]
+        set source [source_beyond [[$buffer findITerm A] getNet]]
+        set from [expr {$source eq "" || [string match *dbBTerm* $source] ? "" : [[$source getInst] getName]}]
+        if {[string match *dbBTerm* $load] || [string match *dbBTerm* $source]} {
+            dict incr kinds port
+        } elseif {[[[$load getInst] getMaster] isBlock]} {
+            dict incr kinds macro
+        } elseif {[[$load getMTerm] getName] eq "SI"} {
+            dict incr kinds scan
+        } elseif {[dict exists $tree_of $from] && [dict exists $tree_of [[$load getInst] getName]]
+                  && [dict get $tree_of $from] ne [dict get $tree_of [[$load getInst] getName]]} {
+            dict incr kinds crossing
+        } else {
+            dict incr kinds tree
+        }
+    }
+    set cells [standard_cell_area]
+    puts [format "%s: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+              $step [llength $buffers] $area [expr {100 * $area / $cells}] $cells]
+    puts "$step: hold buffers by what they serve: [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] {, }]"
+    if {$area > $::HOLD_AREA_SHARE / 100.0 * $cells} { error "$step: hold buffers exceed $::HOLD_AREA_SHARE% of the standard-cell area" }
+}

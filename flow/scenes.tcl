@@ -1,0 +1,27 @@
+# Timing scenes of both modes
+
+# Read the other corners
+foreach corner [lrange $TIMING_CORNERS 1 end] {
+    foreach lib [corner_libraries $corner] { read_liberty $lib }
+}
+
+# Make a scene of each mode and corner
+foreach {mode sdc} $TIMING_MODES { set_mode $mode }
+foreach {mode sdc} $TIMING_MODES {
+    foreach corner $TIMING_CORNERS { define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_dont_use $DONT_USE_CELLS
+
+# Read the constraints of every mode
+# Port budgets follow the mean clock arrival, so wires must be estimated or extracted first.
+proc read_mode_constraints {} {
+    set ::clock_tree_built 1
+    foreach {mode sdc} $::TIMING_MODES {
+        set_mode $mode
+        read_sdc $sdc
+        set_propagated_clock [all_clocks]
+    }
+}
