@@ -1,0 +1,542 @@
+Kranj-RRM plan
+==============
+
+Kranj-RRM merges the read returns of two LPDDR5X channels into one in-order
+AXI4 R stream. The address splitter cuts each AXI read burst into 64-byte
+chunks and spreads them over both channels, and the channel controllers
+return those chunks in whatever order their schedulers choose. The block
+parks the chunks in two slices of SRAM, restores AXI order per ID, and
+sends one 256-bit beat per ``aclk`` cycle. It is built in ASAP7 as one flat
+block named ``rrm``, with nine SRAM macros, at 1.067 GHz.
+
+This page is the specification of the implementation: units, pipeline,
+memories, clocks, floorplan and the derivation of the main sizes and
+margins. What is seen at the ports and registers is given in the interface
+specification, and the rules for the surrounding logic in the integration
+notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Descriptor ingest
+     - ``rrm_desc_ingest``
+     - ``aclk``
+     - Input register, context free list, one slot ring per slice, epoch
+       and pending logic, context store write
+   * - Context store
+     - ``rrm_context_store``
+     - ``aclk``
+     - One ``sram_128x64_1clk``: ID, beats, map and two base slots
+   * - Channel ingress (2)
+     - ``rrm_channel_ingress``
+     - ``dfi_clkN`` to ``aclk``
+     - Capture register, epoch check, slice write, hand-off registers
+   * - Slice (2)
+     - ``rrm_slice``
+     - write ``dfi_clkN``, read ``aclk``
+     - Four ``sram_128x64_2clk`` (64 bits each, address {slot, beat}),
+       one error flag per word in ``aclk`` flip-flops, read register
+   * - Completion tracker
+     - ``rrm_completion_tracker``
+     - ``aclk``
+     - ``OUTSTANDING`` rows of 32 arrival bits and two lost bits
+   * - Order queues
+     - ``rrm_order_queues``
+     - ``aclk``
+     - Sixteen linked lists of context indices, each with its head and
+       the entry behind it loaded in flip-flops
+   * - Beat selector
+     - ``rrm_beat_selector``
+     - ``aclk``
+     - Round-robin grant among the sixteen heads, five credits, bypass
+       delay registers, slice read address register
+   * - Output stage
+     - ``rrm_output_stage``
+     - ``aclk``
+     - Output register and four skid entries
+   * - Register block
+     - ``rrm_csr``
+     - ``reg_clk``, ``aclk``
+     - ``CONTROL``, counters, synchronised handshake
+   * - Wrappers
+     - ``rrm_clock_mux``, ``rrm_sync``, ``rrm_reset_sync``
+     -
+     - Clock muxes at the tree roots, synchronisers
+
+Clocks and crossings
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Tree
+   * - ``aclk``
+     - 937 ps
+     - Core flip-flops, eight slice read ports, the context macro
+     - Trunk from the centre
+   * - ``dfi_clk0``, ``dfi_clk1``
+     - 1874 ps
+     - Capture registers, four slice write ports each
+     - West, one per half, kept short
+   * - ``reg_clk``
+     - 10 ns
+     - Register block
+     - North east
+   * - ``scan_clk``
+     - 10 ns, shift only
+     - Every flip-flop through a clock mux at each tree root
+     -
+
+``aclk`` and both dfi clocks come from one PLL and are edge-aligned at the
+ports, so every path between them is timed. Each channel's capture
+register loads on the dfi edge. The hand-off registers load only on the
+mid edge, the ``aclk`` edge between two dfi edges, under a phase flag that
+``aclk`` derives by sampling a toggle flip-flop of the dfi domain. Data
+launched on a dfi edge therefore has one ``aclk`` period of setup and a
+full ``aclk`` period of hold margin. The functional constraints move the
+hold check of exactly those registers by one ``aclk`` period, and an RTL
+assertion shows that they never load on an ``aclk`` edge that coincides
+with a dfi edge. In shift mode the same paths run from ``scan_clk`` to
+``scan_clk`` across two trees, and the shift constraints set them false at
+the hand-off registers, because ``scan_en`` selects the scan input there.
+The scan shift simulation is the proof.
+
+``reg_clk`` is asynchronous. ``CONTROL`` reaches ``aclk`` through two-flop
+synchronisers, and a register access crosses as a request level and an
+acknowledge level, each through a two-flop synchroniser, with the read
+data held stable in the ``aclk`` domain while the acknowledge crosses.
+These paths carry a maximum delay of one ``aclk`` period with the hold
+check removed.
+
+Resets
+------
+
+Each domain has its own reset synchroniser, two flip-flops that sample the
+raw reset on their own clock, so that the reset asserts and releases on a
+timed edge. Every other flip-flop has a synchronous reset, because the
+kit's scan flip-flops have none. An asynchronous assertion was rejected
+because it reaches the bits of a capture register on either side of a
+clock edge and can form a false tag (design review S2). The channel resets
+are also synchronised into ``aclk``, where they drive the epoch, pending
+and lost-chunk logic. In ``test_mode`` each synchroniser is bypassed, so
+its flip-flops stay off the scan chains.
+
+The epoch bit of channel N lives in the ``aclk`` domain but is not cleared
+by ``aresetn`` alone. It is cleared while both ``aresetn`` and
+``dfi_rstN_n`` are asserted and inverted when one of them is released while
+the other is not asserted. A pending flag, set by either reset, holds every
+allocation until ``chN_drained`` has been seen high two dfi cycles after
+the release. The interface specification gives the rule, and the message
+model checks it.
+
+Modes and test
+--------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode
+both are high, every tree runs on ``scan_clk``, and sixteen chains shift at
+100 MHz. No chain crosses from one clock tree to another: thirteen chains
+are on ``aclk`` and one each on ``dfi_clk0``, ``dfi_clk1`` and ``reg_clk``.
+Flip-flops are swapped to scan flip-flops after the floorplan and stitched
+by location after global placement.
+
+Power and layers
+----------------
+
+Signals route on M1 to M7. M8 and M9 form the power mesh and carry no
+signal, and the supply pins are the M9 straps. Lower layers carry power
+only as the cell rails and the straps that the via stacks need. Static IR
+drop must stay under 3% per rail at TT, with 2.5 mW on each slice macro and
+1.5 mW on the context macro. The block is one flat level, so the whole 3%
+belongs to it. In a chip, the drop of the SoC grid down to the block's M9
+straps adds to it and must be budgeted at the chip level. LVT is the main
+threshold flavour, and SLVT is limited to under 32% of the instances.
+
+Ordering core
+-------------
+
+The ordering core turns chunk arrivals into an in-order beat stream. It
+holds every live burst in one of sixteen order queues, picks one head
+beat per ``aclk`` cycle and lands that beat on the output stage exactly
+four cycles after the grant, whatever its source. The core is built from
+five units: ``u_desc_ingest``, ``u_tracker``, ``u_queues``,
+``u_selector`` and ``u_output``. All of them run on ``aclk`` with a
+synchronous reset.
+
+Pipeline
+~~~~~~~~
+
+Edge *e* below is the dfi edge that captures a beat. The slice path
+starts from the capture of the chunk's upper half, and the bypass path
+from the capture of the beat itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Slice path
+     - Bypass path
+   * - e
+     - Capture register loads the upper half
+     - Capture register loads the beat
+   * - e+1
+     - Hand-off registers load on the mid edge
+     - Hand-off registers load, and the tag is compared with every head
+   * - e+2
+     - Slice macro writes the word, tracker arrival register loads
+     - Match register loads, and the grant is made in this cycle
+   * - e+3
+     - Eligibility register loads, arrival bits are set in the tracker
+       row and the loaded entries, and the grant is made in this cycle
+     - First bypass delay register
+   * - e+4
+     - Read address register
+     - Second bypass delay register
+   * - e+5
+     - Macro samples the address
+     - Third bypass delay register
+   * - e+6
+     - Slice read register
+     - Output register, ``axi_rvalid`` high
+   * - e+7
+     - Output register, ``axi_rvalid`` high
+     -
+
+A slice beat is therefore offered 7 cycles after its chunk completes,
+against a limit of 10, and a bypass beat 6 cycles after its capture,
+which is the limit. The eligibility register takes the arrival register
+of its own cycle as well as the stored arrival bits. The read of a word
+still comes three edges after its write, one more than the slice check
+demands.
+
+Credits and output stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grant in cycle *g* lands at edge *g*\+4 and is accepted at edge *g*\+5
+at the earliest, which frees its credit for a grant in cycle *g*\+5. Five
+credits are therefore needed to grant in every cycle. The output register
+and the four skid entries hold five beats, so a beat that lands under
+back-pressure always finds room. The credit count is the difference of
+two 3-bit counters, one stepped by grants and one by acceptances, and the
+credit flag for the next cycle is registered. ``axi_rready`` drives the
+enables of the output register, the skid pointers, the acceptance
+counter and the retire fields, and otherwise only one gate in front of
+the credit flag and one in front of the retire valid flag.
+
+Every landing beat is written into the skid entry at the write pointer.
+The output register takes the oldest skid entry, or the landing beat
+when the skid is empty, and that choice depends on registered state
+alone.
+
+Queues and loaded entries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A burst joins queue ``desc_id[3:0]`` one cycle after ``desc_alloc_valid``.
+Each queue keeps its head and the entry behind it in registers. An entry
+holds the context, ID, beat count, chunk map, one running slot pointer
+per channel, 32 arrival bits and two lost bits. The head also holds the
+beat index, the index plus one and a last-beat flag. Bursts beyond the
+second are kept in a linked list (one link register per context, a list
+head and tail per queue).
+
+For each queue the eligibility and the bypass match of the next cycle
+are computed for three candidates: the head as it is, the head one beat
+on, and the entry behind it at beat 0. The grant of that queue selects
+one of them, so a queue can be granted in every cycle and the next burst
+starts in the cycle after the last beat of the previous one.
+
+A new burst is loaded straight into the first free entry when its queue
+has no list and no load in progress. Otherwise it is linked behind the
+list tail, and the loader brings it forward once the entry behind the
+head is free. The loader serves one queue per cycle in round-robin order
+and takes three cycles: pick the queue and register the list head, read
+the context store, the tracker row and the link, then assemble the
+entry. Arrivals of each cycle are merged at every stage. The link is
+written one cycle after the allocation, and a link read in that cycle
+takes the pending word.
+
+Contexts and slot rings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Free contexts are kept as one bit per context. A priority pick is
+registered every cycle and used by the next allocation. Allocations are
+at least two cycles apart, so the pick never names the context that was
+just taken.
+
+Each channel has a ring of 64 slots with a tail, a head, a used count
+and one freed bit per slot. An allocation hands out the tails and then
+advances each tail by the chunk count on that channel. A slot is marked
+freed when the beat that empties it is accepted (the upper half, or the
+lower half of the last chunk of an odd-length burst). The head moves
+over one freed slot per cycle, and the used count follows one cycle
+later. A context is freed when its last beat is accepted. Both act one
+cycle after the acceptance, from a retire register, so neither is reused
+while the R channel can still see its burst.
+
+The descriptor is counted one cycle after acceptance (a mask of its
+chunks is made as it is taken). When both rings have at most 32 used
+slots, the burst is allocated in the cycle after acceptance without
+waiting for the count. Otherwise the exact counts are compared one cycle
+later. The peak rate is one descriptor every two cycles.
+
+Epochs and pending changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The epoch and pending registers of channel N see the ``aclk`` reset and
+the dfi reset of channel N after synchronisation into ``aclk``. They are
+not cleared by the ``aclk`` reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Set or changed when
+   * - Epoch bit N
+     - Cleared while both resets are asserted. Inverted in the first
+       cycle in which neither is asserted and one of them was.
+   * - Pending N
+     - Set while either reset is asserted. Cleared once 10 ``aclk``
+       cycles have passed without either reset and the drained flop of
+       ingress N is high.
+
+The 10 cycles cover the later release of the dfi clock's own reset
+synchroniser and the two dfi cycles that must follow it. No allocation
+is made while either pending bit or the allocation hold is set.
+
+A dfi reset of channel N sets lost bit N in every tracker row and in
+every loaded entry while it is asserted. A chunk then counts as arrived
+if its arrival bit or the lost bit of its channel is set. A beat of a
+chunk that is lost and not arrived is read from the slice with
+``read_lost`` set, which makes the slice return SLVERR and exempts the
+read from the write check.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears in the ordering core
+   * - ``aclk`` reset
+     - Input register and ``desc_ready``, allocation outputs, context
+       bits (all free), ring tails, heads, used counts and freed bits,
+       live count, queue entries, lists and loader, tracker arrival
+       register, credits, round-robin pointers, selector pipeline and
+       read enables, output register and skid pointers, retire register.
+       Sets both pending bits and inverts both epoch bits at release.
+   * - dfi reset N
+     - Sets lost bit N in every row and entry, sets pending N and
+       inverts epoch bit N at release.
+   * - ``reg_clk`` reset
+     - Nothing in the core.
+
+Tracker rows, links, bypass data and skid data have no reset. A row is
+cleared when its context is allocated, and the other registers are only
+read behind a valid bit.
+
+Edge units
+----------
+
+Channel ingress
+~~~~~~~~~~~~~~~
+
+Each return is captured on the dfi clock. The epoch is tested once, at capture, so the slice
+write and the hand-off always agree. ``write_enable``, ``write_address`` and ``write_data`` come
+straight from the capture register, with no logic before the macro pins, and the macros write at
+the next dfi edge.
+
+The ``handoff_*`` registers on ``aclk`` load only on the mid edge. They take data that was
+launched on the dfi edge one ``aclk`` period earlier. The next capture is launched on the
+following dfi edge, which is one full ``aclk`` period after that load, and the hand-off registers
+never load on it. New data therefore has a full ``aclk`` period of hold margin against the last
+load, and the constraints move the hold check of these paths back by one period.
+
+The phase flag works as follows:
+
+- A dfi flop toggles on every dfi edge.
+- ``aclk`` samples the toggle and also the dfi reset. These two samples keep their normal hold
+  check, so they change on mid edges only.
+- A change seen between two samples marks the cycle after a mid edge, and this realigns
+  ``mid_next``, a flop that alternates every cycle.
+- ``mid_next`` has no reset and runs on through both resets. The release of the dfi reset counts
+  as a change, so the phase is known before the first return can be captured.
+
+You get one ``handoff_valid`` pulse per accepted beat, in the cycle after the mid edge. The data
+fields hold until the next accepted return, which is at least two cycles. The ``a_handoff_phase``
+assertion checks every enabled load by the dfi clock level at the ``aclk`` falling edge before
+it, which avoids any race with the rising edges.
+
+Register block
+~~~~~~~~~~~~~~
+
+IDENT, CONTROL and unused addresses are answered in the ``reg_clk`` domain. STATUS and the
+counters are read in the ``aclk`` domain through a level handshake. Every crossing passes a two-flop
+``rrm_sync``:
+
+1. The ``reg_clk`` side loads the address one ``reg_clk`` cycle before it raises the request, so
+   the address has settled before ``aclk`` sees the request.
+2. The ``aclk`` side loads the read word and raises the answer two ``aclk`` cycles later, so the
+   word has settled before ``reg_clk`` sees the answer.
+3. The answer falls after the request falls.
+
+The ``aclk`` side does not answer while ``aclk`` is in reset, so an access waits. CONTROL reaches
+``aclk`` through its own synchroniser within three ``aclk`` edges of ``csr_ack``. A CONTROL access
+takes 2 ``reg_clk`` cycles to ``csr_ack``, and a STATUS or counter read takes 6.
+
+Reset synchroniser
+~~~~~~~~~~~~~~~~~~
+
+The raw active-low reset passes through two flops of its own clock, so both assertion and release
+happen on clock edges. The logic is in reset from the third edge after the port falls until the
+third edge after it rises. In ``test_mode`` the output follows the port directly, which keeps the
+two flops off the scan chains.
+
+Size
+----
+
+The number of contexts sets the size. The first synthesis at the planned
+``OUTSTANDING`` = 128 gave 56,201 cells, and the placed design held 62,096
+cells (run ``p01``). Most of the difference between sizes lies in the
+tracker rows and the queue state, about 190 placed cells per context. At
+``OUTSTANDING`` = 64, the lower end of the accepted range, synthesis gave
+44,999 cells and the placed design 49,761 (run ``p02``), the nearest to
+the planned 50,000 placed instances. The block is therefore built with
+``OUTSTANDING`` = 64, and ``CTX_W`` is 6. The clock trees and the hold
+repair will add to this count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OUTSTANDING``
+     - Synthesised cells
+     - Flip-flops
+     - Placed cells
+     - Standard-cell area
+     - Run
+   * - 128
+     - 56,201
+     - 14,145
+     - 62,096
+     - 8,462 um2
+     - ``p01``
+   * - 64
+     - 44,999
+     - 11,308
+     - 49,761
+     - 6,788 um2
+     - ``p02``
+
+The flip-flops sit mostly in the order queues and the tracker, then in
+the output stage, the selector and the descriptor ingest.
+
+Floorplan
+---------
+
+The core is sized from the synthesised standard-cell area and the macro
+area at 54% utilisation. At ``OUTSTANDING`` = 64 that is
+(6,788 + 4,573) / 0.54 = 21,038 um2. For an outline of 1.5:1, wide west to
+east, the height is the square root of a third of twice the area,
+rounded up to an even number of 0.27 um rows, and the width 1.5 times the
+height on the 0.054 um site grid. The core is 178.254 um by 118.800 um,
+and the die adds 2.16 um on every side for the pins: 182.574 um by
+123.120 um. These figures are fixed with the outline at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Reason
+   * - Slice 0 macros (four)
+     - A row along the south edge, flipped (MX) so their pins face north
+     - Channel 0 writes them from the south-west, the selector reads them
+       from the centre
+   * - Slice 1 macros (four)
+     - A row along the north edge (R0), pins facing south
+     - The same for channel 1
+   * - Context macro
+     - North edge, east of slice 1
+     - Beside the descriptor pins
+   * - Channel pins (560)
+     - West edge, M4 and M6, channel 0 in the southern half and channel 1
+       in the northern half
+     - Next to the channel controllers
+   * - R channel pins (269)
+     - East edge, M4 and M6
+     - Toward the fabric switch
+   * - Descriptor and register pins
+     - North edge, M5 and M7, east of the slice 1 row
+     - Toward the splitter
+   * - ``aclk``, ``aresetn``, scan ports
+     - South edge, east of the slice 0 row
+     -
+
+Every macro has a halo of 2.16 um, stands on the placement site grid and
+on the M5 track grid (x = 0.012 + 0.048 n um), and has its rows cut
+around it. Tap cells stand every 25 um, inside the kit's 30 um limit.
+The ingress units fill the west band beside their channel's pins, the
+tracker, queues and selector the centre, and the output stage the east
+edge. A picture of the placed design is in ``doc/images/placed.png``.
+
+Power grid
+~~~~~~~~~~
+
+The cell rails run on M1 and M2. The mesh is on M8 and M9, with straps
+1.6 um wide at a pitch of 21.6 um, and the supply pins are the M9
+straps. The rails reach the mesh through M5 straps at a pitch of 10.8 um
+and via stacks with wide cut pitches, which keep the stacked arrays within
+the V6 and V8 spacing rules. The SRAM supplies are M4 stripes, joined by
+stacks to every M9 strap that crosses the macro.
+
+Port budgets
+------------
+
+The budgets of the channel, R, descriptor-input and register ports are
+the specification's. They count from the mean clock arrival at the
+registers, so the block's own insertion delay cancels at the ports. The
+others are chosen as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Derivation
+   * - ``desc_*`` outputs
+     - 470 ps of the 937 ps cycle outside, 0 ps hold
+     - The same split of the cycle as the descriptor inputs, which leaves
+       467 ps inside the block
+   * - ``scan_out`` in ``func``
+     - 470 ps, against the tree of each chain
+     - As the descriptor outputs
+   * - Every port in ``shift``
+     - 4 ns of the 10 ns period, 0 ps hold
+     - The same share as the register port
+   * - ``test_mode``, ``scan_en``, ``scan_in`` in ``func``
+     - Case analysis
+     - Static in functional mode
+   * - Input drivers
+     - ``BUFx2_ASAP7_75t_L``
+     - A small buffer of the neighbouring block
+   * - Output loads
+     - 4 fF
+     - About 20 um of wire at 0.17 fF/um and one receiver input
+   * - Reset inputs
+     - One period of the synchroniser's clock, no hold check
+     - The synchroniser retimes the reset
+   * - ``reg_clk`` to and from ``aclk``
+     - One ``aclk`` period, no hold check
+     - The address and read word settle a cycle ahead of their handshake
+
+The specification gives ``reg_clk`` and ``scan_clk`` no setup
+uncertainty. The constraints use 10 ps on both, which is no easier.
