@@ -56,6 +56,6 @@ equiv: global_place
 	$(EQUIV_REF) > $(LOGS)/equiv_ref.log 2>&1
 	@printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	@echo "equiv: proving, log in $(EQUIV_DIR)/equiv.log"
-	@$(EQUIV) > $(LOGS)/equiv.log 2>&1; status=$$?; tail -5 $(LOGS)/equiv.log; \
+	@( $(EQUIV) ) > $(LOGS)/equiv.log 2>&1; status=$$?; tail -5 $(LOGS)/equiv.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: FAILED with exit code $$status"; exit 1; fi
 	@echo "equiv: passed"
