@@ -207,7 +207,7 @@ include tools/checks.mk
 -include model/model.mk
 
 # Test command
-# Sign-off of lock, design, bench and mutants, the flow through global placement with its
+# Sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its
 # checks, equivalence of the placed netlist, the early sign-off and the flavour share.
 .PHONY: ci
 ci:

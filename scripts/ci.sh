@@ -34,7 +34,7 @@ signoff_step() {
 }
 
 mkdir -p build/signoff
-step "sign-off of lock, design, bench and mutants" signoff_step build/signoff/ci --only lock,design,bench,mutants
+step "sign-off of lock, design, bench, coverage and mutants" signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equiv
 step "early sign-off of the placed design" signoff_step build/signoff/early --early build/rrm/5_gpl.def
