@@ -190,12 +190,16 @@ There is no ready signal, because slot space was reserved at allocation.
 
 Controller N returns both beats of a chunk on consecutive dfi edges, lower
 half first, each with the chunk's tag. A return whose ``chN_epoch``
-differs from the block's epoch bit for channel N is dropped. It is not
-written, changes no burst, and increments ``DROPPED0`` or ``DROPPED1``.
+differs from the block's epoch bit for channel N is dropped, and so is
+every return on channel N while an epoch change of channel N is pending
+(see `Epochs`_). A dropped return is not written, changes no burst, and
+increments ``DROPPED0`` or ``DROPPED1``.
 Any other return must belong to a live burst and to a chunk of it that
 was mapped to channel N and has not been returned yet. When the burst's
 beat count B is odd, the upper half of its last chunk is returned,
-written and discarded.
+written and discarded. It is captured two ``aclk`` cycles after the lower
+half, before the lower half can leave (at least six cycles), so the burst
+is still live when its discarded half arrives.
 
 Returns are ignored while channel N's ingress is in reset.
 
@@ -298,6 +302,13 @@ of the bursts allocated after it.
 Allocation therefore waits until every read tagged with the old epoch has
 either returned (and been dropped) or been discarded by the splitter, so
 one epoch bit cannot be reused while an old read is still outstanding.
+Every return that arrives while the change is pending is dropped, because
+no burst has been allocated since the reset. This also covers two resets
+in a row, after which an old read would carry the current epoch bit
+again, and a return that arrives while ``aresetn`` is still asserted. For
+a return within three cycles of the assertion of a reset, the order is
+free: it is dropped, or written into a context that the reset then
+discards.
 
 Resets
 ------

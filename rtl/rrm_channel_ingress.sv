@@ -9,6 +9,7 @@ module rrm_channel_ingress #(
   input  logic             aclk,
   input  logic             aclk_reset,
   input  logic             epoch,
+  input  logic             pending,
 
   input  logic             ch_valid,
   input  logic [255:0]     ch_data,
@@ -58,15 +59,17 @@ module rrm_channel_ingress #(
 
   // Capture register
   // Test the epoch once, at capture, so that the slice write and the hand-off agree when the
-  // epoch bit changes before the mid edge.
+  // epoch bit changes before the mid edge. Drop every return while an epoch change is pending:
+  // no burst has been allocated since the reset, and two resets in a row can bring an old
+  // epoch bit back.
   always_ff @(posedge dfi_clk) begin
     if (dfi_reset) begin
       capture_accept <= 1'b0;
       capture_drop <= 1'b0;
       drained <= 1'b0;
     end else begin
-      capture_accept <= ch_valid && ch_epoch == epoch;
-      capture_drop <= ch_valid && ch_epoch != epoch;
+      capture_accept <= ch_valid && ch_epoch == epoch && !pending;
+      capture_drop <= ch_valid && (ch_epoch != epoch || pending);
       drained <= ch_drained;
     end
   end
