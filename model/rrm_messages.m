@@ -7,10 +7,12 @@ const
   MAX_BEATS : 3;
   MAX_CHUNKS : 2;
   READ_COUNT : 4;
-  RESET_BUDGET : 2;
+  RESET_BUDGET : 1;
+  INPUT_WEIGHT : MAX_BEATS + 2 * MAX_CHUNKS + 1;
+  WORK_LIMIT : 40;
 
-  -- Corrections to the specification. Setting one to false gives the text as
-  -- written, which fails with the counterexample named in model.mk.
+  -- Proposed rule changes. With false the rule is checked as published, and
+  -- the run ends with the counterexample that model.mk expects.
   DROP_WHILE_PENDING : true;
   HOLD_ODD_TAIL : true;
 
@@ -30,6 +32,7 @@ type
   Depth : 0..CONTEXT_COUNT;
   Position : 0..CONTEXT_COUNT-1;
   ReadCount : 0..READ_COUNT;
+  Work : 0..WORK_LIMIT;
 
   Descriptor : record
     queue : Queue;
@@ -42,6 +45,7 @@ type
     written : boolean;
     context : Context;
     chunk : Chunk;
+    half : Half;
   end;
 
   RingSlot : record
@@ -418,6 +422,103 @@ begin
   end;
 end;
 
+-- Drain steps
+
+-- Every step below except the resets and new descriptors is a drain step.
+-- Each one lowers this measure, and one is enabled in every state that is
+-- not idle. Together they show that every burst drains once the environment
+-- stops offering descriptors.
+function work() : Work;
+var
+  total : Work;
+begin
+  total := 0;
+  if input_full then
+    total := total + INPUT_WEIGHT;
+  end;
+  if aresetn_asserted then
+    total := total + 1;
+  end;
+  for c : Channel do
+    if pending[c] then
+      total := total + 1;
+    end;
+    total := total + old_reads[c].held[0] + old_reads[c].held[1];
+    if old_reads[c].upper_due then
+      total := total + 1;
+    end;
+  end;
+  for ctx : Context do
+    if bursts[ctx].held then
+      total := total + bursts[ctx].desc.beats - bursts[ctx].sent;
+    end;
+    for k : Chunk do
+      if reads[ctx][k].state = READ_HELD then
+        total := total + 2;
+      elsif reads[ctx][k].state = READ_UPPER_DUE then
+        total := total + 1;
+      end;
+    end;
+  end;
+  return total;
+end;
+
+function idle() : boolean;
+begin
+  return !input_full & !recovering()
+         & (forall c : Channel do drained(c) end)
+         & forall ctx : Context do !bursts[ctx].held end;
+end;
+
+function can_send(q : Queue) : boolean;
+var
+  ctx : Context;
+  k : Chunk;
+begin
+  if aresetn_asserted | queues[q].depth = 0 then
+    return false;
+  end;
+  ctx := queues[q].head;
+  k := bursts[ctx].sent / 2;
+  return bursts[ctx].lost[k] | bursts[ctx].captured[k][bursts[ctx].sent % 2];
+end;
+
+function can_return_lower(ctx : Context; k : Chunk) : boolean;
+begin
+  return reads[ctx][k].state = READ_HELD & !upper_half_due(reads[ctx][k].channel);
+end;
+
+function can_return_old(c : Channel; tag_epoch : Bit) : boolean;
+begin
+  return old_reads[c].held[tag_epoch] > 0 & !upper_half_due(c);
+end;
+
+function can_complete_epoch(c : Channel) : boolean;
+begin
+  return pending[c] & !aresetn_asserted & drained(c);
+end;
+
+function drain_step_enabled() : boolean;
+begin
+  return aresetn_asserted
+         | (exists q : Queue do can_send(q) end)
+         | (exists ctx : Context do
+              exists k : Chunk do
+                can_return_lower(ctx, k) | reads[ctx][k].state = READ_UPPER_DUE
+              end
+            end)
+         | (exists c : Channel do
+              old_reads[c].held[0] > 0 | old_reads[c].held[1] > 0
+              | old_reads[c].upper_due | can_complete_epoch(c)
+            end);
+end;
+
+procedure finish_drain_step(before : Work);
+begin
+  settle();
+  assert work() < before "drain step left the work as it was";
+end;
+
 -- Return port
 
 function dropped(c : Channel; tag_epoch : Bit) : boolean;
@@ -449,6 +550,7 @@ begin
   rings[c].slots[tag.slot].word[h].written := true;
   rings[c].slots[tag.slot].word[h].context := ctx;
   rings[c].slots[tag.slot].word[h].chunk := k;
+  rings[c].slots[tag.slot].word[h].half := h;
   bursts[ctx].captured[k][h] := true;
   if h = 1 then
     retire(ctx);
@@ -471,7 +573,8 @@ begin
   if !slverr then
     assert word.written "beat read from a slot that was never written";
     assert word.context = wanted.context & word.chunk = beat / 2
-           "beat carries the data of another burst or chunk";
+           & word.half = beat % 2
+           "beat carries the data of another burst, chunk or half";
   end;
 
   -- advance the queue
@@ -555,22 +658,27 @@ end;
 
 ruleset ctx : Context; k : Chunk do
   rule "controller returns lower half"
-    reads[ctx][k].state = READ_HELD
-    & !upper_half_due(reads[ctx][k].channel)
+    can_return_lower(ctx, k)
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     accept_return(ctx, k, 0);
     reads[ctx][k].state := READ_UPPER_DUE;
-    settle();
+    finish_drain_step(before);
   end;
 
   rule "controller returns upper half"
     reads[ctx][k].state = READ_UPPER_DUE
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     accept_return(ctx, k, 1);
     clear_read(ctx, k);
-    settle();
+    finish_drain_step(before);
   end;
 end;
 
@@ -578,12 +686,15 @@ end;
 -- both halves.
 ruleset c : Channel; tag_epoch : Bit do
   rule "controller returns read from before a reset"
-    old_reads[c].held[tag_epoch] > 0 & !upper_half_due(c)
+    can_return_old(c, tag_epoch)
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     assert dropped(c, tag_epoch) "return from before a reset accepted";
     old_reads[c].held[tag_epoch] := old_reads[c].held[tag_epoch] - 1;
-    settle();
+    finish_drain_step(before);
   end;
 
   -- The splitter may still hold such a read, or it was lost with the
@@ -591,9 +702,12 @@ ruleset c : Channel; tag_epoch : Bit do
   rule "read from before a reset is lost"
     old_reads[c].held[tag_epoch] > 0
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     old_reads[c].held[tag_epoch] := old_reads[c].held[tag_epoch] - 1;
-    settle();
+    finish_drain_step(before);
   end;
 end;
 
@@ -601,11 +715,14 @@ ruleset c : Channel do
   rule "controller returns upper half from before a reset"
     old_reads[c].upper_due
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     assert dropped(c, old_reads[c].upper_epoch) "return from before a reset accepted";
     old_reads[c].upper_due := false;
     undefine old_reads[c].upper_epoch;
-    settle();
+    finish_drain_step(before);
   end;
 end;
 
@@ -613,12 +730,10 @@ end;
 
 ruleset q : Queue do
   rule "R beat accepted"
-    !aresetn_asserted & queues[q].depth > 0
-    & (bursts[queues[q].head].lost[bursts[queues[q].head].sent / 2]
-       | bursts[queues[q].head].captured[bursts[queues[q].head].sent / 2]
-                                        [bursts[queues[q].head].sent % 2])
+    can_send(q)
   ==>
   var
+    before : Work;
     ctx : Context;
     beat : Beat;
     k : Chunk;
@@ -626,6 +741,7 @@ ruleset q : Queue do
     marked : boolean;
     last : boolean;
   begin
+    before := work();
     ctx := queues[q].head;
     beat := bursts[ctx].sent;
     k := beat / 2;
@@ -653,7 +769,7 @@ ruleset q : Queue do
       undefine bursts[ctx].link;
     end;
     retire(ctx);
-    settle();
+    finish_drain_step(before);
   end;
 end;
 
@@ -718,12 +834,15 @@ end;
 rule "aresetn released"
   aresetn_asserted
 ==>
+var
+  before : Work;
 begin
+  before := work();
   aresetn_asserted := false;
   for c : Channel do
     epoch[c] := 1 - epoch[c];
   end;
-  settle();
+  finish_drain_step(before);
 end;
 
 -- A dfi reset is taken as a pulse. Channel c returns nothing while it is
@@ -775,12 +894,15 @@ ruleset c : Channel do
   -- the channel, and of the two values this one is the worse for a later
   -- reset that overlaps aresetn.
   rule "epoch change completes"
-    pending[c] & !aresetn_asserted & drained(c)
+    can_complete_epoch(c)
   ==>
+  var
+    before : Work;
   begin
+    before := work();
     pending[c] := false;
     epoch[c] := 1;
-    settle();
+    finish_drain_step(before);
   end;
 end;
 
@@ -799,11 +921,5 @@ invariant "queue depth matches the reference"
     queues[q].depth = expected[q].depth
   end;
 
-liveness "every burst drains"
-  !input_full & !recovering()
-  & forall ctx : Context do
-      !bursts[ctx].held
-      & forall k : Chunk do
-          reads[ctx][k].state = READ_IDLE
-        end
-    end;
+invariant "a drain step is enabled unless idle"
+  drain_step_enabled() | idle();

@@ -1,0 +1,888 @@
+-- Kranj-RRM pipeline model
+
+const
+  CONTEXT_COUNT : 2;
+  RING_SLOTS : 2;
+  QUEUE_COUNT : 2;
+  MAX_BEATS : 3;
+  MAX_CHUNKS : 2;
+  CREDITS : 5;
+  SKID_ENTRIES : 4;
+  OUTPUT_ENTRIES : SKID_ENTRIES + 1;
+  STAGES : 3;
+
+  -- Proposed change. With false, contexts and slots are freed at the grant,
+  -- and the run ends with the counterexample that model.mk expects.
+  FREE_AT_ACCEPT : true;
+
+type
+  Context : scalarset(CONTEXT_COUNT);
+  Queue : scalarset(QUEUE_COUNT);
+  Channel : scalarset(2);
+  Half : 0..1;
+  Slot : 0..RING_SLOTS-1;
+  SlotCount : 0..RING_SLOTS;
+  Chunk : 0..MAX_CHUNKS-1;
+  ChunkCount : 0..MAX_CHUNKS;
+  BeatCount : 1..MAX_BEATS;
+  Beat : 0..MAX_BEATS-1;
+  BeatIndex : 0..MAX_BEATS;
+  CreditCount : 0..CREDITS;
+  OutputIndex : 0..OUTPUT_ENTRIES-1;
+  OutputCount : 0..OUTPUT_ENTRIES;
+  Depth : 0..CONTEXT_COUNT;
+  Position : 0..CONTEXT_COUNT-1;
+  Stage : 1..STAGES;
+
+  Descriptor : record
+    queue : Queue;
+    beats : BeatCount;
+    map : array [Chunk] of Channel;
+  end;
+
+  -- beat on its way from the grant to the R channel
+  BeatTag : record
+    valid : boolean;
+    context : Context;
+    queue : Queue;
+    beat : Beat;
+    last : boolean;
+  end;
+
+  -- one 32-byte half of a chunk on a channel port or in a register
+  HalfTag : record
+    valid : boolean;
+    context : Context;
+    chunk : Chunk;
+    half : Half;
+  end;
+
+  HandOff : record
+    first : boolean;
+    tag : HalfTag;
+  end;
+
+  -- slice word, tagged with the return that wrote it
+  Word : record
+    written : boolean;
+    context : Context;
+    chunk : Chunk;
+    half : Half;
+  end;
+
+  RingSlot : record
+    held : boolean;
+    word : array [Half] of Word;
+  end;
+
+  Ring : record
+    tail : Slot;
+    head : Slot;
+    used : SlotCount;
+    slots : array [Slot] of RingSlot;
+  end;
+
+  -- context store, tracker row and the head's beat index
+  Burst : record
+    held : boolean;
+    desc : Descriptor;
+    first_slot : array [Channel] of Slot;
+    arrived : array [Chunk] of boolean;
+    granted : BeatIndex;
+  end;
+
+  OrderQueue : record
+    depth : Depth;
+    entries : array [Position] of Context;
+    loaded : array [Position] of boolean;
+  end;
+
+  ReadState : enum { READ_IDLE, READ_HELD, READ_UPPER_DUE };
+
+  StartIndex : 0..1;
+  ChunkStart : record
+    on : boolean;
+    context : Context;
+    chunk : Chunk;
+  end;
+  ChunkStarts : array [StartIndex] of ChunkStart;
+
+  -- reference order seen on desc_alloc_valid
+  ExpectedBurst : record
+    context : Context;
+    beats : BeatCount;
+  end;
+  Expected : record
+    depth : Depth;
+    entries : array [Position] of ExpectedBurst;
+    beat : Beat;
+  end;
+
+var
+  dfi_edge_next : boolean;
+  input_full : boolean;
+  input : Descriptor;
+  bursts : array [Context] of Burst;
+  rings : array [Channel] of Ring;
+  queues : array [Queue] of OrderQueue;
+  reads : array [Context] of array [Chunk] of ReadState;
+  capture : array [Channel] of HalfTag;
+  handoff : array [Channel] of HandOff;
+  bypass_match : array [Channel] of boolean;
+  last_grant : Queue;
+  credits : CreditCount;
+  bypass_delay : array [Stage] of BeatTag;
+  slice_stage : array [Channel] of array [Stage] of BeatTag;
+  output : array [OutputIndex] of BeatTag;
+  output_count : OutputCount;
+  expected : array [Queue] of Expected;
+
+-- Burst geometry
+
+function chunk_count(beats : BeatCount) : ChunkCount;
+begin
+  return (beats - 1) / 2 + 1;
+end;
+
+function last_beat_of_chunk(beats : BeatCount; k : Chunk) : Beat;
+begin
+  if 2 * k + 1 < beats then
+    return 2 * k + 1;
+  end;
+  return beats - 1;
+end;
+
+function chunks_on_channel(desc : Descriptor; c : Channel) : ChunkCount;
+var
+  count : ChunkCount;
+begin
+  count := 0;
+  for k : Chunk do
+    if k < chunk_count(desc.beats) & desc.map[k] = c then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function slot_of(ctx : Context; k : Chunk) : Slot;
+var
+  c : Channel;
+  position : ChunkCount;
+begin
+  c := bursts[ctx].desc.map[k];
+  position := 0;
+  for i : Chunk do
+    if i < k & bursts[ctx].desc.map[i] = c then
+      position := position + 1;
+    end;
+  end;
+  return (bursts[ctx].first_slot[c] + position) % RING_SLOTS;
+end;
+
+-- Reference view
+
+function live_on_r(ctx : Context) : boolean;
+begin
+  return exists q : Queue do
+           exists p : Position do
+             p < expected[q].depth & expected[q].entries[p].context = ctx
+           end
+         end;
+end;
+
+function beats_accepted(ctx : Context) : BeatIndex;
+begin
+  for q : Queue do
+    if expected[q].depth > 0 & expected[q].entries[0].context = ctx then
+      return expected[q].beat;
+    end;
+  end;
+  return 0;
+end;
+
+function slot_busy_on_r(c : Channel; s : Slot) : boolean;
+begin
+  return exists ctx : Context do
+           live_on_r(ctx) &
+           exists k : Chunk do
+             k < chunk_count(bursts[ctx].desc.beats) &
+             bursts[ctx].desc.map[k] = c &
+             slot_of(ctx, k) = s &
+             beats_accepted(ctx) <= last_beat_of_chunk(bursts[ctx].desc.beats, k)
+           end
+         end;
+end;
+
+function tag_names(tag : HalfTag; ctx : Context) : boolean;
+begin
+  return tag.valid & tag.context = ctx;
+end;
+
+-- A context may only be freed once nothing on its way in still names it.
+function context_referenced(ctx : Context) : boolean;
+begin
+  return (exists k : Chunk do reads[ctx][k] != READ_IDLE end)
+         | exists c : Channel do
+             tag_names(capture[c], ctx) | tag_names(handoff[c].tag, ctx)
+           end;
+end;
+
+-- Queue heads
+
+function head_ready(q : Queue) : boolean;
+begin
+  return queues[q].depth > 0 & queues[q].loaded[0];
+end;
+
+function needed_beat(q : Queue) : Beat;
+begin
+  return bursts[queues[q].entries[0]].granted;
+end;
+
+function handoff_matches(c : Channel; q : Queue) : boolean;
+begin
+  return handoff[c].first & head_ready(q)
+         & handoff[c].tag.context = queues[q].entries[0]
+         & 2 * handoff[c].tag.chunk + handoff[c].tag.half = needed_beat(q);
+end;
+
+function bypass_channel_ready(c : Channel; q : Queue) : boolean;
+begin
+  return bypass_match[c] & head_ready(q) & handoff[c].tag.context = queues[q].entries[0];
+end;
+
+function bypass_ready(q : Queue) : boolean;
+begin
+  return exists c : Channel do bypass_channel_ready(c, q) end;
+end;
+
+function slice_ready(q : Queue) : boolean;
+begin
+  return head_ready(q) & bursts[queues[q].entries[0]].arrived[needed_beat(q) / 2];
+end;
+
+function eligible(q : Queue) : boolean;
+begin
+  return bypass_ready(q) | slice_ready(q);
+end;
+
+-- Ring and context release
+
+procedure clear_slot(c : Channel; s : Slot);
+begin
+  undefine rings[c].slots[s];
+  rings[c].slots[s].held := false;
+  for h : Half do
+    rings[c].slots[s].word[h].written := false;
+  end;
+end;
+
+procedure advance_head(c : Channel);
+begin
+  while rings[c].used > 0 & !rings[c].slots[rings[c].head].held do
+    rings[c].head := (rings[c].head + 1) % RING_SLOTS;
+    rings[c].used := rings[c].used - 1;
+  end;
+end;
+
+-- Free the slot of a beat that is the last one in it, and the context after
+-- the last beat of the burst.
+procedure release_after_beat(ctx : Context; beat : Beat);
+var
+  k : Chunk;
+  c : Channel;
+begin
+  k := beat / 2;
+  if beat = last_beat_of_chunk(bursts[ctx].desc.beats, k) then
+    c := bursts[ctx].desc.map[k];
+    clear_slot(c, slot_of(ctx, k));
+    advance_head(c);
+  end;
+  if beat = bursts[ctx].desc.beats - 1 then
+    undefine bursts[ctx];
+    bursts[ctx].held := false;
+  end;
+end;
+
+-- Output stage
+
+procedure check_accepted(tag : BeatTag);
+var
+  wanted : ExpectedBurst;
+  beat : Beat;
+  q : Queue;
+begin
+  q := tag.queue;
+  assert expected[q].depth > 0 "R beat with no burst allocated in its queue";
+  wanted := expected[q].entries[0];
+  beat := expected[q].beat;
+  assert tag.context = wanted.context & tag.beat = beat
+         "R beat out of order, lost or repeated";
+  assert tag.last = (beat = wanted.beats - 1) "RLAST on the wrong beat";
+
+  -- advance the queue
+  if tag.last then
+    for p : Position do
+      if p + 1 < expected[q].depth then
+        expected[q].entries[p] := expected[q].entries[p + 1];
+      end;
+    end;
+    undefine expected[q].entries[expected[q].depth - 1];
+    expected[q].depth := expected[q].depth - 1;
+    expected[q].beat := 0;
+  else
+    expected[q].beat := beat + 1;
+  end;
+end;
+
+procedure pop_output();
+begin
+  for i : OutputIndex do
+    if i + 1 < output_count then
+      output[i] := output[i + 1];
+    end;
+  end;
+  undefine output[output_count - 1];
+  output[output_count - 1].valid := false;
+  output_count := output_count - 1;
+end;
+
+-- Slice read
+
+-- The macro samples the read address at this edge. A word is written at a
+-- dfi edge from the capture register, and the hand-off register holds it
+-- until the next mid edge, so these two show the writes of this edge and the
+-- edge before.
+procedure read_slice(c : Channel; tag : BeatTag);
+var
+  k : Chunk;
+  s : Slot;
+  recent : HalfTag;
+begin
+  k := tag.beat / 2;
+  s := slot_of(tag.context, k);
+  for h : Half do
+    assert rings[c].slots[s].word[h].written "slot read before both beats are written";
+  end;
+  if dfi_edge_next then
+    recent := capture[c];
+  else
+    recent := handoff[c].tag;
+  end;
+  assert !(recent.valid & recent.context = tag.context & recent.chunk = k
+           & recent.half = tag.beat % 2)
+         "slot read within one edge of its write";
+  assert rings[c].slots[s].word[tag.beat % 2].context = tag.context
+         & rings[c].slots[s].word[tag.beat % 2].chunk = k
+         & rings[c].slots[s].word[tag.beat % 2].half = tag.beat % 2
+         "slot holds the data of another burst, chunk or half";
+end;
+
+-- Allocation
+
+function can_allocate() : boolean;
+begin
+  return input_full
+         & (exists ctx : Context do !bursts[ctx].held end)
+         & forall c : Channel do
+             rings[c].used + chunks_on_channel(input, c) <= RING_SLOTS
+           end;
+end;
+
+procedure allocate(ctx : Context);
+var
+  c : Channel;
+  s : Slot;
+  q : Queue;
+begin
+  assert !live_on_r(ctx) "context given to a live burst";
+
+  -- write the context store and clear the tracker row
+  bursts[ctx].held := true;
+  bursts[ctx].desc := input;
+  for c2 : Channel do
+    bursts[ctx].first_slot[c2] := rings[c2].tail;
+  end;
+  for k : Chunk do
+    bursts[ctx].arrived[k] := false;
+  end;
+  bursts[ctx].granted := 0;
+
+  -- claim ring slots and hand the reads to the splitter
+  for k : Chunk do
+    if k < chunk_count(input.beats) then
+      c := input.map[k];
+      s := slot_of(ctx, k);
+      assert !rings[c].slots[s].held "slot given to two live bursts";
+      assert !slot_busy_on_r(c, s) "slot given while a live burst holds it";
+      rings[c].slots[s].held := true;
+      reads[ctx][k] := READ_HELD;
+    end;
+  end;
+  for c2 : Channel do
+    rings[c2].tail := (rings[c2].tail + chunks_on_channel(input, c2)) % RING_SLOTS;
+    rings[c2].used := rings[c2].used + chunks_on_channel(input, c2);
+  end;
+
+  -- append to the order queue, loaded from the context store next cycle
+  q := input.queue;
+  queues[q].entries[queues[q].depth] := ctx;
+  queues[q].loaded[queues[q].depth] := false;
+  queues[q].depth := queues[q].depth + 1;
+
+  -- record the allocation for the reference
+  expected[q].entries[expected[q].depth].context := ctx;
+  expected[q].entries[expected[q].depth].beats := input.beats;
+  expected[q].depth := expected[q].depth + 1;
+
+  input_full := false;
+  undefine input;
+end;
+
+-- Channel ingress
+
+procedure capture_half(c : Channel; ctx : Context; k : Chunk; h : Half);
+begin
+  capture[c].valid := true;
+  capture[c].context := ctx;
+  capture[c].chunk := k;
+  capture[c].half := h;
+end;
+
+procedure write_slice(c : Channel);
+var
+  s : Slot;
+  h : Half;
+begin
+  assert bursts[capture[c].context].held "slice write for a context that is free";
+  s := slot_of(capture[c].context, capture[c].chunk);
+  h := capture[c].half;
+  rings[c].slots[s].word[h].written := true;
+  rings[c].slots[s].word[h].context := capture[c].context;
+  rings[c].slots[s].word[h].chunk := capture[c].chunk;
+  rings[c].slots[s].word[h].half := h;
+end;
+
+procedure start_chunk(ctx : Context; k : Chunk);
+begin
+  capture_half(bursts[ctx].desc.map[k], ctx, k, 0);
+  reads[ctx][k] := READ_UPPER_DUE;
+end;
+
+-- Power-on
+
+startstate "after reset"
+begin
+  dfi_edge_next := true;
+  input_full := false;
+  undefine input;
+  for ctx : Context do
+    undefine bursts[ctx];
+    bursts[ctx].held := false;
+    for k : Chunk do
+      reads[ctx][k] := READ_IDLE;
+    end;
+  end;
+  for c : Channel do
+    rings[c].tail := 0;
+    rings[c].head := 0;
+    rings[c].used := 0;
+    for s : Slot do
+      clear_slot(c, s);
+    end;
+    undefine capture[c];
+    capture[c].valid := false;
+    undefine handoff[c];
+    handoff[c].first := false;
+    handoff[c].tag.valid := false;
+    bypass_match[c] := false;
+    for i : Stage do
+      undefine slice_stage[c][i];
+      slice_stage[c][i].valid := false;
+    end;
+  end;
+  for q : Queue do
+    undefine queues[q];
+    queues[q].depth := 0;
+    undefine expected[q].entries;
+    expected[q].depth := 0;
+    expected[q].beat := 0;
+  end;
+  undefine last_grant;
+  credits := CREDITS;
+  for i : Stage do
+    undefine bypass_delay[i];
+    bypass_delay[i].valid := false;
+  end;
+  for i : OutputIndex do
+    undefine output[i];
+    output[i].valid := false;
+  end;
+  output_count := 0;
+end;
+
+-- Clock edge
+
+-- One call is one aclk edge. At a dfi edge each controller may start one
+-- chunk, and a chunk whose lower half came at the previous dfi edge sends its
+-- upper half.
+procedure clock_edge(rready : boolean; starts : ChunkStarts);
+var
+  accepted : BeatTag;
+  landing : BeatTag;
+  granted : boolean;
+  grant_queue : Queue;
+  grant_ctx : Context;
+  grant_tag : BeatTag;
+  bypass_source : boolean;
+  source : Channel;
+  new_match : array [Channel] of boolean;
+  allocating : boolean;
+  lands : 0..3;
+begin
+  -- Decide from the registers of this cycle
+
+  -- take the R handshake
+  undefine accepted;
+  accepted.valid := output_count > 0 & rready;
+  if accepted.valid then
+    accepted := output[0];
+  end;
+
+  -- match hand-offs against the queue heads
+  for c : Channel do
+    new_match[c] := false;
+    for q : Queue do
+      if handoff_matches(c, q) then
+        new_match[c] := true;
+      end;
+    end;
+  end;
+
+  -- pick a queue round-robin, one grant per cycle while a credit is left
+  granted := false;
+  undefine grant_queue;
+  if credits > 0 then
+    for q : Queue do
+      if eligible(q) & (!granted | isundefined(last_grant) | grant_queue = last_grant) then
+        granted := true;
+        grant_queue := q;
+      end;
+    end;
+  end;
+
+  allocating := can_allocate();
+
+  -- Output stage
+
+  if accepted.valid then
+    check_accepted(accepted);
+    pop_output();
+  end;
+
+  -- land at most one beat, four edges after its grant
+  lands := 0;
+  undefine landing;
+  landing.valid := false;
+  if bypass_delay[STAGES].valid then
+    landing := bypass_delay[STAGES];
+    lands := lands + 1;
+  end;
+  for c : Channel do
+    if slice_stage[c][STAGES].valid then
+      landing := slice_stage[c][STAGES];
+      lands := lands + 1;
+    end;
+  end;
+  assert lands <= 1 "two beats land in one cycle";
+  if landing.valid then
+    assert output_count < OUTPUT_ENTRIES "skid buffer overflow";
+    output[output_count] := landing;
+    output_count := output_count + 1;
+  end;
+
+  -- Read pipelines
+
+  for i := STAGES to 2 by -1 do
+    bypass_delay[i] := bypass_delay[i - 1];
+    for c : Channel do
+      slice_stage[c][i] := slice_stage[c][i - 1];
+    end;
+  end;
+  for c : Channel do
+    if slice_stage[c][2].valid then
+      read_slice(c, slice_stage[c][2]);
+    end;
+    undefine slice_stage[c][1];
+    slice_stage[c][1].valid := false;
+  end;
+  undefine bypass_delay[1];
+  bypass_delay[1].valid := false;
+
+  -- Grant
+
+  if granted then
+    grant_ctx := queues[grant_queue].entries[0];
+    grant_tag.valid := true;
+    grant_tag.context := grant_ctx;
+    grant_tag.queue := grant_queue;
+    grant_tag.beat := bursts[grant_ctx].granted;
+    grant_tag.last := grant_tag.beat = bursts[grant_ctx].desc.beats - 1;
+
+    -- prefer the hand-off, which must still hold the beat
+    bypass_source := false;
+    for c : Channel do
+      if bypass_channel_ready(c, grant_queue) then
+        bypass_source := true;
+        source := c;
+      end;
+    end;
+    if bypass_source then
+      assert 2 * handoff[source].tag.chunk + handoff[source].tag.half = grant_tag.beat
+             "bypass grant for a beat the hand-off does not hold";
+      bypass_delay[1] := grant_tag;
+    else
+      source := bursts[grant_ctx].desc.map[grant_tag.beat / 2];
+      slice_stage[source][1] := grant_tag;
+    end;
+    credits := credits - 1;
+    last_grant := grant_queue;
+
+    -- advance the head, promote the entry behind after the last beat
+    bursts[grant_ctx].granted := grant_tag.beat + 1;
+    if grant_tag.last then
+      if queues[grant_queue].depth > 1 then
+        queues[grant_queue].entries[0] := queues[grant_queue].entries[1];
+        queues[grant_queue].loaded[0] := queues[grant_queue].loaded[1];
+      end;
+      undefine queues[grant_queue].entries[queues[grant_queue].depth - 1];
+      undefine queues[grant_queue].loaded[queues[grant_queue].depth - 1];
+      queues[grant_queue].depth := queues[grant_queue].depth - 1;
+    end;
+    if !FREE_AT_ACCEPT then
+      release_after_beat(grant_ctx, grant_tag.beat);
+    end;
+  end;
+
+  -- Ingress
+
+  -- set arrivals from upper halves in their hand-off cycle
+  for c : Channel do
+    if handoff[c].first & handoff[c].tag.half = 1 then
+      assert bursts[handoff[c].tag.context].held "arrival for a context that is free";
+      bursts[handoff[c].tag.context].arrived[handoff[c].tag.chunk] := true;
+    end;
+    bypass_match[c] := new_match[c];
+  end;
+
+  if dfi_edge_next then
+    -- write the slices from the capture registers
+    for c : Channel do
+      if capture[c].valid then
+        write_slice(c);
+      end;
+      handoff[c].first := false;
+      undefine capture[c];
+      capture[c].valid := false;
+    end;
+
+    -- capture the returns, upper halves first
+    for ctx : Context do
+      for k : Chunk do
+        if reads[ctx][k] = READ_UPPER_DUE then
+          capture_half(bursts[ctx].desc.map[k], ctx, k, 1);
+          reads[ctx][k] := READ_IDLE;
+        end;
+      end;
+    end;
+    for i : StartIndex do
+      if starts[i].on then
+        start_chunk(starts[i].context, starts[i].chunk);
+      end;
+    end;
+  else
+    -- load the hand-off registers at the mid edge
+    for c : Channel do
+      handoff[c].tag := capture[c];
+      handoff[c].first := capture[c].valid;
+    end;
+  end;
+  dfi_edge_next := !dfi_edge_next;
+
+  -- Descriptor ingest
+
+  for q : Queue do
+    for p : Position do
+      if p < queues[q].depth then
+        queues[q].loaded[p] := true;
+      end;
+    end;
+  end;
+  if allocating then
+    for ctx : Context do
+      if allocating & !bursts[ctx].held then
+        allocate(ctx);
+        allocating := false;
+      end;
+    end;
+  end;
+
+  -- Credit return and release at the R handshake
+
+  if accepted.valid then
+    credits := credits + 1;
+    if FREE_AT_ACCEPT then
+      release_after_beat(accepted.context, accepted.beat);
+      assert bursts[accepted.context].held | !context_referenced(accepted.context)
+             "context freed while a return for it is in flight";
+    end;
+  end;
+  if !FREE_AT_ACCEPT & granted then
+    assert bursts[grant_ctx].held | !context_referenced(grant_ctx)
+           "context freed while a return for it is in flight";
+  end;
+end;
+
+function can_start(ctx : Context; k : Chunk) : boolean;
+begin
+  return dfi_edge_next & reads[ctx][k] = READ_HELD
+         & forall other : Context do
+             forall j : Chunk do
+               reads[other][j] != READ_UPPER_DUE
+               | bursts[other].desc.map[j] != bursts[ctx].desc.map[k]
+             end
+           end;
+end;
+
+procedure edge_without_starts(rready : boolean);
+var
+  starts : ChunkStarts;
+begin
+  undefine starts;
+  for i : StartIndex do
+    starts[i].on := false;
+  end;
+  clock_edge(rready, starts);
+end;
+
+procedure add_start(var starts : ChunkStarts; i : StartIndex; ctx : Context; k : Chunk);
+begin
+  starts[i].on := true;
+  starts[i].context := ctx;
+  starts[i].chunk := k;
+end;
+
+-- axi_rready only matters while a beat is offered.
+ruleset rready : boolean do
+  rule "aclk edge"
+    rready | output_count > 0
+  ==>
+  begin
+    edge_without_starts(rready);
+  end;
+end;
+
+-- desc_valid is taken at an edge where no chunk starts. A descriptor offered
+-- at the same edge as a chunk start is covered one edge earlier or later.
+ruleset rready : boolean; q : Queue; beats : BeatCount; first : Channel; second : Channel do
+  rule "aclk edge, descriptor offered"
+    (rready | output_count > 0) & !input_full
+    & (chunk_count(beats) = 2 | first = second)
+  ==>
+  begin
+    edge_without_starts(rready);
+
+    -- load the input register, allocation looks at it from the next cycle
+    input_full := true;
+    input.queue := q;
+    input.beats := beats;
+    input.map[0] := first;
+    if chunk_count(beats) = 2 then
+      input.map[1] := second;
+    else
+      undefine input.map[1];
+    end;
+  end;
+end;
+
+ruleset rready : boolean; ctx : Context; k : Chunk do
+  rule "aclk edge, one chunk starts"
+    (rready | output_count > 0) & can_start(ctx, k)
+  ==>
+  var
+    starts : ChunkStarts;
+  begin
+    undefine starts;
+    add_start(starts, 0, ctx, k);
+    starts[1].on := false;
+    clock_edge(rready, starts);
+  end;
+end;
+
+ruleset rready : boolean; ctx : Context; k : Chunk; other : Context; j : Chunk do
+  rule "aclk edge, two chunks start"
+    (rready | output_count > 0) & can_start(ctx, k) & can_start(other, j)
+    & bursts[ctx].desc.map[k] != bursts[other].desc.map[j]
+    & (k < j | k = j & ctx != other)
+  ==>
+  var
+    starts : ChunkStarts;
+  begin
+    add_start(starts, 0, ctx, k);
+    add_start(starts, 1, other, j);
+    clock_edge(rready, starts);
+  end;
+end;
+
+-- Properties
+
+function in_flight() : 0..CREDITS;
+var
+  count : 0..CREDITS;
+begin
+  count := output_count;
+  for i : Stage do
+    if bypass_delay[i].valid then
+      count := count + 1;
+    end;
+    for c : Channel do
+      if slice_stage[c][i].valid then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+invariant "credits match the beats in flight"
+  credits + in_flight() = CREDITS;
+
+invariant "held slots lie between head and tail"
+  forall c : Channel do
+    forall s : Slot do
+      rings[c].slots[s].held ->
+        (s + RING_SLOTS - rings[c].head) % RING_SLOTS < rings[c].used
+    end
+  end;
+
+-- In a state that is not idle one of these steps is always taken at the next
+-- edges with axi_rready high and the controllers returning. Each of them
+-- moves a descriptor, a half or a beat forward and none moves back, so every
+-- burst drains once no more descriptors are offered.
+function step_available() : boolean;
+begin
+  return output_count > 0 | in_flight() > 0 | can_allocate()
+         | (exists c : Channel do capture[c].valid | handoff[c].first end)
+         | (exists ctx : Context do
+              exists k : Chunk do reads[ctx][k] != READ_IDLE end
+            end)
+         | (exists q : Queue do
+              (credits > 0 & eligible(q))
+              | exists p : Position do p < queues[q].depth & !queues[q].loaded[p] end
+            end);
+end;
+
+invariant "a step is available unless idle"
+  step_available()
+  | !input_full & forall ctx : Context do !bursts[ctx].held end;
