@@ -193,7 +193,8 @@ half first, each with the chunk's tag. A return whose ``chN_epoch``
 differs from the block's epoch bit for channel N is dropped, and so is
 every return on channel N while an epoch change of channel N is pending
 (see `Epochs`_). A dropped return is not written, changes no burst, and
-increments ``DROPPED0`` or ``DROPPED1``.
+increments ``DROPPED0`` or ``DROPPED1``, except while ``aresetn`` holds the
+counters cleared.
 Any other return must belong to a live burst and to a chunk of it that
 was mapped to channel N and has not been returned yet. When the burst's
 beat count B is odd, the upper half of its last chunk is returned,

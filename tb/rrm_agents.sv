@@ -156,8 +156,10 @@ package rrm_agent_pkg;
       current = null;
     endfunction
 
-    // Hand every read that the splitter held to the controller, ready at once
+    // Hand every read that the splitter held to the controller, ready at once,
+    // unless the splitter is told to keep holding them
     function void release_splitter();
+      if (issue_hold) return;
       while (splitter.size() > 0) begin
         rrm_read r;
         r = splitter.pop_front();

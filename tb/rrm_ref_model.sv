@@ -321,13 +321,15 @@ package rrm_ref_pkg;
       return b;
     endfunction
 
-    // Record one beat captured at a dfi edge of channel ch
+    // Record one beat captured at a dfi edge of channel ch. A return is dropped
+    // while an epoch change of its channel is pending, whatever its epoch bit,
+    // and the drop is not counted while aresetn holds the counters cleared.
     function void capture(int ch, int ctx, int chunk, int slot, bit half, bit err, bit tag_epoch,
-                          bit [255:0] data);
+                          bit [255:0] data, bit pending, bit counting);
       rrm_burst b;
       int       h;
-      if (tag_epoch != epoch[ch]) begin
-        count[CNT_DROP0 + ch]++;
+      if (pending || tag_epoch != epoch[ch]) begin
+        if (counting) count[CNT_DROP0 + ch]++;
         return;
       end
 

@@ -541,7 +541,10 @@ module rrm_tb;
       end else if (valid && ignored) begin
         fail($sformatf("bench controller %0d returned a beat while its ingress is in reset", ch));
       end else if (valid) begin
-        model.capture(ch, int'(ctx), int'(chunk), int'(slot), half, error, epoch, data);
+        // A return within three cycles of a reset assertion may still be written,
+        // so the pending epoch change counts only after that
+        model.capture(ch, int'(ctx), int'(chunk), int'(slot), half, error, epoch, data,
+                      pend[ch] && cycle > pend_fall[ch] + 3, !(areset_rise < 0 && cycle > areset_fall + 3));
       end
     end
 
@@ -633,8 +636,9 @@ module rrm_tb;
     if (areset_fall >= 0 && cycle == areset_fall + 3) begin
       model.clear();
       desc_accepted.delete();
-      chan[0].splitter.delete();
-      chan[1].splitter.delete();
+      // A splitter that holds its reads keeps them through aresetn
+      if (!chan[0].issue_hold) chan[0].splitter.delete();
+      if (!chan[1].issue_hold) chan[1].splitter.delete();
     end
     check_allocation_progress();
     model.record_history();
@@ -998,6 +1002,38 @@ module rrm_tb;
     end
   endtask
 
+  // Fill every context but the given number with parked one-chunk bursts on
+  // channel 0, in queues 0 to 14
+  task automatic fill_contexts(input int spare);
+    int     waited;
+    longint bursts;
+    bursts = model.count[CNT_BURSTS];
+    for (int i = 0; i < model.contexts - spare; i++) send(parked(8'({4'(i / 15), 4'(i % 15)}), 2, '0));
+    wait_allocated(bursts + model.contexts - spare, 4000, waited);
+    if (model.live != model.contexts - spare)
+      fail($sformatf("%0d bursts live, expected %0d", model.live, model.contexts - spare));
+  endtask
+
+  task automatic wait_returned(input int ch, input int limit, input string when);
+    int waited;
+    waited = 0;
+    while (!chan[ch].empty() && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (!chan[ch].empty()) fail($sformatf("%s: controller %0d still holds reads", when, ch));
+  endtask
+
+  task automatic wait_pending_end(input int ch, input int limit, input string when);
+    int waited;
+    waited = 0;
+    while (pend[ch] && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (pend[ch]) fail($sformatf("%s: epoch change of channel %0d still pending", when, ch));
+  endtask
+
   // Tests
 
   // Sustained load on both channels, and the throughput figure. Both channels
@@ -1113,7 +1149,52 @@ module rrm_tb;
     wait_idle(20000, "odd_wrap");
     report($sformatf("odd_wrap: ring 0 wrapped %0d times, ring 1 %0d times", model.wraps[0], model.wraps[1]));
     if (model.wraps[0] < 3 || model.wraps[1] < 3) fail("odd_wrap: a ring wrapped fewer than three times");
+    odd_reuse();
     check_counters("odd_wrap");
+  endtask
+
+  // Pass 1-beat and 3-beat bursts on channel 1 through the one context that
+  // parked bursts leave free, so each burst reuses the context of the last
+  // and ring 1 wraps behind the discarded upper halves
+  task automatic odd_reuse();
+    int     sizes[6];
+    int     ctx;
+    int     waited;
+    longint bursts;
+    sizes = '{1, 3, 3, 1, 1, 3};
+    set_channels(2, 6, 4, 0);
+    rready_permille = 1000;
+    report("odd_wrap: 1-beat and 3-beat bursts through a single free context");
+    fill_contexts(1);
+    ctx = -1;
+    for (int i = 0; i < 96; i++) begin
+      rrm_burst b;
+      bursts = model.count[CNT_BURSTS];
+      send(directed(8'({4'(i), 4'hF}), sizes[i % 6], '1, i % 4 < 2 ? ORDER_REVERSE : ORDER_FORWARD));
+      wait_allocated(bursts + 1, 400, waited);
+      if (model.count[CNT_BURSTS] == bursts) begin
+        fail("odd_wrap: a burst was not allocated into the free context");
+        break;
+      end
+      b = model.order[15][model.order[15].size() - 1];
+      if (ctx >= 0 && b.ctx != ctx)
+        fail($sformatf("odd_wrap: %s allocated while only ctx %0d was free", b.name(), ctx));
+      ctx = b.ctx;
+    end
+    wait_idle_queue(15, 400, "odd_wrap, single context");
+    report($sformatf("odd_wrap: ring 1 wrapped %0d times through ctx %0d", model.wraps[1], ctx));
+    unpark(-1);
+    wait_idle(4000, "odd_wrap, single context");
+  endtask
+
+  task automatic wait_idle_queue(input int queue, input int limit, input string when);
+    int waited;
+    waited = 0;
+    while (model.order[queue].size() > 0 && waited < limit) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (model.order[queue].size() > 0) fail($sformatf("%s: queue %0d did not drain", when, queue));
   endtask
 
   // Error beats on the bypass and on the slice path
@@ -1246,6 +1327,117 @@ module rrm_tb;
     end
     foreach (model.count[i])
       if (i != CNT_BYPASS && i != CNT_DROP0 && i != CNT_DROP1) expect_counter(i, 1);
+
+    model.tolerate_stale = 0;
+    return_during_aresetn();
+    overlapping_resets();
+  endtask
+
+  // Return a read of a live burst while aresetn is asserted. The return
+  // carries the current epoch bit, so only the pending epoch change drops it,
+  // and the counters are held in reset while it arrives.
+  task automatic return_during_aresetn();
+    int     waited;
+    longint returned;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    report("reset_aclk: a 1-beat burst on channel 1 returns during aresetn");
+    send(parked(8'h4C, 1, '1));
+    wait_allocated(model.count[CNT_BURSTS] + 1, 400, waited);
+    waited = 0;
+    while (chan[1].pool.size() == 0 && waited < 100) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (chan[1].pool.size() != 1) fail("reset_aclk: the read did not reach controller 1");
+    returned = -1;
+    fork
+      pulse_aresetn(30);
+      begin
+        while (!(areset_rise < 0 && cycle >= areset_fall + 6)) @(negedge aclk);
+        unpark(-1);
+        chan[1].hold = 0;
+        while (!chan[1].empty() || chan[1].out_valid) @(negedge aclk);
+        returned = cycle;
+      end
+    join
+    report($sformatf("reset_aclk: the read returned by cycle %0d, aresetn rose at %0d", returned, areset_rise));
+    if (returned < 0 || returned > areset_rise - 4) fail("reset_aclk: the read did not return during aresetn");
+    while (cycle < areset_rise + 2) @(negedge aclk);
+    accept_count = 0;
+    resume_controllers();
+    wait_pending_end(1, 400, "reset_aclk, return during aresetn");
+    wait_cycles(100);
+    if (accept_count != 0) fail($sformatf("reset_aclk: %0d beats left after aresetn", accept_count));
+    expect_counter(CNT_DROP1, 1);
+    expect_register(ADDR_STATUS, status_value(), "STATUS after a return during aresetn");
+  endtask
+
+  // Hold a channel 0 read in the splitter through aresetn with a reset of
+  // channel 0 inside it. Epoch bit 0 is cleared and then inverted, so a read
+  // tagged with 1 carries the current bit again when it is issued.
+  task automatic overlapping_resets();
+    int     waited;
+    longint bursts;
+    longint dropped;
+    bit [1:0] old_epoch;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    if (model.epoch[0] == 1'b0) begin
+      report("reset_aclk: dfi_rst0_n to set epoch bit 0");
+      pulse_channel_reset(0, 6);
+      wait_pending_end(0, 400, "reset_aclk, epoch bit 0");
+    end
+
+    report("reset_aclk: aresetn with a read held in the splitter and dfi_rst0_n inside it");
+    chan[0].issue_hold = 1;
+    bursts = model.count[CNT_BURSTS];
+    send(directed(8'h4D, 2, '0, ORDER_FORWARD));
+    wait_allocated(bursts + 1, 400, waited);
+    wait_cycles(4);
+    if (chan[0].splitter.size() != 1) fail("reset_aclk: the splitter holds no read for channel 0");
+    old_epoch = model.epoch;
+
+    // Assert aresetn, pulse dfi_rst0_n, release aresetn
+    @(negedge aclk);
+    aresetn      = 0;
+    areset_fall  = cycle;
+    areset_rise  = -1;
+    desc_enable  = 0;
+    pend         = '{1, 1};
+    pend_fall    = '{cycle, cycle};
+    pend_release = '{-1, -1};
+    wait_cycles(8);
+    pulse_channel_reset(0, 6);
+    while (dfi_cycle < dfi_rise[0] + 3) @(negedge aclk);
+    wait_cycles(8);
+    aresetn      = 1;
+    areset_rise  = cycle;
+    model.epoch  = {!old_epoch[1], 1'b1};
+    pend_release = '{dfi_cycle, dfi_cycle};
+    while (cycle < areset_rise + 2) @(negedge aclk);
+    resume_controllers();
+
+    // Issue the held read once the block is out of reset
+    wait_cycles(24);
+    if (!pend[0]) fail("reset_aclk: epoch change of channel 0 ended with a read in the splitter");
+    expect_register(ADDR_STATUS, status_value(), "STATUS with a read held over both resets");
+    accept_count = 0;
+    dropped = model.count[CNT_DROP0];
+    chan[0].issue_hold = 0;
+    wait_returned(0, 200, "reset_aclk, overlapping resets");
+    wait_pending_end(0, 400, "reset_aclk, overlapping resets");
+    if (model.count[CNT_DROP0] != dropped + 2)
+      fail($sformatf("reset_aclk: %0d halves of the held read dropped, expected 2", model.count[CNT_DROP0] - dropped));
+    expect_counter(CNT_DROP0, 1);
+    wait_cycles(40);
+    if (accept_count != 0) fail($sformatf("reset_aclk: %0d beats left for the read held over the resets", accept_count));
+
+    // Reuse the context and slots of the dropped read
+    send(directed(8'h4D, 2, '0, ORDER_FORWARD));
+    send(directed(8'h5D, 4, interleaved_map(0), ORDER_REVERSE));
+    wait_idle(2000, "reset_aclk, overlapping resets");
+    check_counters("reset_aclk, overlapping resets");
   endtask
 
   // One channel reset at a time during traffic. Random issue delays leave
@@ -1283,6 +1475,54 @@ module rrm_tb;
         fail($sformatf("reset_dfi: no held read was returned after the reset of channel %0d", ch));
       check_counters($sformatf("reset_dfi, channel %0d", ch));
     end
+    double_channel_reset();
+  endtask
+
+  // Two resets of channel 1 while the splitter holds a read of a live burst.
+  // The read carries the current epoch bit again when it is issued.
+  task automatic double_channel_reset();
+    rrm_burst b;
+    int       waited;
+    longint   bursts;
+    longint   dropped;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 0;
+    report("reset_dfi: two resets of channel 1 with a read held in the splitter");
+    chan[1].issue_hold = 1;
+    bursts = model.count[CNT_BURSTS];
+    send(directed(8'h6B, 4, 32'h2, ORDER_FORWARD));
+    wait_allocated(bursts + 1, 400, waited);
+    b = model.order[11][model.order[11].size() - 1];
+    waited = 0;
+    while (!b.arrived[1] && waited < 200) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (!b.arrived[1] || chan[1].splitter.size() != 1)
+      fail("reset_dfi: chunk 0 did not arrive, or the splitter holds no read for channel 1");
+
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      pulse_channel_reset(1, 6);
+      while (dfi_cycle < dfi_rise[1] + 3) @(negedge aclk);
+      wait_cycles(6);
+      if (!pend[1] || ch1_drained !== 1'b0) fail("reset_dfi: channel 1 drained with a read in the splitter");
+    end
+    if (model.epoch[1] != b.epoch[1]) fail("reset_dfi: epoch bit 1 did not return to its old value");
+    expect_register(ADDR_STATUS, status_value(), "STATUS after two resets of channel 1");
+
+    // Issue the held read, then let the burst drain with SLVERR on chunk 1
+    dropped = model.count[CNT_DROP1];
+    chan[1].issue_hold = 0;
+    wait_returned(1, 200, "reset_dfi, two resets");
+    wait_pending_end(1, 400, "reset_dfi, two resets");
+    if (model.count[CNT_DROP1] != dropped + 2)
+      fail($sformatf("reset_dfi: %0d halves of the held read dropped, expected 2", model.count[CNT_DROP1] - dropped));
+    expect_counter(CNT_DROP1, 1);
+    accept_count    = 0;
+    rready_permille = 1000;
+    wait_idle(2000, "reset_dfi, two resets");
+    if (accept_count != 4) fail($sformatf("reset_dfi: %0d beats left, expected 4", accept_count));
+    check_counters("reset_dfi, two resets");
   endtask
 
   // reg_rst_n alone during traffic
@@ -1376,7 +1616,45 @@ module rrm_tb;
     chan[0].hold   = 0;
     wait_idle(6000, "alloc_wait, contexts");
     sweep_contexts();
+    free_at_acceptance();
     check_counters("alloc_wait");
+  endtask
+
+  // Hold the beat of a 1-beat burst in the output stage with a descriptor
+  // waiting and every other context live. Its context is still live until the
+  // beat is accepted, so the descriptor must wait.
+  task automatic free_at_acceptance();
+    rrm_burst b;
+    int       waited;
+    longint   bursts;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    report("alloc_wait: the last free context waits for its beat to be accepted");
+    fill_contexts(1);
+    rready_permille = 0;
+    bursts = model.count[CNT_BURSTS];
+    send(directed(8'h0F, 1, '1, ORDER_FORWARD));
+    send(directed(8'h1F, 1, '1, ORDER_FORWARD));
+    wait_allocated(bursts + 1, 400, waited);
+    b = model.order[15][0];
+    waited = 0;
+    while (axi_rvalid !== 1'b1 && waited < 200) begin
+      @(negedge aclk);
+      waited++;
+    end
+    wait_cycles(8);
+    if (axi_rvalid !== 1'b1 || axi_rid !== 8'h0F)
+      fail("alloc_wait: the beat of the 1-beat burst is not offered");
+    if (model.count[CNT_BURSTS] != bursts + 1 || model.waiting.size() != 1)
+      fail("alloc_wait: the descriptor did not wait for the context of an unaccepted beat");
+    rready_permille = 1000;
+    wait_allocated(bursts + 2, 100, waited);
+    if (model.count[CNT_BURSTS] != bursts + 2)
+      fail("alloc_wait: no allocation after the beat was accepted");
+    else if (model.order[15][0].ctx != b.ctx)
+      fail($sformatf("alloc_wait: ctx %0d given while only ctx %0d was free", model.order[15][0].ctx, b.ctx));
+    unpark(-1);
+    wait_idle(4000, "alloc_wait, free at acceptance");
   endtask
 
   // Give each context a 64-beat burst that waits behind a parked head of
