@@ -5,8 +5,8 @@ Before design work the plan was read by reviewers who had no part in it and
 were given only the requirements and the plan. Each found fault below has
 its failing case, its severity, the fix and the test or run that covers it.
 A second set of cases (S1 to S5) was read from the plan and the
-requirements, with nothing run. Where a row names a run that has not
-happened yet, the row says so.
+requirements, with nothing run. Every run named below passed unless the
+row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +75,9 @@ happened yet, the row says so.
        SS and used most of the skew budget.
      - minor
      - A tap of about 30 ps at SS, on the slice write clocks only.
-     - Skew script at every corner and macro hold at FF. Not run yet,
-       because the clock tree is not built yet.
+     - Clock check at SS, TT and FF (run 09): ``dfi_clk0`` skew 61.3 ps at
+       SS with the taps, each ``wclk`` 15 to 30 ps early, 33 hold buffers
+       at macro pins. Macro hold passed sign-off at FF (run 06).
    * - R9
      - In shift mode, functional paths between trees stay timed, and the
        small ``reg_clk`` tree was about 200 ps from the others.
@@ -84,8 +85,9 @@ happened yet, the row says so.
      - Trees balanced for shift mode. The shift constraints may set the
        hand-off registers' data paths false, because ``scan_en`` selects
        the scan input there.
-     - Hold in shift mode at FF, and the scan shift simulation. Not run
-       yet.
+     - Hold in shift mode passed sign-off at SS, TT and FF (run 06).
+       Shift-mode crossing gap 4.2 ps after padding the scan branches (run
+       07). The scan shift simulation passes on all 16 chains.
    * - S1
      - A dfi reset cleared the epoch bit to its old value, so a read that
        was allocated before the reset and issued after it matched a new
@@ -103,7 +105,8 @@ happened yet, the row says so.
      - serious
      - Every reset synchroniser asserts and releases on an edge of its own
        clock, so every synchronous reset changes on a timed edge.
-     - Crossing check of the reset synchronisers; bench reset runs.
+     - Bench reset runs pass. The sign-off crossing check lists the reset
+       synchronisers.
    * - S3
      - Two ``aresetn`` pulses within one read latency restored the old epoch
        bit, and a stale return was accepted.
@@ -111,7 +114,8 @@ happened yet, the row says so.
      - New input ``chN_drained``. After any reset the block allocates
        nothing until every old read of the channel has returned or been
        discarded.
-     - Bench run ``reset_aclk`` (two pulses); message model.
+     - Bench run ``reset_aclk`` (two pulses); message model, which also
+       found that returns must be dropped while a change is pending.
    * - S4
      - Padding the dfi trees to the ``aclk`` insertion was feared to break
        the 60 ps input hold on all 558 channel inputs.
@@ -121,7 +125,9 @@ happened yet, the row says so.
        trees are still kept short, because the mid-period hand-off already
        has a full ``aclk`` period of hold margin, and any padding for shift
        mode goes into the ``scan_clk`` branch ahead of each clock mux.
-     - Input hold at FF once the trees are built. Not run yet.
+     - Sign-off hold at FF passes (run 06). The insertion does cancel, but
+       the spread of the dfi trees still costs 3,100 hold buffers at the
+       ports, 3.16% of the cell area, inside the 8% budget (run 09).
    * - S5
      - A slice read needs four cycles from the grant to the output
        register, so three-cycle landing was wrong and four credits gave

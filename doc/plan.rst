@@ -498,6 +498,90 @@ and via stacks with wide cut pitches, which keep the stacked arrays within
 the V6 and V8 spacing rules. The SRAM supplies are M4 stripes, joined by
 stacks to every M9 strap that crosses the macro.
 
+Clock trees
+-----------
+
+Each functional clock port drives a ``BUFx4`` and then its root mux, which
+is placed beside the port. Every tree starts at its mux output. The
+``aclk`` tree is a trunk from the centre, built with wire estimates from
+the kit's extraction rules and LVT buffers. The small dfi and ``reg_clk``
+trees are padded at their roots until their mean arrival at the crossing
+registers (the hand-off registers and the register-block synchronisers)
+matches the ``aclk`` tree's. The slice write clocks hang on a spine among
+those pads, so each ``wclk`` leads the capture registers by 15 to 30 ps
+and the macros' input hold is met without delay cells. In shift mode
+``scan_clk`` reaches the four muxes over buffered branches of its own,
+padded in front of each mux so that the trees meet again at the crossing
+registers. The pads sit where only ``scan_clk`` passes, so the functional
+balance is untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 09)
+     - SS
+     - TT
+     - FF
+   * - ``aclk`` insertion, functional
+     - 291.5 ps
+     - 215.1 ps
+     - 172.9 ps
+   * - ``aclk`` skew
+     - 21.9 ps
+     - 18.6 ps
+     - 17.7 ps
+   * - ``dfi_clk0`` skew, write clock taps included
+     - 61.3 ps
+     - 42.1 ps
+     - 32.2 ps
+   * - ``aclk`` insertion, shift
+     - 424.2 ps
+     - 311.7 ps
+     - 248.6 ps
+
+The shift-mode insertion misses the 350 ps target at SS, because the scan
+clock crosses up to 220 um from its pin on the south edge to the muxes on
+the west edge and in the north-east corner. SLVT buffers in the tree saved
+25 ps (run 04) and were not kept, since LVT is the main flavour.
+
+Hold
+----
+
+Hold is repaired at SS, TT and FF in both modes after the tree, and again
+after global routing. The hold buffers take 4.23% of the standard-cell
+area (run 09), against a budget of 8%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Buffers
+     - Share of cell area
+   * - Ports
+     - 3,100
+     - 3.16%
+   * - Scan paths
+     - 1,058
+     - 0.94%
+   * - Crossings
+     - 101
+     - 0.10%
+   * - Macro pins
+     - 33
+     - 0.03%
+   * - Other
+     - 4
+     - 0.00%
+
+The phase-enabled hand-off and the early write clocks did what they were
+meant to: the 512 return bits into ``aclk`` and the slice write pins need
+only 134 buffers together. Most of the buffers sit on the channel inputs
+and R outputs. Their budgets count from the mean clock arrival, so the
+tree's insertion cancels, but the spread of the dfi trees at their capture
+registers (up to 61 ps at SS) and the 60 ps input hold leave some inputs
+short at FF. In shift mode the cross-tree paths are balanced within 5 ps
+(run 07), and the scan paths take 0.94%.
+
 Port budgets
 ------------
 
@@ -540,3 +624,79 @@ others are chosen as follows.
 
 The specification gives ``reg_clk`` and ``scan_clk`` no setup
 uncertainty. The constraints use 10 ps on both, which is no easier.
+
+Protocol models
+---------------
+
+Two Murphi models are checked with Rumur when you run ``make model``. Each
+run uses four threads and must finish within five minutes. A run that
+times out or ends with a violated property fails the target, and so does a
+run of an unfixed rule that does not stop at its counterexample.
+
+The message model covers descriptors and allocation, tagged chunk returns
+with epochs, R beats, ``aresetn``, dfi resets and ``chN_drained``. It uses
+two contexts, two slots per ring, two queues, bursts of one to three beats
+and two channels. The main run allows one reset in a sequence (4.2 million
+states), and a run with one queue allows two before recovery (0.9 million
+states). Deadlock freedom is shown by a measure that every step of a
+draining environment lowers. It leaves out:
+
+- the register port, ``CONTROL`` and the counters;
+- ``chN_error`` and data values (a beat carries the tag of its return);
+- the four-cycle window after a dfi reset;
+- simultaneous release of ``aresetn`` and a dfi reset;
+- all timing, and new descriptors while a reset sequence is open or a
+  burst with lost chunks drains.
+
+The pipeline model runs cycle by cycle at the same size, with five
+credits, the four-cycle landing, the output register and four skid
+entries (5.2 million states). Deadlock freedom is shown by an invariant
+that some forward step is always available, because Rumur's liveness check
+does not finish at this size. It leaves out:
+
+- every reset, lost chunks, epochs and pending changes;
+- ``CONTROL`` (bypass always enabled), the register port and
+  ``chN_error``;
+- data values, throughput and latency figures;
+- a descriptor offered at the same edge as a chunk start.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Decision
+   * - A return arrives while ``aresetn`` is still asserted. The epoch bit
+       inverts only at the release, so the return matched and was
+       accepted although no burst was live.
+     - Every return on channel N is dropped and counted while an epoch
+       change of channel N is pending. The specification and the channel
+       ingress were changed.
+   * - Two pulses of ``dfi_rst1_n`` before ``ch1_drained`` rise. The epoch
+       bit inverts twice, so a read that the splitter held across both was
+       accepted for a chunk already marked lost.
+     - The same rule drops it.
+   * - ``dfi_rst0_n`` pulsed inside ``aresetn``. The epoch bit is cleared
+       and then inverted, and a held read matched again.
+     - The same rule drops it.
+   * - A one-beat burst leaves and frees its context before the upper
+       half of its chunk is returned, and the context is given out again
+       while that half is still due.
+     - In the block the upper half is captured two cycles after the lower
+       half, and the lower half leaves six cycles after its capture at the
+       earliest, so the burst is still live. The specification states
+       this. The message model, which has no timing, holds the context
+       until the upper half is in.
+   * - A context freed at the grant is given out again while its beat still
+       waits in the output stage, and the upper half of a one-beat burst
+       lands on a freed tracker row.
+     - Contexts and slots are freed one cycle after the beat is accepted
+       on the R channel, not at the grant.
+
+Each counterexample has a directed sequence in the testbench (see the
+verification page). Where the specification was silent, the models assume
+that the splitter keeps unissued reads across both resets, that a read is
+outstanding for ``chN_drained`` until its upper half has returned, and
+that ``aresetn`` discards a descriptor waiting in the input register.

@@ -113,6 +113,20 @@ The bench's checks were each seen to fail on a deliberately faulty
 behavioural stand-in of the block (24 faults, from a wrong slot to a stale
 ``csr_rdata``), and the watchdog fires on a stalled run.
 
+Counterexamples of the protocol models
+--------------------------------------
+
+Each counterexample of the protocol models is a directed sequence inside
+one of the runs: a return during ``aresetn`` and a channel reset inside
+``aresetn`` in ``reset_aclk``, two pulses of ``dfi_rst1_n`` with a read held
+in the splitter in ``reset_dfi``, one- and three-beat bursts with immediate
+context reuse in ``odd_wrap``, and a beat held under back-pressure while a
+descriptor waits for its context in ``alloc_wait``. On a copy of the RTL
+without the pending drop, the second and third sequences fail on their
+``DROPPED`` counts. The first does not, because a return during
+``aresetn`` never reaches a context and the counters are held cleared, so
+the pending drop changes nothing visible at the ports there.
+
 Results
 -------
 
