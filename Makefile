@@ -40,7 +40,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-quick handoff \
+.PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-run signoff-quick handoff \
         ci-flow check-constraints check-floorplan check-constraints-bad check-placed check-floorplan-bad \
         check-markers-bad versions clean
 
@@ -115,10 +115,14 @@ gds: final
 
 # Sign-off
 # A whole run takes over 20 minutes and up to 36 GB: start it alone, in the background.
-signoff: gds
+signoff-run: gds
 	@mkdir -p $(LOGS)
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
+
+# The whole sign-off, then the project's own checks and their bad inputs
+signoff: signoff-run
+	$(MAKE) checks checks-bad
 
 signoff-quick: gds
 	@mkdir -p $(LOGS)
