@@ -700,3 +700,24 @@ verification page). Where the specification was silent, the models assume
 that the splitter keeps unissued reads across both resets, that a read is
 outstanding for ``chN_drained`` until its upper half has returned, and
 that ``aresetn`` discards a descriptor waiting in the input register.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e6e9d24`` ("Drop every channel return while
+an epoch change is pending"). The outline is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 182.574 um by 123.120 um, ``die_area_um2`` = 22,478.5
+   * - Core
+     - 178.254 um by 118.800 um (1.50:1), 21,176.6 um2
+   * - Starting utilisation
+     - (6,772 + 4,573) / 21,177 = 53.6%
+
+From now on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
