@@ -53,16 +53,8 @@ foreach pad $::clock_pads {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-check_markers eco $::env(REPORTS_DIR)/eco_drc.rpt
+route_and_time eco 6_5_eco
 
-write_db $::env(RESULTS_DIR)/6_5_eco.odb
-write_def $::env(RESULTS_DIR)/6_5_eco.def
-
-# Report on the extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/6_5_eco.spef
-read_spef $::env(RESULTS_DIR)/6_5_eco.spef
-report_scene_slack eco
+# Report the trees
 set_mode func
 report_clock_trees $groups $::env(REPORTS_DIR)/clock_trees_eco.rpt

@@ -3,19 +3,19 @@
 source flow/settings.tcl
 source flow/platform.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-set handoff $::env(HANDOFF_DIR)
+set views $::env(HANDOFF_DIR)
 set corner $liberty_corner
-file mkdir $handoff
+file mkdir $views
 
 # Extract the routed wires
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $handoff/rrm_$corner.spef
-read_spef $handoff/rrm_$corner.spef
+write_spef $views/rrm_$corner.spef
+read_spef $views/rrm_$corner.spef
 
 # Copy the functional constraints without the input drivers
 # The timing model would count the driving cell into every arc.
-set model_sdc $handoff/model_sdc_$corner
+set model_sdc $views/model_sdc_$corner
 file mkdir $model_sdc
 foreach sdc [glob constraints/*.sdc] {
     set channel [open $sdc]
@@ -30,18 +30,18 @@ foreach sdc [glob constraints/*.sdc] {
 set ::clock_tree_built 1
 read_sdc $model_sdc/[file tail [dict get $TIMING_MODES func]]
 set_propagated_clock [all_clocks]
-write_timing_model -library_name rrm_$corner -cell_name rrm $handoff/rrm_$corner.lib
-puts "handoff: wrote $handoff/rrm_$corner.lib and $handoff/rrm_$corner.spef"
+write_timing_model -library_name rrm_$corner -cell_name rrm $views/rrm_$corner.lib
+puts "handoff: wrote $views/rrm_$corner.lib and $views/rrm_$corner.spef"
 file delete -force $model_sdc
 
 # Write the abstract and the constraints of both modes once
 if {$corner eq "SS"} {
-    write_abstract_lef $handoff/rrm.lef
+    write_abstract_lef $views/rrm.lef
     foreach {mode sdc} $TIMING_MODES {
         set_mode $mode
         read_sdc $sdc
         set_propagated_clock [all_clocks]
-        write_sdc -mode $mode $handoff/rrm_$mode.sdc
+        write_sdc -mode $mode $views/rrm_$mode.sdc
     }
-    puts "handoff: wrote $handoff/rrm.lef and the constraints of [join [dict keys $TIMING_MODES] { and }]"
+    puts "handoff: wrote $views/rrm.lef and the constraints of [join [dict keys $TIMING_MODES] { and }]"
 }

@@ -22,7 +22,7 @@ add_pdn_stripe -grid core -layer M8 -width $PDN_STRAP_WIDTH -pitch $PDN_STRAP_PI
 add_pdn_stripe -grid core -layer M9 -width $PDN_STRAP_WIDTH -pitch $PDN_STRAP_PITCH -offset [expr {$PDN_STRAP_PITCH / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $PDN_STACK_ROWS
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows $PDN_STACK_CUTS
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
@@ -30,7 +30,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macro, since the core's M5 straps stop short of the M8 straps there.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $MACRO_PLACE_HALO
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_rows $PDN_STACK_ROWS
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114 -max_columns $PDN_STACK_CUTS
 
 pdngen
 

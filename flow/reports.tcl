@@ -11,6 +11,18 @@ proc check_markers {step report} {
     if {$markers} { error "$step: the router left $markers markers, see $report" }
 }
 
+# Route a stage, save it and time it on extracted wires
+proc route_and_time {step stage} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/${step}_drc.rpt -verbose 1
+    check_markers $step $::env(REPORTS_DIR)/${step}_drc.rpt
+    write_db $::env(RESULTS_DIR)/$stage.odb
+    write_def $::env(RESULTS_DIR)/$stage.def
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(RESULTS_DIR)/$stage.spef
+    read_spef $::env(RESULTS_DIR)/$stage.spef
+    report_scene_slack $step
+}
+
 # Report the worst slack of every scene
 proc report_scene_slack {step} {
     set lines [lmap scene [lmap scene [sta::scenes] { $scene name }] {

@@ -24,12 +24,12 @@ set MIN_CLK_ROUTING_LAYER M4
 set PDN_LAYERS {M8 M9}
 
 # Power grid
-# The mesh and the rail straps are twice as dense as at first, for a static drop under 3%.
+# Rail straps every 5.4 um and a 10.8 um mesh keep the static drop under 3%.
 set PDN_STRAP_WIDTH 1.6
 set PDN_STRAP_PITCH 10.8
 set PDN_RAIL_STRAP_PITCH 5.4
-# Rows of cuts in a stack onto the mesh; more would leave M6 pieces taller than 640 nm
-set PDN_STACK_ROWS 5
+# Cuts across a stack onto the mesh; more would leave M6 or M7 pieces over 640 nm wide
+set PDN_STACK_CUTS 5
 
 # Scan
 # The reset synchronisers stay plain flops, off the chains.
@@ -69,8 +69,8 @@ set HOLD_MARGIN 5
 set HOLD_AREA_SHARE 8
 
 # Global route
-# The platform's own reduction of every routing layer's capacity
-set ROUTING_LAYER_ADJUSTMENT 0.25
+# Capacity taken off every routing layer; the platform's 0.25 left one to three edges over.
+set ROUTING_LAYER_ADJUSTMENT 0.2
 # Rounds against overflow; given, they also keep the router from stopping at one last edge
 set ROUTING_ITERATIONS 100
 

@@ -1,14 +1,15 @@
 Runs
 ====
 
-Each row is one run of the ``rrm`` flow from the placed block onwards, on
-the netlist of its day. Setup is the worst slack at SS in functional mode
-(WNS, with TNS the sum of the failing ends), and hold the worst slack over
-both modes at SS, TT and FF. Both come from the flow's own extraction unless
-the row names sign-off. Overflow counts the gcell edges over the reduced
-capacity at the end of global routing (every one of them had free tracks),
-DRC the router's markers after fill, and area the standard cells without
-taps and fill. A run that decided something has its own page.
+Each row is one run of the ``rrm`` flow, on the netlist of its day. Setup is
+the worst slack at SS in functional mode (WNS, with TNS the sum of the failing
+ends), and hold the worst slack over both modes at SS, TT and FF. Both come
+from the flow's own timing unless the row names sign-off. Overflow counts the
+gcell edges over the reduced capacity at the end of global routing (each of
+them still had free tracks), DRC the router's markers after fill, and area
+the standard cells without taps and fill. Runs ``p01`` and ``p02`` belong to
+the placement and end before the clock trees. A run that decided something
+has its own page.
 
 .. list-table::
    :header-rows: 1
@@ -21,56 +22,72 @@ taps and fill. A run that decided something has its own page.
      - Overflow
      - DRC
      - Area (um2)
+   * - `p01 <p01_trial_128.rst>`_
+     - Placement, ideal clocks
+     - 8.3
+     - 0
+     - 25.7
+     -
+     -
+     - 8,462 synthesised
+   * - `p02 <p02_size_64.rst>`_
+     - Placement, ideal clocks
+     - 44.4
+     - 0
+     - 30.0
+     -
+     -
+     - 6,788 synthesised
    * - `01 <01_tree_from_ports.rst>`_
      - Clock trees
      - not timed
-     - not timed
-     - not timed
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - `02 <02_write_clock_taps.rst>`_
      - Clock trees
      - not timed
-     - not timed
-     - not timed
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - `03 <03_scan_clock_branches.rst>`_
      - Clock trees
      - not timed
-     - not timed
-     - not timed
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - `04 <04_slvt_trees.rst>`_
      - Clock trees
      - not timed
-     - not timed
-     - not timed
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
    * - `05 <05_first_route.rst>`_
      - GDS, quick sign-off
      - 8.0
      - 0
      - 9.1
-     - 0
+     - not kept
      - 0
      - 8,407 before routing
    * - `06 <06_full_signoff.rst>`_
      - GDS, whole sign-off
-     - 13.2
+     - 18.6 (sign-off)
      - 0
-     - 12.0
+     - 11.8 (sign-off)
      - 1
      - 0
-     - 8,563
+     - 8,564
    * - `07 <07_routed_balance.rst>`_
-     - Final report, not signed off
+     - Final report
      - 23.2
      - 0
      - 11.6
@@ -78,10 +95,63 @@ taps and fill. A run that decided something has its own page.
      - 0
      - 8,445
    * - `08 <08_power_grid.rst>`_
-     - RUN08_STAGE
-     - RUN08_WNS
-     - RUN08_TNS
-     - RUN08_HOLD
-     - RUN08_OVERFLOW
-     - RUN08_DRC
-     - RUN08_AREA
+     - GDS, sign-off of slack and drop
+     - 53.4
+     - 0
+     - 11.3
+     - 1
+     - 0
+     - 8,450
+   * - `09 <09_macro_stacks.rst>`_
+     - RUN09_STAGE
+     - RUN09_WNS
+     - 0
+     - RUN09_HOLD
+     - 3
+     - 0
+     - 8,427
+
+Sign-off
+--------
+
+Run 06 went through the whole sign-off, ``signoff run signoff/rrm.toml --out
+build/signoff/full -j 4``, in 89 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 23 passed; failed: mutants, structure, crossings, ir, drc, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 06
+     - Cause and state
+   * - ``ir``
+     - 4.06% on VDD (limit 3%)
+     - Thin M5 rail straps; mended in run 08
+   * - ``drc``
+     - ``M6.W.2`` 41, ``M7.W.2`` 27
+     - Wide cut arrays in the grid's stacks; mended in runs 08 and 09
+   * - ``structure``
+     - 30 unread inputs
+     - ``csr_wdata[31:2]``, now listed under ``[[allow]]``
+   * - ``crossings``
+     - 1,170 unlisted crossings
+     - The crossings and related clocks are now listed in the
+       configuration
+   * - ``mutants``
+     - 83.3% caught (at least 85%)
+     - A matter of the testbench, not of the layout
+   * - ``record``
+     - no row in ``runs/signoff.csv``
+     - Written by run 10 with ``--record``
+
+Its main figures were 18.6 ps of setup slack at SS, 11.8 ps of hold slack,
+49 ps of clock skew, 30 ps of clock slew at TT, 38 ps of port skew and
+46.6 mW.
+
+Run 10 was checked again for the groups that the layout and the netlist
+decide, with ``--only RUN10_ONLY --record``:
+
+RUN10_RESULTS
