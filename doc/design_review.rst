@@ -75,7 +75,7 @@ row says otherwise.
        SS and used most of the skew budget.
      - minor
      - A tap of about 30 ps at SS, on the slice write clocks only.
-     - Clock check at SS, TT and FF (run 09): ``dfi_clk0`` skew 61.3 ps at
+     - Clock check at SS, TT and FF (run 10): ``dfi_clk0`` skew 61.3 ps at
        SS with the taps, each ``wclk`` 15 to 30 ps early, 33 hold buffers
        at macro pins. Macro hold passed sign-off at FF (run 06).
    * - R9
@@ -127,7 +127,7 @@ row says otherwise.
        mode goes into the ``scan_clk`` branch ahead of each clock mux.
      - Sign-off hold at FF passes (run 06). The insertion does cancel, but
        the spread of the dfi trees still costs 3,100 hold buffers at the
-       ports, 3.16% of the cell area, inside the 8% budget (run 09).
+       ports, 3.16% of the cell area, inside the 8% budget (run 10).
    * - S5
      - A slice read needs four cycles from the grant to the output
        register, so three-cycle landing was wrong and four credits gave

@@ -518,7 +518,7 @@ balance is untouched.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 09)
+   * - Figure (run 10)
      - SS
      - TT
      - FF
@@ -549,7 +549,7 @@ Hold
 
 Hold is repaired at SS, TT and FF in both modes after the tree, and again
 after global routing. The hold buffers take 4.23% of the standard-cell
-area (run 09), against a budget of 8%.
+area (run 10), against a budget of 8%.
 
 .. list-table::
    :header-rows: 1
