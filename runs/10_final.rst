@@ -53,3 +53,37 @@ It is met at TT and FF. Meeting it at SS needs the scan clock pin nearer the
 middle of the west edge, or the DFI muxes nearer the south, which is a
 floorplan change. The block's own clock check fails in shift mode at SS for
 this reason alone.
+
+Sign-off of run 10
+------------------
+
+The checks that runs 07 to 10 touched were run again on this layout with
+``signoff run signoff/rrm.toml -j 4 --record --only slack,electrical,
+clocks,power,ir,drc,lvs,routing,placement,grid,macros,equiv,gatesim,
+structure,crossings``. Excerpt of its report:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 59 s
+   PASS  structure    7 of 7 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 98 s
+   PASS  lvs          7 of 7 items passed, 292 s
+   PASS  equiv        6 of 6 items passed, 645 s
+   PASS  crossings    5 of 5 items passed, 716 s
+   PASS  macros       11 of 11 items passed, 1054 s
+   PASS  electrical   13 of 13 items passed, 1176 s
+   PASS  slack        36 of 36 items passed, 1178 s
+   PASS  power        6 of 6 items passed, 2008 s
+   PASS  routing      6 of 6 items passed, 2018 s
+   PASS  ir           2 of 2 items passed, 2381 s
+   PASS  gatesim      24 of 24 items passed, 3176 s
+   FAIL  drc          3 of 4 items passed, 3264 s
+           fail rule/M5.W.3: 76 of 'M5 horizontal width may not be an even
+           integer multiple of its minimum width' at (139.86, 103.60) in rrm
+
+Worst slack in the sign-off reports: setup +48.4 ps (functional, SS),
+hold +11.8 ps (FF, both modes). The DRC markers sit at the supply via
+stacks over the north macro row and came in with the five-cut limit of
+runs 08 and 09, so the next run must pick a cut count whose M5 landing
+pieces take an allowed width. The clock check had not finished when this
+record was written, and is not judged here.
