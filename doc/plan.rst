@@ -486,7 +486,9 @@ on the M5 track grid (x = 0.012 + 0.048 n um), and has its rows cut
 around it. Tap cells stand every 25 um, inside the kit's 30 um limit.
 The ingress units fill the west band beside their channel's pins, the
 tracker, queues and selector the centre, and the output stage the east
-edge. A picture of the placed design is in ``doc/images/placed.png``.
+edge. ``doc/images/placed.png`` shows the first placement (run ``p01``, at
+128 contexts), and ``doc/images/routed.png`` the routed final layout (run
+10).
 
 Power grid
 ~~~~~~~~~~
