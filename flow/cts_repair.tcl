@@ -22,13 +22,13 @@ foreach bterm [$block getBTerms] {
     if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} continue
     set box [$bterm getBBox]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $PORT_BUFFER -buffer_name input_bare \
-        -location [list [expr {double([$box xMin]) / 1000}] [expr {double([$box yMin]) / 1000}]]
+        -location [microns [$box xMin] [$box yMin]]
     incr bare
 }
 puts "cts_repair: $bare bare inputs buffered"
 
 # Repair limits and setup
-repair_design
+repair_held_nets
 repair_timing -setup -setup_margin $SETUP_MARGIN
 
 # Repair hold in both modes at every corner

@@ -17,8 +17,18 @@ set_mode func
 set groups [crossing_groups]
 set own_groups [dict create aclk [lsort -unique [concat {*}[lmap group [dict values $groups] { lindex $group 1 }]]]]
 dict for {tree group} $groups { dict set own_groups $tree [lindex $group 0] }
-set routed [dict map {tree pins} $own_groups { mean_arrival $pins $ECO_SCENE }]
+set routed [dict map {tree pins} $own_groups { mean_arrival $pins $ECO_SHIFT_SCENE }]
 set latest [tcl::mathfunc::max {*}[dict values $routed]]
+
+# Measure the lead of each slice write clock
+set write_leads [dict create]
+foreach tree {dfi_clk0 dfi_clk1} {
+    set sinks [clock_sinks [output_net [dict get $muxes $tree]]]
+    set registers [mean_arrival [lsearch -all -inline -glob $sinks */CLK] $ECO_FUNC_SCENE]
+    foreach pin [lsearch -all -inline -glob $sinks */wclk] {
+        dict set write_leads $pin [expr {$registers - [clock_arrival $pin $ECO_FUNC_SCENE]}]
+    }
+}
 
 # Pad the early scan clock branches
 # Routed scan branches came out up to 20 ps off their estimates. Pads are sized on estimates,
@@ -39,9 +49,22 @@ dict for {tree pins} $own_groups {
             format %s/%s [$mux getName] [[$iterm getMTerm] getName]
         } else continue
     }]
-    set measure [list mean_arrival $pins $ECO_SCENE]
+    set measure [list mean_arrival $pins $ECO_SHIFT_SCENE]
     set pads [pad_to [list -load_pins $scan_inputs] [microns {*}[$mux getLocation]] $measure [expr {[{*}$measure] + $lead}]]
     puts [format "eco: %s led by %.1f ps in shift mode, %d pads" $tree $lead $pads]
+}
+
+# Pad the write clocks that lead too far
+# The spines to the slice macros came out up to 30 ps faster than their estimates.
+dict for {pin lead} $write_leads {
+    set excess [expr {$lead - $CTS_WRITE_TAP}]
+    if {$excess < $ECO_CLOCK_LEAD} continue
+    lassign [split $pin /] macro terminal
+    set buffer [[[[[$block findInst $macro] findITerm $terminal] getNet] getFirstOutput] getInst]
+    set measure [list clock_arrival $pin $ECO_FUNC_SCENE]
+    set pads [pad_to [list -load_pins [list [$buffer getName]/A]] [microns {*}[$buffer getLocation]] $measure \
+                  [expr {[{*}$measure] + $excess}]]
+    puts [format "eco: %s leads its registers by %.1f ps, %d pads" $pin $lead $pads]
 }
 
 # Place and route the pads

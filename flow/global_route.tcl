@@ -18,7 +18,7 @@ report_scene_slack "global_route: routed"
 
 # Repair on the routes
 global_route -start_incremental
-repair_design
+repair_held_nets
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 detailed_placement

@@ -15,6 +15,22 @@ use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_dont_use $DONT_USE_CELLS
 
+# Repair limits with the mode pins free
+# scan_en and test_mode are held by case analysis in both modes, and repair leaves the nets
+# they hold alone. Their trees still switch at the tester, and sign-off judges their slew.
+proc repair_held_nets {} {
+    set held [get_ports {scan_en test_mode}]
+    foreach {mode sdc} $::TIMING_MODES {
+        set_mode $mode
+        unset_case_analysis $held
+    }
+    repair_design
+    foreach {mode value} {func 0 shift 1} {
+        set_mode $mode
+        set_case_analysis $value $held
+    }
+}
+
 # Read the constraints of every mode
 # Port budgets follow the mean clock arrival, so wires must be estimated or extracted first.
 proc read_mode_constraints {} {

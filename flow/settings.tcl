@@ -28,8 +28,9 @@ set PDN_LAYERS {M8 M9}
 set PDN_STRAP_WIDTH 1.6
 set PDN_STRAP_PITCH 10.8
 set PDN_RAIL_STRAP_PITCH 5.4
-# Cuts across a stack onto the mesh; more would leave M6 or M7 pieces over 640 nm wide
-set PDN_STACK_CUTS 5
+# Cuts across a stack onto the mesh. Four keep the M6 and M7 pieces under 640 nm and the M5
+# pieces off the even multiples of 24 nm that the deck refuses.
+set PDN_STACK_CUTS 4
 
 # Scan
 # The reset synchronisers stay plain flops, off the chains.
@@ -76,8 +77,10 @@ set ROUTING_ITERATIONS 100
 
 # Clock balance on the routed wires
 # A scan clock branch is padded where its tree leads the latest by more than ECO_CLOCK_LEAD ps
-# in ECO_SCENE.
-set ECO_SCENE shift_SS
+# in ECO_SHIFT_SCENE, and a slice write clock where it leads by that much over CTS_WRITE_TAP
+# in ECO_FUNC_SCENE.
+set ECO_SHIFT_SCENE shift_SS
+set ECO_FUNC_SCENE func_SS
 set ECO_CLOCK_LEAD 10
 
 # Fill

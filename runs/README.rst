@@ -103,11 +103,43 @@ has its own page.
      - 0
      - 8,450
    * - `09 <09_macro_stacks.rst>`_
-     - RUN09_STAGE
-     - RUN09_WNS
+     - GDS
+     - 28.5
      - 0
-     - RUN09_HOLD
+     - 14.0
      - 3
+     - 0
+     - 8,427
+   * - `10 <10_recheck.rst>`_
+     - GDS, sign-off of layout and netlist
+     - 40.1
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 8,445
+   * - `11 <11_stack_cuts.rst>`_
+     - GDS, sign-off stopped
+     - 36.1
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 8,432
+   * - `12 <12_held_nets.rst>`_
+     - GDS, sign-off stopped
+     - 18.9
+     - 0
+     - 14.9
+     - 0
+     - 0
+     - 8,426
+   * - `13 <13_final.rst>`_
+     - GDS, hand-off, sign-off of layout and netlist
+     - 28.2 (sign-off)
+     - 0
+     - 13.2 (sign-off)
+     - 0
      - 0
      - 8,427
 
@@ -151,7 +183,49 @@ Its main figures were 18.6 ps of setup slack at SS, 11.8 ps of hold slack,
 49 ps of clock skew, 30 ps of clock slew at TT, 38 ps of port skew and
 46.6 mW.
 
-Run 10 was checked again for the groups that the layout and the netlist
-decide, with ``--only RUN10_ONLY --record``:
+Run 13, the final layout, was checked again for the groups that the layout
+and the netlist decide, with ``--record --only slack,electrical,clocks,
+power,ir,drc,lvs,routing,placement,grid,macros,equiv,gatesim,structure,
+crossings``, in 71 minutes. Every group passed but ``drc``, whose only
+failure is the pending row of ``M5.W.3``: the deck finds no marker of that
+rule any more, so the row is now removed. The deck's other markers all lie
+in rules that stock blocks break too. The run wrote ``runs/signoff.csv``.
 
-RUN10_RESULTS
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 14 passed; failed: drc; not applicable: record; not run: lock, design, bench, coverage, mutants, size, rtl, frozen, antenna, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults
+   fail pending/rule/M5.W.3: nothing fails under the pending row rrm:drc:rule/M5.W.3: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06
+     - Run 13
+   * - Static drop, VDD
+     - 4.06%
+     - 0.89% (VSS 1.05%)
+   * - Deck rules beyond the stock ones
+     - 2 (68 markers)
+     - 0
+   * - Slew over its limit at SS
+     - 0 pins
+     - 0 pins
+   * - Setup slack at SS
+     - 18.6 ps
+     - 28.2 ps
+   * - Hold slack, worst scene
+     - 11.8 ps
+     - 13.2 ps
+   * - Clock skew, worst clock and scene
+     - 49 ps
+     - 22 ps
+   * - Clock pin slew at TT
+     - 30.2 ps
+     - 36.3 ps
+   * - Port registers off the mean arrival
+     - 38 ps
+     - 12 ps
+   * - Power
+     - 46.6 mW
+     - 46.3 mW
