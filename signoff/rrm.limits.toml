@@ -88,3 +88,19 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_throughput_pct"
 min = 100.0
+
+# Outline fixed at RTL freeze: die 182.574 um by 123.120 um, 1.5:1 wide west to east
+[[goal]]
+figure = "die_area_um2"
+min = 22478.0
+max = 22479.0
+
+[[goal]]
+figure = "die_width_um"
+min = 182.570
+max = 182.578
+
+[[goal]]
+figure = "die_height_um"
+min = 123.116
+max = 123.124
