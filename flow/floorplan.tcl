@@ -46,36 +46,19 @@ if {[llength $south] != 4 || [llength $north] != 4 || $context eq ""} {
 }
 lappend north $context
 
-# Size the core
+# Take the fixed outline
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $PLACE_SITE]
     if {$site ne "NULL"} break
 }
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / ($CORE_UTILIZATION / 100.0)}]
-set core_height [expr {ceil(sqrt($core_area / $CORE_ASPECT) / $row_height / 2) * 2 * $row_height}]
-set core_width [expr {ceil($core_height * $CORE_ASPECT / $site_width) * $site_width}]
-
-# Widen the core if the north macro row leaves no tapped row beside it
-set north_width 14.0
-foreach entry $north {
-    set north_width [expr {$north_width + double([[[lindex $entry 1] getMaster] getWidth]) / $dbu + 2 * [lindex $MACRO_PLACE_HALO 0]}]
-}
-if {$core_width < $north_width} {
-    set core_width [expr {ceil($north_width / $site_width) * $site_width}]
-    set core_height [expr {ceil($core_area / $core_width / $row_height / 2) * 2 * $row_height}]
-    puts "floorplan: core widened to [format %.3f $core_width] um to fit the north macro row"
-}
-set die_width [expr {$core_width + 2 * $CORE_MARGIN}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN}]
+set core_width [expr {$DIE_WIDTH - 2 * $CORE_MARGIN}]
+set core_height [expr {$DIE_HEIGHT - 2 * $CORE_MARGIN}]
 puts "floorplan: cells [format %.1f $cell_area] um2, [llength $macros] macros [format %.1f $macro_area] um2"
-puts "floorplan: core ([format %.1f $cell_area] + [format %.1f $macro_area]) / $CORE_UTILIZATION% = [format %.1f $core_area] um2"
-puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um ([format %.2f [expr {$core_width / $core_height}]]:1),\
-      die [format %.3f $die_width] x [format %.3f $die_height] um"
+puts "floorplan: core [format %.3f $core_width] x [format %.3f $core_height] um, die $DIE_WIDTH x $DIE_HEIGHT um,\
+      [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]% used"
 
 initialize_floorplan -site $PLACE_SITE \
-    -die_area [list 0 0 $die_width $die_height] \
+    -die_area [list 0 0 $DIE_WIDTH $DIE_HEIGHT] \
     -core_area [list $CORE_MARGIN $CORE_MARGIN [expr {$CORE_MARGIN + $core_width}] [expr {$CORE_MARGIN + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 

@@ -6,9 +6,10 @@
 set DONT_USE_CELLS {DFFHQx4_* DFFLQ* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
-set CORE_UTILIZATION 54
-# Core width over height, wide west to east
-set CORE_ASPECT 1.5
+# The outline was sized from the netlist at RTL freeze (54% of the core, 1.5:1 wide west to
+# east) and is fixed, so a later netlist changes the utilisation and never the outline.
+set DIE_WIDTH 182.574
+set DIE_HEIGHT 123.120
 set CORE_MARGIN 2.16
 set PLACE_SITE asap7sc7p5t
 set MACRO_PLACE_HALO {2.16 2.16}

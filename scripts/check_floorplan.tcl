@@ -19,8 +19,8 @@ proc expect {condition item detail} {
 }
 
 # Check the flow settings
-expect {$CORE_UTILIZATION == 54} "setting utilisation" "CORE_UTILIZATION is $CORE_UTILIZATION, not 54"
-expect {$CORE_ASPECT == 1.5} "setting aspect" "CORE_ASPECT is $CORE_ASPECT, not 1.5"
+expect {$DIE_WIDTH == 182.574 && $DIE_HEIGHT == 123.120} "setting outline" \
+    "the die is set to $DIE_WIDTH x $DIE_HEIGHT um, not the frozen 182.574 x 123.120 um"
 expect {$MAX_ROUTING_LAYER eq "M7" && $MIN_ROUTING_LAYER in {M1 M2}} "setting signal layers" \
     "signals run on $MIN_ROUTING_LAYER to $MAX_ROUTING_LAYER, not within M1 to M7"
 expect {$PDN_LAYERS eq {M8 M9}} "setting power layers" "the mesh is on $PDN_LAYERS, not M8 and M9"
@@ -59,6 +59,10 @@ if {$stage eq "floorplan"} {
 }
 
 # Check the outline
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+expect {abs($die_width - 182.574) < 0.0005 && abs($die_height - 123.120) < 0.0005} "die" \
+    "die [format %.3f $die_width] x [format %.3f $die_height] um, not the frozen 182.574 x 123.120 um"
 set aspect [expr {$core_width / $core_height}]
 expect {abs($aspect - 1.5) <= 0.1} "outline" \
     "core [format %.1f $core_width] x [format %.1f $core_height] um is [format %.2f $aspect]:1, not 1.5:1 wide"
