@@ -51,7 +51,7 @@ Units
      - ``rrm_order_queues``
      - ``aclk``
      - Sixteen linked lists of context indices, each with its head and
-       the entry behind it loaded in flip-flops
+       the two entries behind it loaded in flip-flops
    * - Beat selector
      - ``rrm_beat_selector``
      - ``aclk``
@@ -241,28 +241,52 @@ Queues and loaded entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A burst joins queue ``desc_id[3:0]`` one cycle after ``desc_alloc_valid``.
-Each queue keeps its head and the entry behind it in registers. An entry
-holds the context, ID, beat count, chunk map, one running slot pointer
-per channel, 32 arrival bits and two lost bits. The head also holds the
-beat index, the index plus one and a last-beat flag. Bursts beyond the
-second are kept in a linked list (one link register per context, a list
-head and tail per queue).
+Each queue keeps its first three bursts in registers: the head, the next
+entry and the third entry. An entry holds the context, ID, beat count,
+chunk map, one running slot pointer per channel, 32 arrival bits and two
+lost bits. The head also holds the beat index, the index plus one and a
+last-beat flag. Bursts beyond the third are kept in a linked list (one
+link register per context, a list head and tail per queue). Arrivals and
+channel resets are merged into all three entries in every cycle.
 
 For each queue the eligibility and the bypass match of the next cycle
 are computed for three candidates: the head as it is, the head one beat
-on, and the entry behind it at beat 0. The grant of that queue selects
-one of them, so a queue can be granted in every cycle and the next burst
-starts in the cycle after the last beat of the previous one.
+on, and the next entry at beat 0. The grant of that queue selects one of
+them, so a queue can be granted in every cycle and the next burst starts
+in the cycle after the last beat of the previous one. When the head
+leaves, the next entry becomes the head and the third entry becomes the
+next entry.
 
-A new burst is loaded straight into the first free entry when its queue
-has no list and no load in progress. Otherwise it is linked behind the
-list tail, and the loader brings it forward once the entry behind the
-head is free. The loader serves one queue per cycle in round-robin order
-and takes three cycles: pick the queue and register the list head, read
-the context store, the tracker row and the link, then assemble the
-entry. Arrivals of each cycle are merged at every stage. The link is
-written one cycle after the allocation, and a link read in that cycle
-takes the pending word.
+A new burst goes straight into an entry when its queue has an empty
+list, no load in flight and a free third entry. Otherwise it is added to
+the list, and the loader brings it forward. Added to an empty list, the
+burst becomes both list head and tail. Added to a list that is not empty,
+it is linked behind the tail. The loader picks one queue per cycle in
+round-robin order and takes three cycles: pick the queue and register the
+list head, read the context store, the tracker row and the link, then
+assemble the entry. Arrivals and channel resets of each cycle are merged
+at every stage. The link is written one cycle after the allocation, and a
+link read in that cycle takes the pending word. The read stage replaces
+the list head with the link and empties the list when the head was the
+tail, unless a burst is added in the same cycle, which then becomes the
+new head.
+
+A direct burst and a loaded burst both take the first entry that is free
+after that cycle's pop, so the occupied entries are always the first one,
+two or three.
+
+A queue may be picked when its list is not empty, it was not picked in
+the cycle before (its list head is replaced at the end of the read
+stage), and its held entries plus its loads in flight number fewer than
+three. Both counts are registered at the start of the cycle, before that
+cycle's pop, so the pick does not wait for the grant. A load therefore always finds a free entry when it lands, and a
+queue can have two loads in flight, picked two cycles apart. With one ID
+and 2-beat bursts the head leaves every second cycle. The load for the
+burst three places behind it is picked in the cycle after a pop and lands
+one cycle before the next entry is needed, so the R channel carries one
+beat per cycle. The third entry holds a load that lands while the head
+waits for data or for ``axi_rready``, so a stalled queue never holds up
+the loader.
 
 Contexts and slot rings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,8 +336,9 @@ The 10 cycles cover the later release of the dfi clock's own reset
 synchroniser and the two dfi cycles that must follow it. No allocation
 is made while either pending bit or the allocation hold is set.
 
-A dfi reset of channel N sets lost bit N in every tracker row and in
-every loaded entry while it is asserted. A chunk then counts as arrived
+A dfi reset of channel N sets lost bit N in every tracker row, in every
+loaded entry and in every load in the loader's stages while it is
+asserted. A chunk then counts as arrived
 if its arrival bit or the lost bit of its channel is set. A beat of a
 chunk that is lost and not arrived is read from the slice with
 ``read_lost`` set, which makes the slice return SLVERR and exempts the
@@ -330,7 +355,8 @@ Resets
    * - ``aclk`` reset
      - Input register and ``desc_ready``, allocation outputs, context
        bits (all free), ring tails, heads, used counts and freed bits,
-       live count, queue entries, lists and loader, tracker arrival
+       live count, queue entries, lists, loader stages and loads in
+       flight, tracker arrival
        register, credits, round-robin pointers, selector pipeline and
        read enables, output register and skid pointers, retire register.
        Sets both pending bits and inverts both epoch bits at release.
