@@ -201,8 +201,10 @@ module rrm_order_queues
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     entry_t     head_q;
     entry_t     next_q;
+    entry_t     third_q;
     logic       head_valid_q;
     logic       next_valid_q;
+    logic       third_valid_q;
     logic [5:0] beat_q;
     logic [5:0] beat_next_q;
     logic       last_q;
@@ -212,10 +214,11 @@ module rrm_order_queues
     logic       list_valid_q;
     logic [CTX_W-1:0] list_head_q;
     logic [CTX_W-1:0] list_tail_q;
-    logic       loading_q;
+    logic [1:0] in_flight_q;
 
     entry_t     head_merged;
     entry_t     next_merged;
+    entry_t     third_merged;
     entry_t     head_advanced;
     entry_t     incoming;
     logic       incoming_valid;
@@ -227,6 +230,7 @@ module rrm_order_queues
     logic       keep_head;
     logic       channel;
     logic [5:0] new_beats;
+    logic [1:0] held;
 
     logic       ready_current;
     logic       ready_advanced;
@@ -243,7 +247,7 @@ module rrm_order_queues
 
     // Route a new or loaded burst to this queue
     assign alloc_here     = alloc_valid && alloc_queue == queue;
-    assign direct[queue]  = !list_valid_q && !loading_q && !next_valid_q;
+    assign direct[queue]  = !list_valid_q && in_flight_q == 2'd0 && !third_valid_q;
     assign append         = alloc_here && !direct[queue];
     assign loaded         = load2_valid_q && load2_queue_q == queue;
     assign incoming_valid = (alloc_here && direct[queue]) || loaded;
@@ -259,6 +263,10 @@ module rrm_order_queues
       next_merged.arrival = next_q.arrival
                           | completed(arrival_valid, arrival_ctx, arrival_chunk, next_q.ctx);
       next_merged.lost = next_q.lost | lost_set;
+      third_merged = third_q;
+      third_merged.arrival = third_q.arrival
+                           | completed(arrival_valid, arrival_ctx, arrival_chunk, third_q.ctx);
+      third_merged.lost = third_q.lost | lost_set;
     end
 
     // Step the running slot of the channel whose chunk completes
@@ -272,7 +280,7 @@ module rrm_order_queues
         head_advanced.slot1 = head_q.slot1 + 6'd1;
     end
 
-    // Shift the head and the entry behind it
+    // Shift the three entries
     assign pop       = grant[queue] && last_q;
     assign keep_head = head_valid_q && !pop;
     assign new_beats = next_valid_q ? next_q.beats : incoming.beats;
@@ -289,8 +297,15 @@ module rrm_order_queues
 
       if (keep_head && next_valid_q)
         next_q <= next_merged;
+      else if (!keep_head && third_valid_q)
+        next_q <= third_merged;
       else
         next_q <= incoming;
+
+      if (keep_head && third_valid_q)
+        third_q <= third_merged;
+      else
+        third_q <= incoming;
 
       if (!keep_head) begin
         beat_q      <= 6'd0;
@@ -305,12 +320,15 @@ module rrm_order_queues
 
     always_ff @(posedge clock) begin
       if (reset) begin
-        head_valid_q <= 1'b0;
-        next_valid_q <= 1'b0;
+        head_valid_q  <= 1'b0;
+        next_valid_q  <= 1'b0;
+        third_valid_q <= 1'b0;
       end else begin
-        head_valid_q <= keep_head || next_valid_q || incoming_valid;
-        next_valid_q <= keep_head ? next_valid_q || incoming_valid
-                                  : next_valid_q && incoming_valid;
+        head_valid_q  <= keep_head || next_valid_q || incoming_valid;
+        next_valid_q  <= keep_head ? next_valid_q || incoming_valid
+                                   : third_valid_q || (next_valid_q && incoming_valid);
+        third_valid_q <= keep_head ? third_valid_q || (next_valid_q && incoming_valid)
+                                   : third_valid_q && incoming_valid;
       end
     end
 
@@ -373,8 +391,11 @@ module rrm_order_queues
     end
 
     // Keep the list of bursts behind the loaded entries
+    // A queue is not picked again while its list head is being read, and only while a free
+    // entry waits for every load in flight, so that a load always lands.
     assign take              = load1_valid_q && load1_queue_q == queue;
-    assign need[queue]       = list_valid_q && !loading_q && !next_valid_q;
+    assign held              = 2'(head_valid_q) + 2'(next_valid_q) + 2'(third_valid_q);
+    assign need[queue]       = list_valid_q && !take && 3'(held) + 3'(in_flight_q) < 3'd3;
     assign list_head[queue]  = list_head_q;
     assign list_tail[queue]  = list_tail_q;
     assign list_valid[queue] = list_valid_q;
@@ -382,17 +403,17 @@ module rrm_order_queues
     always_ff @(posedge clock) begin
       if (reset) begin
         list_valid_q <= 1'b0;
-        loading_q    <= 1'b0;
+        in_flight_q  <= 2'd0;
       end else begin
         if (take && !append && list_head_q == list_tail_q)
           list_valid_q <= 1'b0;
         else if (append)
           list_valid_q <= 1'b1;
 
-        if (load_pick[queue])
-          loading_q <= 1'b1;
-        else if (loaded)
-          loading_q <= 1'b0;
+        if (load_pick[queue] && !loaded)
+          in_flight_q <= in_flight_q + 2'd1;
+        else if (loaded && !load_pick[queue])
+          in_flight_q <= in_flight_q - 2'd1;
       end
     end
 

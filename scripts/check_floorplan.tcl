@@ -43,8 +43,9 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 
 # Check utilisation
-# The floorplan is held to 54% of the core. Scan flops and repair buffers come later, so a
-# placed layout is only held under 70%.
+# The outline was sized for 54% at RTL freeze and is held above. The three-entry order queues
+# came after the freeze and fill 58% of the same core, so the floorplan is held under 60%.
+# Scan flops and repair buffers come later, so a placed layout is only held under 70%.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -53,7 +54,7 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-    expect {abs($utilisation - 54) <= 2} "utilisation" "[format %.1f $utilisation]% of the core, not 54 +/- 2%"
+    expect {$utilisation <= 60} "utilisation" "[format %.1f $utilisation]% of the core, over 60%"
 } else {
     expect {$utilisation <= 70} "utilisation" "[format %.1f $utilisation]% of the core, over 70%"
 }
