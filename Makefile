@@ -41,6 +41,8 @@ define stage
 endef
 
 .PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-run signoff-quick handoff \
+        rebuilt-views \
+        check-views check-views-bad \
         ci-flow check-constraints check-floorplan check-constraints-bad check-placed check-floorplan-bad \
         check-markers-bad versions clean
 
@@ -115,7 +117,15 @@ gds: final
 
 # Sign-off
 # A whole run takes over 20 minutes and up to 36 GB: start it alone, in the background.
-signoff-run: gds
+# Fresh SRAM views, compared with the committed ones by the sign-off
+REBUILT_VIEWS := $(BUILD)/views
+
+rebuilt-views:
+	@mkdir -p $(REBUILT_VIEWS)
+	$(call stage,rebuilt_views,views/gen_sram_views.py,\
+	    python3 views/gen_sram_views.py --out $(REBUILT_VIEWS),$(REBUILT_VIEWS)/sram_128x64_2clk.lef)
+
+signoff-run: gds rebuilt-views
 	@mkdir -p $(LOGS)
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
@@ -132,15 +142,61 @@ signoff-quick: gds
 # Hand-off views, one timing session a corner
 HANDOFF := $(BUILD)/handoff
 
-HANDOFF_INPUTS := $(BUILD)/6_final.def flow/handoff.tcl $(LAYOUT_COMMON) $(CORNER_LIBS) $(CONSTRAINTS)
+HANDOFF_INPUTS := $(BUILD)/6_final.def flow/handoff.tcl flow/handoff_sdc.tcl flow/handoff_chains.tcl flow/clock_trees.tcl \
+    $(LAYOUT_COMMON) $(CORNER_LIBS) $(CONSTRAINTS)
 HANDOFF_VIEWS = LIBERTY_CORNER=$(1) HANDOFF_DIR=$(HANDOFF) $(LAYOUT) flow/handoff.tcl
+HANDOFF_CORNER = $(foreach view,rrm_$(1).lib rrm_$(1).spef rrm_func_$(1).sdc rrm_shift_$(1).sdc,$(HANDOFF)/$(view))
 
 handoff: gds
-	$(call stage,handoff_SS,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,SS),$(HANDOFF)/rrm_SS.lib $(HANDOFF)/rrm.lef)
-	$(call stage,handoff_TT,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,TT),$(HANDOFF)/rrm_TT.lib)
-	$(call stage,handoff_FF,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,FF),$(HANDOFF)/rrm_FF.lib)
-	@cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/scan_chains.txt $(HANDOFF)/
+	$(call stage,handoff_SS,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,SS),$(call HANDOFF_CORNER,SS) $(HANDOFF)/rrm.lef $(HANDOFF)/scan_chains.txt)
+	$(call stage,handoff_TT,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,TT),$(call HANDOFF_CORNER,TT))
+	$(call stage,handoff_FF,$(HANDOFF_INPUTS),$(call HANDOFF_VIEWS,FF),$(call HANDOFF_CORNER,FF))
+	@cp $(BUILD)/6_final.gds $(HANDOFF)/rrm.gds
+	@cp $(BUILD)/6_final.v $(HANDOFF)/rrm.v
 	@echo "handoff: $$(ls $(HANDOFF) | tr '\n' ' ')"
+
+# Read each view back with the tool that uses it
+# The netlist is held to the sign-off of the same DEF at every corner, and the timing model to
+# the netlist, both with the hand-off constraints.
+SIGNOFF_REPORT ?= build/signoff/full/report.json
+VIEW_CHECKS := $(BUILD)/view_checks
+CHECK_VIEWS = HANDOFF_DIR=$(HANDOFF) $(LAYOUT) scripts/check_views.tcl
+COMPARE_VIEWS = python3 scripts/check_views.py model --corner $(1) --netlist $(VIEW_CHECKS)/netlist_$(1).txt \
+    --model $(VIEW_CHECKS)/$(2).txt --signoff $(SIGNOFF_REPORT) --def $(BUILD)/6_final.def
+
+define check_corner
+	$(call stage,check_netlist_$(1),$(HANDOFF)/rrm.v $(call HANDOFF_CORNER,$(1)) scripts/check_views.tcl $(LAYOUT_COMMON) $(CORNER_LIBS) $(CONSTRAINTS),\
+	    CHECK_STEP=netlist LIBERTY_CORNER=$(1) CHECK_OUT=$(VIEW_CHECKS)/netlist_$(1).txt $(CHECK_VIEWS),$(VIEW_CHECKS)/netlist_$(1).txt)
+	$(call stage,check_model_$(1),$(HANDOFF)/rrm.lef $(call HANDOFF_CORNER,$(1)) scripts/check_views.tcl $(LAYOUT_COMMON) $(CORNER_LIBS),\
+	    CHECK_STEP=model LIBERTY_CORNER=$(1) CHECK_OUT=$(VIEW_CHECKS)/model_$(1).txt $(CHECK_VIEWS),$(VIEW_CHECKS)/model_$(1).txt)
+	$(call stage,compare_$(1),$(VIEW_CHECKS)/netlist_$(1).txt $(VIEW_CHECKS)/model_$(1).txt $(SIGNOFF_REPORT) scripts/check_views.py,\
+	    $(call COMPARE_VIEWS,$(1),model_$(1)),)
+endef
+
+check-views: handoff
+	@mkdir -p $(VIEW_CHECKS)
+	$(call stage,check_abstract,$(BUILD)/6_final.def $(HANDOFF)/rrm.lef scripts/check_views.tcl $(LAYOUT_COMMON),\
+	    CHECK_STEP=abstract $(CHECK_VIEWS),)
+	$(call stage,check_gds,$(BUILD)/6_final.def $(HANDOFF)/rrm.gds scripts/check_views.py,\
+	    python3 scripts/check_views.py gds --def $(BUILD)/6_final.def --gds $(HANDOFF)/rrm.gds --tech $(PLATFORM_DIR)/KLayout/asap7.lyt,)
+	$(call check_corner,SS)
+	$(call check_corner,TT)
+	$(call check_corner,FF)
+	@echo "check-views: passed"
+
+# A timing model with a shifted arc must fail the comparison, and at that arc.
+check-views-bad: check-views
+	@mkdir -p $(LOGS)
+	@echo "check-views-bad: tests/cases/views_shifted_arc.awk moves the setup arc of axi_rready in rrm_SS.lib"
+	@awk -f tests/cases/views_shifted_arc.awk $(HANDOFF)/rrm_SS.lib > $(VIEW_CHECKS)/shifted_SS.lib
+	@CHECK_STEP=model LIBERTY_CORNER=SS CHECK_LIBERTY=$(VIEW_CHECKS)/shifted_SS.lib CHECK_OUT=$(VIEW_CHECKS)/shifted_SS.txt \
+	    $(CHECK_VIEWS) > $(LOGS)/check_views_bad.log 2>&1
+	@if $(call COMPARE_VIEWS,SS,shifted_SS) >> $(LOGS)/check_views_bad.log 2>&1; then \
+	    echo "check-views-bad: FAILED, the check passed a shifted arc"; exit 1; fi
+	@grep -E '^check_views: (MISS|FAIL)' $(LOGS)/check_views_bad.log
+	@grep -q 'MISS model at SS: axi_rready setup' $(LOGS)/check_views_bad.log || \
+	    { echo "check-views-bad: FAILED, the check stopped for another reason"; exit 1; }
+	@echo "check-views-bad: refused as expected"
 
 # Gates for continuous integration
 CHECK_CONSTRAINTS := $(BUILD)/5_gpl.def flow/check_constraints.tcl tools/strict.tcl $(LAYOUT_COMMON) $(CONSTRAINTS)

@@ -29,6 +29,19 @@ lef = "views/sram_128x64_1clk.lef"
 lib = { SS = "views/sram_128x64_1clk_SS.lib", TT = "views/sram_128x64_1clk_TT.lib", FF = "views/sram_128x64_1clk_FF.lib" }
 model = ["views/sram_128x64_1clk.sv"]
 
+# SRAM views, written again by views/gen_sram_views.py into build/rrm/views
+[[rebuilt]]
+committed = "views/sram_128x64_*.lef"
+built = "build/rrm/views/sram_128x64_*.lef"
+
+[[rebuilt]]
+committed = "views/sram_128x64_*.lib"
+built = "build/rrm/views/sram_128x64_*.lib"
+
+[[rebuilt]]
+committed = "views/sram_128x64_*.sv"
+built = "build/rrm/views/sram_128x64_*.sv"
+
 # Port budgets that the limits leave open, derived in the plan
 [[timing.port]]
 name = "desc_*"
