@@ -161,3 +161,15 @@ check-scan-bad: $(CELL_MODELS)/models.f $(SCAN)/scan_lengths.svh $(SCAN_NETLIST)
 	@cmp -s $(SCAN_NETLIST) $(SCAN)/swapped.v && { echo "check-scan-bad: FAILED, the swap found no flops"; exit 1; } || true
 	$(call refuse,check-scan-bad,$(call SCAN_TEST,$(SCAN)/swapped.v),\
 	    $(CHECK_LOGS)/check_scan_bad.log,scan: FAIL.* 1 of 16 chains)
+
+# Hold buffers by what they serve
+# The analysis times every group twice in six scenes and takes about five minutes on two
+# threads, longer than the other checks are allowed. It reports, and judges nothing.
+HOLD_TIMEOUT := timeout 1800
+
+.PHONY: hold-analysis
+hold-analysis:
+	@echo "hold-analysis: $(CHECK_LAYOUT)"
+	$(call run_check,HOLD_LAYOUT=$(CHECK_LAYOUT) HOLD_CHAINS=$(CHECK_CHAINS) HOLD_DIR=$(CHECKS)/hold \
+	    $(HOLD_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_init -exit scripts/hold_analysis.tcl,\
+	    $(CHECK_LOGS)/hold_analysis.log,hold_analysis)
