@@ -81,13 +81,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=alternate",
+      "+test=single_id",
+      "+test=sixteen_ids",
       "+test=backpressure",
       "+test=odd_wrap",
       "+test=errors",
       "+test=reset_aclk",
       "+test=reset_dfi",
-      "+test=reset_reg",
       "+test=alloc_wait",
       "+test=registers",
       "+test=latency",

@@ -54,6 +54,12 @@ reset of each domain alone is described under `Resets`_.
 A dfi edge is a rising edge of ``dfi_clkN``. It coincides with an ``aclk``
 rising edge. The ``aclk`` edge between two dfi edges is the mid edge.
 
+``dfi_clkN`` may be held low for any number of ``aclk`` cycles while no
+return of channel N is in flight. Its rising edges still coincide with
+``aclk`` rising edges, but after an odd number of held cycles they fall on
+the other half of them. The block follows the new phase, and the latency
+limits under `Throughput and latency`_ hold again from the next return.
+
 Descriptor port
 ---------------
 
@@ -188,6 +194,11 @@ There is no ready signal, because slot space was reserved at allocation.
      - High when neither the splitter nor controller N holds a read for
        channel N that has not been returned
 
+Controller N may return its chunks in another order than the splitter
+issued them to channel N, within a reorder window of 16 chunks. No chunk
+is returned after more than 15 chunks that were issued to channel N after
+it.
+
 Controller N returns both beats of a chunk on consecutive dfi edges, lower
 half first, each with the chunk's tag. A return whose ``chN_epoch``
 differs from the block's epoch bit for channel N is dropped, and so is
@@ -264,11 +275,27 @@ arbitrates among queues round-robin.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``axi_rready`` high and data arriving at the full rate of both
-channels (one beat per dfi cycle on each), the block sends one beat in
-every ``aclk`` cycle. The testbench measures this as
-``FIGURE throughput_pct``, 100 times the beats accepted over the cycles
-with ``axi_rready`` high, in a steady window of at least 4,000 cycles.
+With ``axi_rready`` high, the block sends one beat in every ``aclk`` cycle
+when both controllers return at their full rate (one beat per dfi cycle on
+each) within the reorder window, and every burst has an even number of
+beats. This holds for any mix of IDs, from one ID with 2-beat bursts to
+sixteen IDs with bursts of 2 to 64 beats. The discarded upper half of an
+odd burst takes a dfi edge without carrying a beat, so odd bursts lower the
+rate that the channels can supply.
+
+The testbench measures the rate as 100 times the beats accepted over the
+cycles with ``axi_rready`` high, in a steady window of at least 4,000
+cycles, and prints it as ``FIGURE throughput_pct`` (four IDs),
+``FIGURE single_id_throughput_pct`` and ``FIGURE sixteen_ids_throughput_pct``.
+
+A wider reorder window fills the rings. A slot is freed only in ring
+order, so a chunk returned late holds every slot given out after it, and
+allocation then waits for ring room while the channels run dry. With a
+window of 32 chunks, sixteen IDs reach about 90% of full rate.
+
+The sixteen queues and the two channels follow the same timing. The same
+descriptors and returns, moved to another queue, or with the channel of
+every chunk swapped, leave on the same cycles.
 
 Two latencies are fixed. Both hold without contention, that is, with
 ``axi_rready`` held high, and when every beat that became deliverable

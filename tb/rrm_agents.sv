@@ -47,6 +47,7 @@ package rrm_agent_pkg;
     bit         parked;
     longint     release_cycle;
     longint     ready_cycle;
+    longint     issue_index;
 
     function void setup(int ch, int ctx, int chunk, int slot, bit epoch);
       this.ch            = ch;
@@ -61,6 +62,7 @@ package rrm_agent_pkg;
       this.parked        = 0;
       this.release_cycle = 0;
       this.ready_cycle   = 0;
+      this.issue_index   = 0;
     endfunction
   endclass
 
@@ -82,6 +84,10 @@ package rrm_agent_pkg;
     int          window;
     int          age_limit;
     int          gap_permille;
+    int          span;
+    longint      issued;
+    longint      picked;
+    longint      most_overtaken;
 
     // Beat for the next dfi edge
     bit          out_valid;
@@ -110,6 +116,10 @@ package rrm_agent_pkg;
       window          = 8;
       age_limit       = 32;
       gap_permille    = 0;
+      span            = 0;
+      issued          = 0;
+      picked          = 0;
+      most_overtaken  = 0;
       out_valid       = 0;
       out_stray       = 0;
       out_data        = '0;
@@ -138,6 +148,7 @@ package rrm_agent_pkg;
       if (splitter[0].release_cycle > cycle) return;
       r = splitter.pop_front();
       r.ready_cycle = cycle + urange(latency_min, latency_max);
+      r.issue_index = issued++;
       pool.push_back(r);
     endfunction
 
@@ -154,6 +165,7 @@ package rrm_agent_pkg;
       in_reset = 1;
       pool.delete();
       current = null;
+      picked  = issued;
     endfunction
 
     // Hand every read that the splitter held to the controller, ready at once,
@@ -164,6 +176,7 @@ package rrm_agent_pkg;
         rrm_read r;
         r = splitter.pop_front();
         r.ready_cycle = 0;
+        r.issue_index = issued++;
         pool.push_back(r);
       end
     endfunction
@@ -175,12 +188,41 @@ package rrm_agent_pkg;
       int      ready[$];
       int      chosen;
       rrm_read r;
+      if (span > 0) return pick_in_span();
       for (int i = 0; i < pool.size() && ready.size() < window; i++)
         if (pool[i].ready_cycle <= cycle && !pool[i].parked) ready.push_back(i);
       if (ready.size() == 0) return null;
       chosen = pool[ready[0]].ready_cycle + age_limit < cycle ? ready[0] : ready[urange(0, ready.size() - 1)];
       r = pool[chosen];
       pool.delete(chosen);
+      return r;
+    endfunction
+
+    // Return any ready read of the first span in issue order, but the oldest
+    // once span - 1 later reads have overtaken it. No read is then ever
+    // overtaken by more than span - 1 reads issued after it.
+    function rrm_read pick_in_span();
+      int      ready[$];
+      int      chosen;
+      longint  overtaken;
+      rrm_read r;
+      if (pool.size() == 0) return null;
+      if (pool[0].issue_index + span - 1 <= picked) begin
+        if (pool[0].ready_cycle > cycle || pool[0].parked) return null;
+        chosen = 0;
+      end else begin
+        for (int i = 0; i < pool.size() && i < span; i++)
+          if (pool[i].ready_cycle <= cycle && !pool[i].parked) ready.push_back(i);
+        if (ready.size() == 0) return null;
+        chosen = ready[urange(0, ready.size() - 1)];
+      end
+      // Count the later reads returned before this one. The pool stays in
+      // issue order, so the reads ahead of it are the older ones still held.
+      r         = pool[chosen];
+      overtaken = picked - (r.issue_index - chosen);
+      if (overtaken > most_overtaken) most_overtaken = overtaken;
+      pool.delete(chosen);
+      picked++;
       return r;
     endfunction
 

@@ -100,6 +100,7 @@ package rrm_ref_pkg;
     longint      mark_cycle[64];
     longint      deadline[64];
     longint      source[64];
+    longint      deliverable_at[64];
 
     int          deliverable;
     int          next_beat;
@@ -116,15 +117,16 @@ package rrm_ref_pkg;
       count       = '{0, 0};
       for (int k = 0; k < chunks; k++) count[map[k]]++;
       for (int h = 0; h < 64; h++) begin
-        arrived[h]    = 0;
-        error[h]      = 0;
-        data[h]       = '0;
-        arrival[h]    = -1;
-        marked[h]     = 0;
-        either[h]     = 0;
-        mark_cycle[h] = -1;
-        deadline[h]   = -1;
-        source[h]     = -1;
+        arrived[h]        = 0;
+        error[h]          = 0;
+        data[h]           = '0;
+        arrival[h]        = -1;
+        marked[h]         = 0;
+        either[h]         = 0;
+        mark_cycle[h]     = -1;
+        deadline[h]       = -1;
+        source[h]         = -1;
+        deliverable_at[h] = -1;
       end
       deliverable = 0;
       next_beat   = 0;
@@ -243,6 +245,17 @@ package rrm_ref_pkg;
           if (order[q][i].deliverable < order[q][i].beats) break;
         end
       return total;
+    endfunction
+
+    // Tell how long the oldest deliverable beat has waited, or -1 for none
+    function longint oldest_wait();
+      longint oldest;
+      oldest = -1;
+      for (int q = 0; q < QUEUES; q++)
+        if (order[q].size() > 0 && order[q][0].deliverable > order[q][0].next_beat)
+          if (oldest < 0 || cycle - order[q][0].deliverable_at[order[q][0].next_beat] > oldest)
+            oldest = cycle - order[q][0].deliverable_at[order[q][0].next_beat];
+      return oldest;
     endfunction
 
     function bit idle();
@@ -377,7 +390,10 @@ package rrm_ref_pkg;
           int       first;
           x     = order[q][i];
           first = x.deliverable;
-          while (x.deliverable < x.beats && x.available(x.deliverable)) x.deliverable++;
+          while (x.deliverable < x.beats && x.available(x.deliverable)) begin
+            x.deliverable_at[x.deliverable] = cycle;
+            x.deliverable++;
+          end
           if (x.deliverable > first) begin
             grown.push_back(x);
             firsts.push_back(first);

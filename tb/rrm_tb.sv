@@ -11,6 +11,7 @@ module rrm_tb;
   localparam int CSR_TIMEOUT = 200;
   localparam int ALLOC_LIMIT = 40;
   localparam int COUNTER_LAG = 8;
+  localparam int FREE_LAG    = 8;
 
   localparam bit [5:0] ADDR_IDENT   = 6'h00;
   localparam bit [5:0] ADDR_CONTROL = 6'h01;
@@ -23,6 +24,7 @@ module rrm_tb;
   localparam int MAP_CHANNEL0    = 2;
   localparam int MAP_CHANNEL1    = 3;
   localparam int MAP_MIXED       = 4;
+  localparam int MAP_BALANCED    = 5;
 
   // Ports
   logic                 aclk;
@@ -198,6 +200,7 @@ module rrm_tb;
   int           gen_order;
   int           gen_error_permille;
   int           gen_delay_max;
+  bit           gen_channel;
 
   // R sink
   int           rready_permille;
@@ -248,6 +251,27 @@ module rrm_tb;
   longint       measure_ready;
   longint       measure_starved;
 
+  // Window cycles with no R beat, by what held it up
+  longint       lost_pipeline;
+  longint       lost_late;
+  longint       lost_ring;
+  longint       lost_context;
+  longint       lost_allocation;
+  longint       lost_arrival;
+  longint       stall_ring;
+  longint       stall_context;
+  longint       stall_allocation;
+  longint       retired;
+  longint       retired_history[16];
+  int           free_history[2][16];
+
+  // Extra aclk cycles for which both dfi clocks stay low
+  int           dfi_stop;
+
+  // R handshakes recorded for the symmetry sweep
+  bit           record_accepts;
+  longint       accept_cycles[$];
+
   // Generate aclk and both dfi clocks in one loop, so every second aclk edge is a dfi edge
   initial begin : clock_aclk_dfi
     realtime high_time;
@@ -262,7 +286,9 @@ module rrm_tb;
     low_time  = period_ns - high_time;
     forever begin
       #(low_time);
-      dfi_phase = !dfi_phase;
+      // Hold both dfi clocks low for a requested number of aclk cycles
+      if (dfi_stop > 0 && !dfi_phase) dfi_stop--;
+      else dfi_phase = !dfi_phase;
       dfi_clk0  = dfi_phase;
       dfi_clk1  = dfi_phase;
       aclk      = 1;
@@ -279,6 +305,8 @@ module rrm_tb;
   end
 
   initial begin : bench_state
+    dfi_stop       = 0;
+    record_accepts = 0;
     scan_clk   = 0;
     test_mode  = 0;
     scan_en    = 0;
@@ -338,6 +366,7 @@ module rrm_tb;
     gen_order          = -1;
     gen_error_permille = 0;
     gen_delay_max      = 0;
+    gen_channel        = 0;
     rready_permille    = 1000;
     rready_backlog     = 0;
     rready_index       = 0;
@@ -362,6 +391,18 @@ module rrm_tb;
     measure_beats      = 0;
     measure_ready      = 0;
     measure_starved    = 0;
+    lost_pipeline      = 0;
+    lost_late          = 0;
+    lost_ring          = 0;
+    lost_context       = 0;
+    lost_allocation    = 0;
+    lost_arrival       = 0;
+    stall_ring         = 0;
+    stall_context      = 0;
+    stall_allocation   = 0;
+    retired            = 0;
+    retired_history    = '{default: 0};
+    free_history       = '{default: '{default: RING_SLOTS}};
     accept_first       = 0;
     accept_last        = 0;
     accept_count       = 0;
@@ -404,6 +445,8 @@ module rrm_tb;
     end
     if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
       model.r_accept(axi_rdata, axi_rid, axi_rresp, axi_rlast);
+      if (axi_rlast === 1'b1) retired++;
+      if (record_accepts) accept_cycles.push_back(cycle);
       if (accept_count == 0) accept_first = cycle;
       accept_last = cycle;
       accept_count++;
@@ -411,12 +454,71 @@ module rrm_tb;
     end
     if (measuring && axi_rready === 1'b1) measure_ready++;
     if (measuring && model.waiting_beats() == 0) measure_starved++;
+    count_stalls(axi_rready === 1'b1 && axi_rvalid !== 1'b1);
     prev_rvalid = axi_rvalid;
     prev_rready = axi_rready;
     prev_rdata  = axi_rdata;
     prev_rid    = axi_rid;
     prev_rresp  = axi_rresp;
     prev_rlast  = axi_rlast;
+  endfunction
+
+  // Show which heads had deliverable beats in a lost cycle
+  function automatic void report_lost();
+    string text;
+    text = "";
+    for (int q = 0; q < QUEUES; q++)
+      if (model.order[q].size() > 0 && model.order[q][0].deliverable > model.order[q][0].next_beat)
+        text = {text, $sformatf(", queue %0d at beat %0d of %0d with %0d deliverable", q,
+                                model.order[q][0].next_beat, model.order[q][0].beats,
+                                model.order[q][0].deliverable - model.order[q][0].next_beat)};
+    report($sformatf("no beat left although deliverable (oldest waited %0d cycles)%s", model.oldest_wait(), text));
+  endfunction
+
+  // Tell what held up a window cycle. A beat that is already deliverable
+  // puts a lost cycle on the pipeline. Otherwise the cycle goes to a
+  // descriptor held in the input register past its two-cycle turn, for ring
+  // room, for a context, or with both there, or else to data not yet
+  // returned. The block sees a freed slot or context some cycles after the
+  // beat is accepted, so a shortage within the last FREE_LAG cycles counts.
+  function automatic void count_stalls(bit lost);
+    rrm_burst b;
+    bit       held;
+    bit       ring_short;
+    bit       context_short;
+    retired_history[cycle % 16] = retired;
+    free_history[0][cycle % 16] = model.ring_free(0);
+    free_history[1][cycle % 16] = model.ring_free(1);
+    if (!measuring) return;
+    held          = model.waiting.size() > 0 && cycle > last_accept + 2;
+    ring_short    = 0;
+    context_short = 0;
+    if (held) begin
+      b = model.waiting[0];
+      for (int age = 0; age <= FREE_LAG; age++) begin
+        int index;
+        index = int'((cycle - age) % 16);
+        if (b.count[0] > free_history[0][index] || b.count[1] > free_history[1][index]) ring_short = 1;
+      end
+      context_short = model.live + retired - retired_history[(cycle - FREE_LAG) % 16] >= model.contexts;
+    end
+    if (ring_short) stall_ring++;
+    else if (context_short) stall_context++;
+    else if (held) stall_allocation++;
+    if (!lost) return;
+    if (model.waiting_beats() > 0) begin
+      lost_pipeline++;
+      if (model.oldest_wait() > SLICE_CYCLES) lost_late++;
+      if (lost_pipeline <= 4) report_lost();
+    end else if (ring_short) begin
+      lost_ring++;
+    end else if (context_short) begin
+      lost_context++;
+    end else if (held) begin
+      lost_allocation++;
+    end else begin
+      lost_arrival++;
+    end
   endfunction
 
   // Queue the chunk reads of a burst in the splitter once it is allocated
@@ -602,6 +704,11 @@ module rrm_tb;
     kind  = gen_map_kind == MAP_MIXED ? urange(MAP_INTERLEAVED, MAP_CHANNEL1) : gen_map_kind;
     case (kind)
       MAP_INTERLEAVED: map = interleaved_map(chance(500));
+      MAP_BALANCED: begin
+        // Alternate the channels over the chunks of all bursts together
+        map = interleaved_map(gen_channel);
+        gen_channel ^= 1'((beats + 1) / 2);
+      end
       MAP_CHANNEL0:    map = '0;
       MAP_CHANNEL1:    map = '1;
       default:         map = random_map();
@@ -1073,6 +1180,134 @@ module rrm_tb;
     feed_left = 0;
     wait_idle(4000, "workload");
     check_counters("workload");
+  endtask
+
+  // Hold axi_rready high, let the block settle, then count a window and
+  // print its figures. Lost cycles are counted by what held them up.
+  task automatic measure_window(input string name, input int settle, input int length, input bit diagnose,
+                                output bit short);
+    real    percent;
+    int     backlog;
+    longint returned;
+    rready_backlog  = 0;
+    rready_permille = 1000;
+    report($sformatf("%s: axi_rready high, settling", name));
+    wait_cycles(settle);
+
+    // Count the window
+    measure_beats    = 0;
+    measure_ready    = 0;
+    lost_pipeline    = 0;
+    lost_late        = 0;
+    lost_ring        = 0;
+    lost_context     = 0;
+    lost_allocation  = 0;
+    lost_arrival     = 0;
+    stall_ring       = 0;
+    stall_context    = 0;
+    stall_allocation = 0;
+    backlog          = model.waiting_beats();
+    returned         = chan[0].chunks_returned + chan[1].chunks_returned;
+    measuring        = 1;
+    wait_cycles(length);
+    measuring = 0;
+    returned  = chan[0].chunks_returned + chan[1].chunks_returned - returned;
+
+    // Print the figures
+    percent = 100.0 * measure_beats / (measure_ready > 0 ? measure_ready : 1);
+    report($sformatf("%s: %0d beats in %0d cycles with axi_rready high", name, measure_beats, measure_ready));
+    report($sformatf("%s: %0d chunks returned, %0d beats deliverable at the start and %0d at the end", name,
+                     returned, backlog, model.waiting_beats()));
+    report($sformatf("%s: descriptor held for ring room in %0d cycles, for a context in %0d, with both in %0d",
+                     name, stall_ring, stall_context, stall_allocation));
+    report($sformatf("%s: %0d cycles with no beat: %0d with a deliverable beat (%0d of them past the slice limit), %0d waiting for ring room, %0d for a context, %0d for the allocation and %0d for returns",
+                     name, measure_ready - measure_beats, lost_pipeline, lost_late, lost_ring, lost_context,
+                     lost_allocation, lost_arrival));
+    $display("FIGURE %s_throughput_pct %0.2f", name, percent);
+    if (diagnose) begin
+      $display("FIGURE %s_lost_ring_room %0d", name, lost_ring);
+      $display("FIGURE %s_lost_context %0d", name, lost_context);
+      $display("FIGURE %s_lost_pipeline %0d", name, lost_pipeline);
+    end
+    short = measure_beats < measure_ready;
+  endtask
+
+  // Check the controllers against their reorder span
+  function automatic void check_span(string name);
+    for (int ch = 0; ch < 2; ch++) begin
+      report($sformatf("%s: controller %0d returned %0d chunks, none overtaken by more than %0d later ones",
+                       name, ch, chan[ch].picked, chan[ch].most_overtaken));
+      if (chan[ch].most_overtaken > chan[ch].span - 1)
+        fail($sformatf("%s: controller %0d let %0d later chunks overtake one, span %0d", name, ch,
+                       chan[ch].most_overtaken, chan[ch].span));
+    end
+  endfunction
+
+  // Drain the traffic, then fail a run whose window lost a cycle
+  task automatic finish_window(input string name, input bit short);
+    feed_left = 0;
+    wait_idle(6000, name);
+    check_span(name);
+    check_counters(name);
+    if (short) begin
+      fail($sformatf("%s: throughput %0d beats in %0d cycles, below one beat per cycle", name, measure_beats,
+                     measure_ready));
+      $error("%s: throughput below 100%%", name);
+    end
+  endtask
+
+  // One ID with one-chunk bursts. The bursts alternate between the channels,
+  // and each controller returns in order with a fixed latency, so together
+  // they return one beat per cycle once the descriptor port takes a burst in
+  // every second cycle.
+  task automatic test_single_id();
+    bit short;
+    set_channels(12, 12, 1, 0);
+    chan[0].span     = 1;
+    chan[1].span     = 1;
+    gen_beats        = '{2};
+    gen_ids          = '{8'h3C};
+    gen_map_kind     = MAP_BALANCED;
+    gen_order        = ORDER_FORWARD;
+    feed_outstanding = 1000;
+    rready_backlog   = 48;
+    feed_left        = -1;
+    desc_enable      = 1;
+    report("single_id: building a backlog of deliverable beats");
+    wait_cycles(1000);
+    measure_window("single_id", 300, 6000, 0, short);
+    finish_window("single_id", short);
+  endtask
+
+  // Sixteen IDs, one per queue, with even bursts of 2 to 64 beats. Odd
+  // bursts are left out, because their discarded halves take channel edges
+  // and the channels could then not return one beat per cycle. Each
+  // controller returns any ready chunk among the next span it was given, so
+  // no chunk is overtaken by more than span - 1 later ones (+span=N, 16 by
+  // default). The backlog fills the rings, and the block needs about 1,000
+  // cycles after axi_rready goes high to return to full rate on both
+  // channels, so the window starts 2,000 cycles later.
+  task automatic test_sixteen_ids();
+    bit short;
+    int span;
+    if (!$value$plusargs("span=%d", span)) span = 16;
+    set_channels(16, 16, 1, 0);
+    chan[0].span = span;
+    chan[1].span = span;
+    gen_beats.delete();
+    for (int beats = 2; beats <= 64; beats += 2) gen_beats.push_back(beats);
+    gen_ids.delete();
+    for (int queue = 0; queue < QUEUES; queue++) gen_ids.push_back(8'(17 * queue));
+    gen_map_kind     = MAP_BALANCED;
+    gen_order        = ORDER_FORWARD;
+    feed_outstanding = 1000;
+    rready_backlog   = 160;
+    feed_left        = -1;
+    desc_enable      = 1;
+    report($sformatf("sixteen_ids: reorder span %0d, building a backlog of deliverable beats", span));
+    wait_cycles(1500);
+    measure_window("sixteen_ids", 2000, 6000, 1, short);
+    finish_window("sixteen_ids", short);
   endtask
 
   // Slice and bypass beats of one ID take turns
@@ -1826,7 +2061,95 @@ module rrm_tb;
     check_counters("registers, bypass");
   endtask
 
-  // Directed bypass and slice latencies without contention
+  // Hold both dfi clocks low between returns. An odd count of aclk cycles
+  // moves their edges to the other aclk edges. A burst on the given channel
+  // is let go during the stop, so it returns on the first dfi edge after it.
+  task automatic stop_dfi_clocks(input int channel, input int cycles);
+    int waited;
+    set_channels(4, 4, 1, 0);
+    wait_idle(600, "dfi clock stop");
+    send(parked(8'h0A, 2, channel == 1 ? '1 : '0));
+    wait_allocated(model.count[CNT_BURSTS] + 1, 200, waited);
+    wait_cycles(12);
+    while (dfi_clk0 !== 1'b1) @(negedge aclk);
+    dfi_stop = cycles;
+    unpark(-1);
+    while (dfi_stop > 0) @(negedge aclk);
+    wait_idle(600, "dfi clock stop");
+  endtask
+
+  // Time one pair of bursts in a queue. Burst A returns on the other channel
+  // with chunk 0 last, so it leaves back to back from the slices, and burst B
+  // returns on the given channel a set delay after A is let go. The R
+  // handshakes are counted from that cycle.
+  task automatic time_pair(input int queue, input int channel, input int beats, input int delay,
+                           ref longint times[$]);
+    rrm_desc  first;
+    rrm_desc  second;
+    rrm_burst a;
+    rrm_burst b;
+    int       waited;
+    longint   start;
+    first  = directed(8'({4'h1, queue[3:0]}), beats, channel == 1 ? '0 : '1, ORDER_FIRST_LAST);
+    second = directed(8'({4'h2, queue[3:0]}), 2, channel == 1 ? '1 : '0, ORDER_FORWARD);
+    first.park  = 1;
+    second.park = 1;
+    send(first);
+    send(second);
+    wait_allocated(model.count[CNT_BURSTS] + 2, 200, waited);
+    if (model.order[queue].size() != 2) begin
+      fail($sformatf("latency: the pair for queue %0d was not allocated", queue));
+      return;
+    end
+    wait_cycles(12);
+    a = model.order[queue][0];
+    b = model.order[queue][1];
+
+    // Start on the aclk cycle after a dfi edge, so every pair starts alike
+    while (dfi_clk0 !== 1'b1) @(negedge aclk);
+    accept_cycles.delete();
+    record_accepts = 1;
+    start = cycle;
+    unpark(a.ctx);
+    wait_cycles(delay);
+    unpark(b.ctx);
+    wait_idle(400, "symmetry");
+    record_accepts = 0;
+    times.delete();
+    foreach (accept_cycles[i]) times.push_back(accept_cycles[i] - start);
+  endtask
+
+  // Sweep the arrival of B around the pop of A in every queue and on both
+  // channels. All queues and both channels follow the same rules, so every
+  // queue and channel must send the beats on the same cycles.
+  task automatic queue_symmetry();
+    longint times[$];
+    longint reference[$];
+    int     mismatches;
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    mismatches      = 0;
+    report("latency: the same pair of bursts in every queue and on both channels");
+    for (int beats = 7; beats <= 8; beats++)
+      for (int delay = 8; delay <= 36; delay += 2) begin
+        for (int queue = 0; queue < QUEUES; queue++)
+          for (int channel = 0; channel < 2; channel++) begin
+            time_pair(queue, channel, beats, delay, times);
+            if (queue == 0 && channel == 0) begin
+              reference = times;
+            end else if (times != reference) begin
+              mismatches++;
+              if (mismatches <= 4)
+                fail($sformatf("latency: queue %0d, B on channel %0d, %0d beats, delay %0d: R beats at %p, queue 0 on channel 0 at %p",
+                               queue, channel, beats, delay, times, reference));
+            end
+          end
+      end
+    report($sformatf("latency: %0d pairs differed from queue 0 on channel 0", mismatches));
+  endtask
+
+  // Directed bypass and slice latencies without contention, also after a dfi
+  // clock stop, and the same timing in every queue and on both channels
   task automatic test_latency();
     rrm_desc cases[$];
     bit [31:0] bypass_before;
@@ -1853,6 +2176,16 @@ module rrm_tb;
       wait_idle(600, $sformatf("latency case %0d", i));
     end
 
+    // Stop both dfi clocks for one and then two aclk cycles, which leaves
+    // their edges on the other aclk edges, and repeat the cases
+    report("latency: dfi clocks stopped for one aclk cycle, then for two");
+    stop_dfi_clocks(0, 1);
+    stop_dfi_clocks(1, 2);
+    foreach (cases[i]) begin
+      send(cases[i]);
+      wait_idle(600, $sformatf("latency case %0d after the dfi clock stop", i));
+    end
+
     report("latency: bypass disabled");
     write_register(ADDR_CONTROL, 32'h0);
     wait_cycles(8);
@@ -1869,6 +2202,9 @@ module rrm_tb;
                      model.bypass_checks, model.slice_checks));
     report($sformatf("latency: least margin %0d cycles", model.least_margin));
     if (model.bypass_checks == 0 || model.slice_checks == 0) fail("latency: a limit was never checked");
+    write_register(ADDR_CONTROL, 32'h1);
+    wait_cycles(8);
+    queue_symmetry();
     check_counters("latency");
   endtask
 
@@ -1968,21 +2304,32 @@ module rrm_tb;
     report($sformatf("test %s, seed %0d", test_name, seed));
     case (test_name)
       "workload":     watchdog_cycles = 30000;
+      "single_id":    watchdog_cycles = 30000;
+      "sixteen_ids":  watchdog_cycles = 30000;
       "random":       watchdog_cycles = 80000;
+      "latency":      watchdog_cycles = 100000;
       default:        watchdog_cycles = 50000;
     endcase
     initial_reset();
     case (test_name)
       "workload":     test_workload();
+      "single_id":    test_single_id();
+      "sixteen_ids":  test_sixteen_ids();
       "alternate":    test_alternate();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_alternate();
+        test_backpressure();
+      end
       "odd_wrap":     test_odd_wrap();
       "errors":       test_errors();
       "reset_aclk":   test_reset_aclk();
       "reset_dfi":    test_reset_dfi();
       "reset_reg":    test_reset_reg();
       "alloc_wait":   test_alloc_wait();
-      "registers":    test_registers();
+      "registers": begin
+        test_registers();
+        test_reset_reg();
+      end
       "latency":      test_latency();
       "random":       test_random();
       default:        fail($sformatf("unknown test %s", test_name));
