@@ -19,9 +19,11 @@ lands on the output stage in a cycle.
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. Together they take about
-2 s of simulation in the cycle-based simulator and pass in the four-state
-simulator as well.
+Each run is one entry of the bench's plusargs. The sign-off allows at most
+twelve, so ``backpressure`` and ``registers`` each run two tests in turn.
+The twelve runs take about 4.5 s of simulation together in the cycle-based
+simulator, and ``latency``, the longest, about 1.3 s. They pass in the
+four-state simulator as well.
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +41,38 @@ simulator as well.
      - R2, S5
      - The whole R stream against the model, ``FIGURE throughput_pct``,
        the cycles with no deliverable beat, and the power window
-   * - ``alternate``
-     - Queue 5 (IDs 0x25 and 0x35, later 0x4A with back-pressure). Chunks
-       issued in swapped pairs with channel latencies of 14 and 8, so
-       slice and bypass beats of one ID take turns.
-     - R1
-     - Order per queue, RID, RLAST and data of every beat
+   * - ``single_id``
+     - One ID (0x3C) with 2-beat bursts whose chunks alternate between the
+       channels. Each controller returns in order with a fixed latency of
+       12 cycles. A backlog of 48 deliverable beats is built, then
+       ``axi_rready`` stays high for a 6,000-cycle window.
+     - R2, S5
+     - The R stream against the model, ``FIGURE
+       single_id_throughput_pct``, which must be 100.00
+   * - ``sixteen_ids``
+     - Sixteen IDs, one per queue, with even bursts of 2 to 64 beats and
+       chunks that alternate between the channels over all bursts. Each
+       controller returns any ready chunk among the next 16 it was given,
+       and the descriptor source always has a descriptor ready. A backlog
+       of 160 beats is built, and the 6,000-cycle window starts 2,000
+       cycles after ``axi_rready`` goes high.
+     - R2, S5
+     - ``FIGURE sixteen_ids_throughput_pct``, which must be 100.00, and
+       the cycles with no beat while a descriptor waits for ring room
+       (``sixteen_ids_lost_ring_room``), for a context
+       (``sixteen_ids_lost_context``), or while a beat is already
+       deliverable (``sixteen_ids_lost_pipeline``)
    * - ``backpressure``
-     - 30 bursts of 32 and 64 beats with chunk 0 returned last, drained
-       with ``axi_rready`` low for 1, 2, 3, 4 and 60 cycles.
-     - R2
-     - R outputs stable while ``axi_rready`` is low, no beat lost or
-       repeated
+     - First queue 5 (IDs 0x25 and 0x35, later 0x4A with back-pressure),
+       with chunks issued in swapped pairs and channel latencies of 14 and
+       8, so slice and bypass beats of one ID take turns. Then 30 bursts of
+       32 and 64 beats with chunk 0 returned last, drained with
+       ``axi_rready`` low for 1, 2, 3, 4 and 60 cycles, and four
+       reverse-order bursts drained from each of the sixteen queues.
+     - R1, R2
+     - Order per queue, RID, RLAST and data of every beat, R outputs
+       stable while ``axi_rready`` is low, no beat lost or repeated, and
+       one beat per cycle once a queue's bursts are deliverable
    * - ``odd_wrap``
      - 400 odd bursts of 1 to 63 beats with random maps, about 20 wraps of
        each ring.
@@ -78,11 +100,6 @@ simulator as well.
      - S1, S2, R4
      - SLVERR on the beats of cut-off chunks, strays ignored, exact
        ``DROPPED`` counts, epoch inverted, affected bursts drain
-   * - ``reset_reg``
-     - ``CONTROL`` set to 0, then ``reg_rst_n`` during a register access
-       while traffic runs, and an access in the first cycle after.
-     - S2
-     - ``csr_ack`` low in reset, ``CONTROL`` back to 1, traffic unaffected
    * - ``alloc_wait``
      - Ring 0 filled with ``desc_valid`` held high, one chunk freed with the
        R channel then stopped, every context made live, one context freed.
@@ -92,16 +109,26 @@ simulator as well.
    * - ``registers``
      - Reset values, ``CONTROL`` bits, writes to read-only and unused
        addresses, ``STATUS`` with live bursts, counters read during traffic,
-       allocation hold, bypass off and on.
-     - Register port
+       allocation hold, bypass off and on. Then ``CONTROL`` set to 0,
+       ``reg_rst_n`` during a register access while traffic runs, and an
+       access in the first cycle after.
+     - Register port, S2
      - ``IDENT`` as built, every register value, counters within their
        access window, hold within 4 cycles, ``BYPASS_BEATS`` unchanged
-       with the bypass off
+       with the bypass off, ``csr_ack`` low in reset, ``CONTROL`` back to
+       1 after the reset, and traffic unaffected by it
    * - ``latency``
      - Nine directed bursts one at a time (in order, reversed, chunk 0
-       last, pairs, odd), with the bypass on and then off.
+       last, pairs, odd) with the bypass on, again after both dfi clocks
+       were held low for one ``aclk`` cycle and then for two, and then with
+       the bypass off. A 2-beat burst returns on the first dfi edge after
+       each stop. Then a pair of bursts in every queue and on both
+       channels, with the second burst returned at 15 delays around the
+       last beat of the first.
      - S5
-     - Bypass within 6 cycles, slice within 10 + i cycles
+     - Bypass within 6 cycles, slice within 10 + i cycles, also on the new
+       dfi phase, and R beats on the same cycles in every queue and on both
+       channels
    * - ``random``
      - Twelve rounds with random latencies, reorder windows, gaps, maps,
        errors, issue delays, ``axi_rready`` patterns and ``CONTROL``
@@ -112,6 +139,20 @@ simulator as well.
 The bench's checks were each seen to fail on a deliberately faulty
 behavioural stand-in of the block (24 faults, from a wrong slot to a stale
 ``csr_rdata``), and the watchdog fires on a stalled run.
+
+Both throughput runs fail with ``$error`` when their window loses a single
+cycle. Every cycle with ``axi_rready`` high and no beat is counted by what
+held it up: a beat that was already deliverable, a descriptor held in the
+input register for ring room or for a context, a descriptor held with both
+present, or data not yet returned. The block sees a freed slot or context
+a few cycles after the beat is accepted, so a shortage within the last
+8 cycles still counts. The first four lost cycles with a deliverable beat
+are printed with the queue heads that held them.
+
+``sixteen_ids`` takes the reorder window from ``+span=N`` (16 by default),
+so you can measure a wider window by hand. The controllers report the
+largest number of later chunks that overtook one chunk, and the run fails
+if it exceeds the window.
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -130,10 +171,70 @@ the pending drop changes nothing visible at the ports there.
 Results
 -------
 
-On the RTL as committed, all twelve runs pass, and the workload gives
-``FIGURE throughput_pct 100.00``. The directed latency run measured the
-bypass at exactly 6 cycles, the limit, and the slice with at least 2
-cycles to spare over 182 checks.
+With the bench of commit e5e13df on the RTL of commit 8c7df49 ("Hold
+three bursts a queue and keep two loads in flight"), all twelve runs pass.
+The bench runs gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Figure
+     - Value
+   * - ``workload``
+     - ``throughput_pct``
+     - 100.00
+   * - ``single_id``
+     - ``single_id_throughput_pct``
+     - 100.00
+   * - ``sixteen_ids``
+     - ``sixteen_ids_throughput_pct``
+     - 100.00
+   * - ``sixteen_ids``
+     - ``sixteen_ids_lost_ring_room``, ``_lost_context``, ``_lost_pipeline``
+     - 0, 0, 0
+
+On the RTL of commit b32f7f0, before the three-entry order queues, the
+loader took three cycles and held one entry behind the head. There
+``single_id`` gave 66.67 (4,000 beats in 6,000 cycles), and every lost
+cycle had a deliverable beat waiting. ``sixteen_ids`` gave 100.00 on both.
+
+The reorder window decides whether sixteen IDs reach full rate. These are
+``sixteen_ids`` runs with seed 1 on the RTL of commit 8c7df49:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+span``
+     - Throughput (%)
+     - Lost to ring room
+     - Lost with a beat deliverable
+   * - 16
+     - 100.00
+     - 0
+     - 0
+   * - 24
+     - 99.67
+     - 4
+     - 15
+   * - 32
+     - 89.60
+     - 323
+     - 231
+   * - 64
+     - 72.80
+     - 1,016
+     - 531
+
+No cycle lost with a deliverable beat had a beat waiting for more than the
+10-cycle slice limit, so these losses come from ring room and return order,
+not from the output pipeline.
+
+The ``latency`` run of the same bench and RTL, in the four-state simulator,
+measured the bypass at exactly 6 cycles, the limit, in all 38 bypass
+checks, and the slice with at least 2 cycles to spare over 269 checks.
+Every queue and channel sent its pairs of bursts on the same cycles as
+queue 0 on channel 0.
 
 How the bench reads the specification
 -------------------------------------
@@ -155,12 +256,28 @@ Mutants
 -------
 
 The sign-off draws 30 mutants over all modules and 20 more in control
-logic. The bench catches 27 of 30 and 17 of 20 (85% and 70% are needed).
-Two runs were extended to catch earlier survivors: ``backpressure`` drains
-four reverse-order bursts on each of the sixteen queues and checks one
-beat per cycle once they are deliverable, and ``alloc_wait`` makes every
-context hold a 64-beat burst returned in reverse order. The survivors that
-remain were each applied to a copy of the RTL and studied:
+logic. The bench catches 28 of 30 and 18 of 20 (85% and 70% are needed).
+These figures were measured on the RTL of commit 8c7df49 with the bench
+as it stood before ``alternate`` and ``reset_reg`` were folded into
+``backpressure`` and ``registers``. The mutant run will be repeated with
+the twelve runs in the whole sign-off run.
+
+Three runs were extended to catch earlier survivors. ``backpressure``
+drains four reverse-order bursts on each of the sixteen queues and checks
+one beat per cycle once they are deliverable, and ``alloc_wait`` makes
+every context hold a 64-beat burst returned in reverse order. The
+``latency`` run catches two more. It sends the same pair of bursts
+through every queue and on both channels, with the second burst arriving
+at 15 delays around the last beat of the first, and the R beats must leave
+on the same cycles each time. A queue that misses an arrival in the cycle
+of a pop sends one beat a cycle late and fails. The run also holds both dfi
+clocks low for one ``aclk`` cycle and then for two, and repeats the
+directed cases on the new phase, so an ingress that keeps the old phase
+hands beats off a cycle late and breaks the 6-cycle bypass limit. Each
+of the two was applied to a copy of the RTL and seen to fail.
+
+The survivors that remain were each applied to a copy of the RTL and
+studied:
 
 .. list-table::
    :header-rows: 1
@@ -169,29 +286,24 @@ remain were each applied to a copy of the RTL and studied:
      - Why no port shows it
    * - ``u_ingress0.reset_sample`` inverted
      - The change detection compares two samples that are both inverted,
-       so only the first cycle after power-up differs, before any reset.
+       so it differs only in the first two ``aclk`` cycles after power-up.
+       The ingress is held in reset then, and the first release of
+       ``dfi_rst0_n`` sets the phase alike in both.
    * - ``u_csr.serve_state`` bit 0 stuck at 1
-     - Shows only when a new request reaches ``aclk`` within about three
-       ``aclk`` cycles of the previous one falling, which a 10 ns
-       ``reg_clk`` never allows.
+     - After a request falls, the state passes through two extra cycles,
+       and a request that rises in them would be answered with a stale
+       word. The register port keeps the request low for at least three
+       ``reg_clk`` cycles (30 ns, 32 ``aclk`` cycles) between accesses.
    * - ``u_selector.take_slice[0]`` stuck at 1
-     - The read address register is rewritten in idle cycles, but the read
-       data is used only behind its landing flag.
+     - The read address register then loads in every cycle. It still
+       loads on the same edge as the read enable, and the slice follows
+       the address only while the enable is high, so every read takes the
+       granted word.
    * - ``u_csr.answer_data`` load condition inverted
-     - The read word is still taken from a cycle inside the access window,
-       which the specification allows. The real difference is a bus
-       changing at a synchroniser, which zero-delay simulation cannot show.
-   * - Queue 15 misses a channel 1 chunk 0 arrival during a pop
-     - Costs one cycle once while earlier beats are still waiting, where
-       the latency limits do not apply, and throughput stays at 100%.
-   * - ``u_ingress0.toggle_sample`` stuck at 0
-     - The hand-off phase is then set by dfi reset releases alone, which
-       are right as long as ``dfi_clkN`` keeps its phase to ``aclk``, as
-       the specification requires.
-
-These are listed as weaknesses of the bench, not removed: the last two
-are real faults that only a phase change of the dfi clock or a cycle
-count during a stall would show.
+     - The read word then follows the counters until the answer is seen,
+       which still falls inside the access window that the specification
+       allows. The real fault is a bus changing at a synchroniser, which
+       zero-delay simulation resolves in one cycle.
 
 Known gaps
 ----------
@@ -205,11 +317,16 @@ Known gaps
 - Around a channel reset the bench accepts either OKAY or SLVERR for
   chunks completed within 4 cycles of the reset, and for marked beats that
   leave within 16 cycles of it.
-- The workload uses four queues. With sixteen, the stimulus itself
-  starves: round-robin holds the ring heads, so that run could not show a
-  100% figure.
 - The random run uses one seed in the committed list.
-- A single ID with bursts of 3 beats or fewer reaches only about two beats
-  in three cycles, because the loader takes three cycles and holds one
-  entry behind the head. No run measures it, and it stays a known
-  weakness of the design.
+- Full rate with sixteen IDs is shown only for a reorder window of 16
+  chunks. With 32 the rings fill and ``sixteen_ids`` drops to about 90%,
+  as the table under `Results`_ shows.
+- The throughput runs measure steady windows. In the first 1,000 cycles
+  after ``axi_rready`` goes high, ``sixteen_ids`` loses a few cycles in
+  which the only deliverable beats arrived within the slice limit.
+- The sweep over queues and channels in ``latency`` times one pattern of
+  two bursts. A fault that delays a beat in one queue only under another
+  pattern, for example with a third burst loaded from the list, is not
+  timed.
+- Odd bursts are left out of the throughput runs, because their discarded
+  halves take channel edges.
