@@ -465,6 +465,37 @@ repair will add to this count.
 The flip-flops sit mostly in the order queues and the tracker, then in
 the output stage, the selector and the descriptor ingest.
 
+The third loaded entry of each order queue came after the RTL freeze
+(section Queues and loaded entries) and added 1,600 flip-flops with their
+merge and shift logic. ``OUTSTANDING`` stays at 64, the lower end of the
+range and still the nearest to the planned size. The outline stays as it
+was frozen, so the utilisation rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two loaded entries (run 13)
+     - Three loaded entries (run 14)
+   * - Synthesised cells
+     - 44,705
+     - 51,835
+   * - Flip-flops
+     - 11,308
+     - 12,908
+   * - Placed cells, taps left out
+     - 49,597
+     - 57,657
+   * - Standard-cell area at the floorplan
+     - 6,772 um2
+     - 7,767 um2
+   * - Utilisation of the fixed core at the floorplan
+     - 53.6%
+     - 58.3%
+   * - Routed cells, taps and fill left out
+     - 54,247
+     - 62,620
+
 Floorplan
 ---------
 
@@ -676,17 +707,107 @@ draining environment lowers. It leaves out:
 - all timing, and new descriptors while a reset sequence is open or a
   burst with lost chunks drains.
 
-The pipeline model runs cycle by cycle at the same size, with five
-credits, the four-cycle landing, the output register and four skid
-entries (5.2 million states). Deadlock freedom is shown by an invariant
-that some forward step is always available, because Rumur's liveness check
-does not finish at this size. It leaves out:
+The pipeline model runs cycle by cycle with five credits, the four-cycle
+landing, the output register and four skid entries. Each order queue has
+its register entries (``REGISTER_ENTRIES``, three in the block), one link
+per context, and a list head and tail. A new burst joins its queue in the
+cycle after the allocation, either straight into an entry or behind the
+list tail. The loader is modelled as its three stage registers: the
+picked list head, the entry read from the context store and tracker row,
+and the assembled entry that lands after the pop of its cycle. Every
+entry and every load carries its own arrival bits, and the eligibility
+of a head is taken from its entry, not from the tracker row.
+
+The model checks these properties:
+
+- R beats leave in allocation order per ID, with RLAST on the last beat.
+- The register entries, the load being assembled, the list and the
+  joining burst of each queue hold exactly the bursts of that queue whose
+  last beat is not granted, in allocation order.
+- The loader reads only the burst at the list head, and a landing load or
+  a joining burst always finds a free entry.
+- Every entry and every load holds the same arrival bits as the tracker
+  row of its burst.
+- Some forward step is always available unless the block is idle. A load
+  in flight, a joining burst and a list whose queue has room for a load
+  all count as steps, so a head whose data has arrived is always granted
+  in the end.
+- Contexts, ring slots and slice words are never reused while the R
+  channel or a return can still see them.
+
+A list is used only when a queue has more bursts than register entries,
+so the model is run at several sizes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Entries
+     - Contexts
+     - Queues
+     - Beats
+     - States
+     - Seconds
+   * - ``rrm_pipeline``
+     - 3
+     - 2
+     - 2
+     - 1 to 3
+     - 5,164,881
+     - 170
+   * - ``rrm_pipeline_loader``
+     - 3
+     - 5
+     - 1
+     - 1
+     - 1,750,659
+     - 110
+   * - ``rrm_pipeline_loader_two_beats``
+     - 2
+     - 4
+     - 1
+     - 1 or 2
+     - 2,644,529
+     - 122
+   * - ``rrm_pipeline_loader_two_queues``
+     - 1
+     - 4
+     - 2
+     - 1
+     - 3,799,682
+     - 185
+
+The first run never fills the list, because two contexts fit in the
+three entries. ``rrm_pipeline_loader`` keeps the block's three entries
+and gives one queue two loads in flight and a load that lands in the
+third entry while the head waits. It has three slots per ring.
+``rrm_pipeline_loader_two_beats`` has two loads in flight with bursts of
+two beats. ``rrm_pipeline_loader_two_queues`` has loads of two queues in
+the loader stages at once. Three more runs weaken the loader and must stop
+at a counterexample (see the next section).
+
+Deadlock freedom is shown by an invariant that some forward step is
+always available, because Rumur's liveness check does not finish at
+these sizes. The pipeline model leaves out:
 
 - every reset, lost chunks, epochs and pending changes;
 - ``CONTROL`` (bypass always enabled), the register port and
   ``chN_error``;
-- data values, throughput and latency figures;
-- a descriptor offered at the same edge as a chunk start.
+- data values, throughput and latency figures, so the claim that one ID
+  with 2-beat bursts carries one beat per cycle is not checked;
+- a descriptor offered at the same edge as a chunk start;
+- the choice between two queues that may be picked in the same cycle.
+  No run reaches it, because with one register entry a queue may be
+  picked only after its head has left, and only one head leaves per
+  cycle. A size that reaches it (two entries, five contexts, two queues)
+  did not finish in five minutes;
+- an arrival in the cycle of the read stage at three register entries.
+  A search of the whole ``rrm_pipeline_loader`` run found no such state,
+  because arrivals are set only in one dfi phase and at that size the
+  read stage never falls in it. The runs with two entries and with one
+  entry reach it, and without the merge into the read stage the run with
+  two entries stops at "arrival missing from an entry or load";
+- a list with bursts of three beats, which occur only in the first run.
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -723,11 +844,52 @@ What the models found
      - Contexts and slots are freed one cycle after the beat is accepted
        on the R channel, not at the grant.
 
+   * - A queue is picked in the cycle after it was picked. Its list head
+       is replaced only at the end of the read stage, so the same burst
+       is loaded twice. It happens with one ID and one-beat bursts when
+       three entries are held, a fourth burst is in the list, and two
+       heads leave in consecutive cycles (run
+       ``rrm_pipeline_pick_in_consecutive_cycles``).
+     - A queue is not picked in the cycle after it was picked, as the
+       specification states.
+   * - A queue is picked while one of its loads is in the assemble stage,
+       counting only its held entries. Two entries are held and the head
+       waits for its data. The first load lands at the end of the cycle
+       in which the second is picked, and the second lands two cycles
+       later with no free entry (run ``rrm_pipeline_loads_not_counted``).
+     - A load counts as in flight up to and including the cycle in which
+       it lands. Because a queue is never picked in the cycle after it
+       was picked, the load in the read stage always belongs to another
+       queue, and this load is the only one that the term counts.
+   * - A burst joins behind the list tail in the cycle in which the
+       loader reads that tail. The read sees the link as it was before
+       the cycle, empties the list, and the new burst is lost (run
+       ``rrm_pipeline_no_pending_link``).
+     - The link read takes the pending word, as the specification states.
+
 Each counterexample has a directed sequence in the testbench (see the
 verification page). Where the specification was silent, the models assume
 that the splitter keeps unissued reads across both resets, that a read is
 outstanding for ``chN_drained`` until its upper half has returned, and
-that ``aresetn`` discards a descriptor waiting in the input register.
+that ``aresetn`` discards a descriptor waiting in the input register. The
+pipeline model also assumes the following for the loader:
+
+- The held entries in the pick condition and in the test for a free entry
+  of a joining burst are counted at the start of the cycle, before that
+  cycle's pop, which matches the example of a load picked in the cycle
+  after a pop. A pick condition that counts after the pop also passed at
+  the sizes of ``rrm_pipeline_loader`` and
+  ``rrm_pipeline_loader_two_beats``, but that variant is not part of
+  ``make model``.
+- A joining burst, like a landing load, is written into the first entry
+  that is free after the pop of its cycle.
+- The round-robin pointer names the queue picked last, and a queue that
+  may not be picked is skipped.
+- An entry that lands or joins at the head of an empty queue can be
+  granted in the next cycle. The block grants such a head one cycle later,
+  because only the three candidates that the specification names are
+  judged. The model is therefore one cycle early there, which its checks
+  of order, ownership and progress do not depend on.
 
 RTL freeze
 ----------

@@ -49,6 +49,14 @@ define model_check
 	fi
 endef
 
+# Pipeline sizes that fill the loader's list. Five contexts give one queue
+# two loads in flight at three register entries, with one-beat bursts. Two
+# register entries do it with four contexts and two-beat bursts, and one
+# entry lets two queues share the loader.
+LOADER := s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 5;/; s/^  QUEUE_COUNT : 2;/  QUEUE_COUNT : 1;/; s/^  MAX_BEATS : 3;/  MAX_BEATS : 1;/; s/^  RING_SLOTS : 2;/  RING_SLOTS : 3;/
+LOADER_TWO_BEATS := s/^  REGISTER_ENTRIES : 3;/  REGISTER_ENTRIES : 2;/; s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 4;/; s/^  QUEUE_COUNT : 2;/  QUEUE_COUNT : 1;/; s/^  MAX_BEATS : 3;/  MAX_BEATS : 2;/
+LOADER_TWO_QUEUES := s/^  REGISTER_ENTRIES : 3;/  REGISTER_ENTRIES : 1;/; s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 4;/; s/^  MAX_BEATS : 3;/  MAX_BEATS : 1;/
+
 .PHONY: model model-tools
 
 model: model-tools
@@ -59,6 +67,12 @@ model: model-tools
 	$(call model_check,rrm_messages_odd_tail_not_held,rrm_messages,s/^  HOLD_ODD_TAIL : true;/  HOLD_ODD_TAIL : false;/,return accepted for no live chunk\|read tag reused while the old read is held)
 	$(call model_check,rrm_pipeline,rrm_pipeline,,pass)
 	$(call model_check,rrm_pipeline_free_at_grant,rrm_pipeline,s/^  FREE_AT_ACCEPT : true;/  FREE_AT_ACCEPT : false;/,context freed while a return for it is in flight\|given to a live burst\|given while a live burst holds it\|for a context that is free)
+	$(call model_check,rrm_pipeline_loader,rrm_pipeline,$(LOADER),pass)
+	$(call model_check,rrm_pipeline_loader_two_beats,rrm_pipeline,$(LOADER_TWO_BEATS),pass)
+	$(call model_check,rrm_pipeline_loader_two_queues,rrm_pipeline,$(LOADER_TWO_QUEUES),pass)
+	$(call model_check,rrm_pipeline_pick_in_consecutive_cycles,rrm_pipeline,$(LOADER); s/^         & !(picked.valid & picked.queue = q)//,picked burst is not the list head\|loader reads a burst that is not the list head)
+	$(call model_check,rrm_pipeline_loads_not_counted,rrm_pipeline,$(LOADER); s/^\(         & queues\[q\].held\) + loads_in_flight(q)/\1/,load lands with no free entry)
+	$(call model_check,rrm_pipeline_no_pending_link,rrm_pipeline,$(LOADER); /^    elsif linking & joining.queue = target then/d; /^      queues\[target\].list_head := joining.context;/d,order queue differs from the allocation order)
 
 # Install the model checker from the Debian archive when it is missing.
 model-tools:

@@ -10,6 +10,7 @@ const
   SKID_ENTRIES : 4;
   OUTPUT_ENTRIES : SKID_ENTRIES + 1;
   STAGES : 3;
+  REGISTER_ENTRIES : 3;
 
   -- Proposed change. With false, contexts and slots are freed at the grant,
   -- and the run ends with the counterexample that model.mk expects.
@@ -33,6 +34,9 @@ type
   Depth : 0..CONTEXT_COUNT;
   Position : 0..CONTEXT_COUNT-1;
   Stage : 1..STAGES;
+  EntryIndex : 0..REGISTER_ENTRIES-1;
+  EntryCount : 0..REGISTER_ENTRIES;
+  LoadCount : 0..2;
 
   Descriptor : record
     queue : Queue;
@@ -91,10 +95,33 @@ type
     granted : BeatIndex;
   end;
 
+  -- register entry, with its own copy of the arrival bits
+  Entry : record
+    context : Context;
+    arrived : array [Chunk] of boolean;
+  end;
+
+  -- register entries, then the linked list
   OrderQueue : record
-    depth : Depth;
-    entries : array [Position] of Context;
-    loaded : array [Position] of boolean;
+    held : EntryCount;
+    entries : array [EntryIndex] of Entry;
+    listed : boolean;
+    list_head : Context;
+    list_tail : Context;
+  end;
+
+  -- loader stage register, the arrival bits are read in the read stage
+  Load : record
+    valid : boolean;
+    queue : Queue;
+    entry : Entry;
+  end;
+
+  -- desc_alloc_valid, the burst joins its queue in the next cycle
+  Joining : record
+    valid : boolean;
+    queue : Queue;
+    context : Context;
   end;
 
   ReadState : enum { READ_IDLE, READ_HELD, READ_UPPER_DUE };
@@ -125,6 +152,11 @@ var
   bursts : array [Context] of Burst;
   rings : array [Channel] of Ring;
   queues : array [Queue] of OrderQueue;
+  links : array [Context] of Context;
+  joining : Joining;
+  picked : Load;
+  assembling : Load;
+  last_pick : Queue;
   reads : array [Context] of array [Chunk] of ReadState;
   capture : array [Channel] of HalfTag;
   handoff : array [Channel] of HandOff;
@@ -232,24 +264,29 @@ end;
 
 function head_ready(q : Queue) : boolean;
 begin
-  return queues[q].depth > 0 & queues[q].loaded[0];
+  return queues[q].held > 0;
+end;
+
+function head_context(q : Queue) : Context;
+begin
+  return queues[q].entries[0].context;
 end;
 
 function needed_beat(q : Queue) : Beat;
 begin
-  return bursts[queues[q].entries[0]].granted;
+  return bursts[head_context(q)].granted;
 end;
 
 function handoff_matches(c : Channel; q : Queue) : boolean;
 begin
   return handoff[c].first & head_ready(q)
-         & handoff[c].tag.context = queues[q].entries[0]
+         & handoff[c].tag.context = head_context(q)
          & 2 * handoff[c].tag.chunk + handoff[c].tag.half = needed_beat(q);
 end;
 
 function bypass_channel_ready(c : Channel; q : Queue) : boolean;
 begin
-  return bypass_match[c] & head_ready(q) & handoff[c].tag.context = queues[q].entries[0];
+  return bypass_match[c] & head_ready(q) & handoff[c].tag.context = head_context(q);
 end;
 
 function bypass_ready(q : Queue) : boolean;
@@ -257,14 +294,61 @@ begin
   return exists c : Channel do bypass_channel_ready(c, q) end;
 end;
 
+-- The head's own arrival bits, not the tracker row.
 function slice_ready(q : Queue) : boolean;
 begin
-  return head_ready(q) & bursts[queues[q].entries[0]].arrived[needed_beat(q) / 2];
+  return head_ready(q) & queues[q].entries[0].arrived[needed_beat(q) / 2];
 end;
 
 function eligible(q : Queue) : boolean;
 begin
   return bypass_ready(q) | slice_ready(q);
+end;
+
+-- Loader
+
+function loads_in_flight(q : Queue) : LoadCount;
+var
+  count : LoadCount;
+begin
+  count := 0;
+  if picked.valid & picked.queue = q then
+    count := count + 1;
+  end;
+  if assembling.valid & assembling.queue = q then
+    count := count + 1;
+  end;
+  return count;
+end;
+
+-- A load counts as in flight up to the edge at which it lands, and the held
+-- entries are counted before the pop of the cycle.
+function pickable(q : Queue) : boolean;
+begin
+  return queues[q].listed
+         & !(picked.valid & picked.queue = q)
+         & queues[q].held + loads_in_flight(q) < REGISTER_ENTRIES;
+end;
+
+function joins_directly(q : Queue) : boolean;
+begin
+  return !queues[q].listed & loads_in_flight(q) = 0
+         & queues[q].held < REGISTER_ENTRIES;
+end;
+
+-- Write one arrival into every entry and load of its burst.
+procedure merge_arrival(ctx : Context; k : Chunk);
+begin
+  for q : Queue do
+    for i : EntryIndex do
+      if i < queues[q].held & queues[q].entries[i].context = ctx then
+        queues[q].entries[i].arrived[k] := true;
+      end;
+    end;
+  end;
+  if assembling.valid & assembling.entry.context = ctx then
+    assembling.entry.arrived[k] := true;
+  end;
 end;
 
 -- Ring and context release
@@ -425,11 +509,12 @@ begin
     rings[c2].used := rings[c2].used + chunks_on_channel(input, c2);
   end;
 
-  -- append to the order queue, loaded from the context store next cycle
+  -- join the order queue in the next cycle
   q := input.queue;
-  queues[q].entries[queues[q].depth] := ctx;
-  queues[q].loaded[queues[q].depth] := false;
-  queues[q].depth := queues[q].depth + 1;
+  assert !joining.valid "two allocations in consecutive cycles";
+  joining.valid := true;
+  joining.queue := q;
+  joining.context := ctx;
 
   -- record the allocation for the reference
   expected[q].entries[expected[q].depth].context := ctx;
@@ -504,12 +589,21 @@ begin
   end;
   for q : Queue do
     undefine queues[q];
-    queues[q].depth := 0;
+    queues[q].held := 0;
+    queues[q].listed := false;
     undefine expected[q].entries;
     expected[q].depth := 0;
     expected[q].beat := 0;
   end;
   undefine last_grant;
+  undefine links;
+  undefine joining;
+  joining.valid := false;
+  undefine picked;
+  picked.valid := false;
+  undefine assembling;
+  assembling.valid := false;
+  undefine last_pick;
   credits := CREDITS;
   for i : Stage do
     undefine bypass_delay[i];
@@ -540,6 +634,14 @@ var
   new_match : array [Channel] of boolean;
   allocating : boolean;
   lands : 0..3;
+  picking : boolean;
+  pick_queue : Queue;
+  pick_context : Context;
+  direct : boolean;
+  linking : boolean;
+  read_tail : Context;
+  target : Queue;
+  burst : Context;
 begin
   -- Decide from the registers of this cycle
 
@@ -573,6 +675,28 @@ begin
   end;
 
   allocating := can_allocate();
+
+  -- pick a queue for the loader, round-robin
+  picking := false;
+  undefine pick_queue;
+  for q2 : Queue do
+    if pickable(q2) & (!picking | isundefined(last_pick) | pick_queue = last_pick) then
+      picking := true;
+      pick_queue := q2;
+    end;
+  end;
+  undefine pick_context;
+  if picking then
+    pick_context := queues[pick_queue].list_head;
+  end;
+
+  -- place the joining burst, and note the list tail for the read stage
+  direct := joining.valid & joins_directly(joining.queue);
+  linking := joining.valid & !direct & queues[joining.queue].listed;
+  undefine read_tail;
+  if picked.valid & queues[picked.queue].listed then
+    read_tail := queues[picked.queue].list_tail;
+  end;
 
   -- Output stage
 
@@ -623,7 +747,7 @@ begin
   -- Grant
 
   if granted then
-    grant_ctx := queues[grant_queue].entries[0];
+    grant_ctx := head_context(grant_queue);
     grant_tag.valid := true;
     grant_tag.context := grant_ctx;
     grant_tag.queue := grant_queue;
@@ -649,29 +773,97 @@ begin
     credits := credits - 1;
     last_grant := grant_queue;
 
-    -- advance the head, promote the entry behind after the last beat
+    -- advance the head, move the entries up after the last beat
     bursts[grant_ctx].granted := grant_tag.beat + 1;
     if grant_tag.last then
-      if queues[grant_queue].depth > 1 then
-        queues[grant_queue].entries[0] := queues[grant_queue].entries[1];
-        queues[grant_queue].loaded[0] := queues[grant_queue].loaded[1];
+      for i : EntryIndex do
+        if i + 1 < queues[grant_queue].held then
+          queues[grant_queue].entries[i] := queues[grant_queue].entries[i + 1];
+        end;
       end;
-      undefine queues[grant_queue].entries[queues[grant_queue].depth - 1];
-      undefine queues[grant_queue].loaded[queues[grant_queue].depth - 1];
-      queues[grant_queue].depth := queues[grant_queue].depth - 1;
+      undefine queues[grant_queue].entries[queues[grant_queue].held - 1];
+      queues[grant_queue].held := queues[grant_queue].held - 1;
     end;
     if !FREE_AT_ACCEPT then
       release_after_beat(grant_ctx, grant_tag.beat);
     end;
   end;
 
+  -- Loader
+
+  -- land the assembled entry in the first entry free after the pop
+  if assembling.valid then
+    target := assembling.queue;
+    assert queues[target].held < REGISTER_ENTRIES "load lands with no free entry";
+    queues[target].entries[queues[target].held] := assembling.entry;
+    queues[target].held := queues[target].held + 1;
+  end;
+
+  -- join the burst allocated in the cycle before
+  if joining.valid then
+    target := joining.queue;
+    burst := joining.context;
+    if direct then
+      assert queues[target].held < REGISTER_ENTRIES "joining burst finds no free entry";
+      queues[target].entries[queues[target].held].context := burst;
+      queues[target].entries[queues[target].held].arrived := bursts[burst].arrived;
+      queues[target].held := queues[target].held + 1;
+    elsif linking then
+      links[queues[target].list_tail] := burst;
+      queues[target].list_tail := burst;
+    else
+      queues[target].listed := true;
+      queues[target].list_head := burst;
+      queues[target].list_tail := burst;
+    end;
+  end;
+
+  -- Read the context store, tracker row and link. A link that the join
+  -- writes in this cycle reaches the read as the pending word.
+  undefine assembling;
+  assembling.valid := false;
+  if picked.valid then
+    target := picked.queue;
+    burst := picked.entry.context;
+    assert queues[target].listed & queues[target].list_head = burst
+           "loader reads a burst that is not the list head";
+    assembling.valid := true;
+    assembling.queue := target;
+    assembling.entry.context := burst;
+    assembling.entry.arrived := bursts[burst].arrived;
+    if burst != read_tail then
+      queues[target].list_head := links[burst];
+    elsif linking & joining.queue = target then
+      queues[target].list_head := joining.context;
+    else
+      queues[target].listed := false;
+      undefine queues[target].list_head;
+      undefine queues[target].list_tail;
+    end;
+    undefine links[burst];
+  end;
+  undefine joining;
+  joining.valid := false;
+
+  -- register the list head of the picked queue
+  undefine picked;
+  picked.valid := false;
+  if picking then
+    picked.valid := true;
+    picked.queue := pick_queue;
+    picked.entry.context := pick_context;
+    last_pick := pick_queue;
+  end;
+
   -- Ingress
 
-  -- set arrivals from upper halves in their hand-off cycle
+  -- set arrivals from upper halves in their hand-off cycle, in the tracker
+  -- row and in every copy
   for c : Channel do
     if handoff[c].first & handoff[c].tag.half = 1 then
       assert bursts[handoff[c].tag.context].held "arrival for a context that is free";
       bursts[handoff[c].tag.context].arrived[handoff[c].tag.chunk] := true;
+      merge_arrival(handoff[c].tag.context, handoff[c].tag.chunk);
     end;
     bypass_match[c] := new_match[c];
   end;
@@ -712,13 +904,6 @@ begin
 
   -- Descriptor ingest
 
-  for q : Queue do
-    for p : Position do
-      if p < queues[q].depth then
-        queues[q].loaded[p] := true;
-      end;
-    end;
-  end;
   if allocating then
     for ctx : Context do
       if allocating & !bursts[ctx].held then
@@ -866,10 +1051,110 @@ invariant "held slots lie between head and tail"
     end
   end;
 
+-- Entries, the load being assembled, the list and the joining burst, in
+-- that order, must be the bursts of the queue whose last beat is not granted.
+function in_allocation_order(q : Queue) : boolean;
+var
+  order : array [Position] of Context;
+  count : Depth;
+  skipped : Depth;
+  burst : Context;
+  walking : boolean;
+begin
+  -- collect the queue
+  count := 0;
+  for i : EntryIndex do
+    if i < queues[q].held then
+      order[count] := queues[q].entries[i].context;
+      count := count + 1;
+    end;
+  end;
+  if assembling.valid & assembling.queue = q then
+    if count = CONTEXT_COUNT then
+      return false;
+    end;
+    order[count] := assembling.entry.context;
+    count := count + 1;
+  end;
+  if queues[q].listed then
+    burst := queues[q].list_head;
+    walking := true;
+    for i : Position do
+      if walking then
+        if count = CONTEXT_COUNT then
+          return false;
+        end;
+        order[count] := burst;
+        count := count + 1;
+        if burst = queues[q].list_tail then
+          walking := false;
+        elsif isundefined(links[burst]) then
+          return false;
+        else
+          burst := links[burst];
+        end;
+      end;
+    end;
+    if walking then
+      return false;
+    end;
+  end;
+  if joining.valid & joining.queue = q then
+    if count = CONTEXT_COUNT then
+      return false;
+    end;
+    order[count] := joining.context;
+    count := count + 1;
+  end;
+
+  -- compare with the reference, past the bursts whose last beat is granted
+  skipped := 0;
+  for p : Position do
+    if p < expected[q].depth then
+      burst := expected[q].entries[p].context;
+      if !bursts[burst].held | bursts[burst].granted = expected[q].entries[p].beats then
+        skipped := skipped + 1;
+      end;
+    end;
+  end;
+  if count + skipped != expected[q].depth then
+    return false;
+  end;
+  for i : Position do
+    if i < count & order[i] != expected[q].entries[skipped + i].context then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+invariant "order queue differs from the allocation order"
+  forall q : Queue do in_allocation_order(q) end;
+
+invariant "picked burst is not the list head"
+  picked.valid -> queues[picked.queue].listed
+                  & queues[picked.queue].list_head = picked.entry.context;
+
+function copy_complete(entry : Entry) : boolean;
+begin
+  return forall k : Chunk do
+           k < chunk_count(bursts[entry.context].desc.beats)
+           -> entry.arrived[k] = bursts[entry.context].arrived[k]
+         end;
+end;
+
+invariant "arrival missing from an entry or load"
+  forall q : Queue do
+    forall i : EntryIndex do
+      i < queues[q].held -> copy_complete(queues[q].entries[i])
+    end
+  end
+  & (assembling.valid -> copy_complete(assembling.entry));
+
 -- In a state that is not idle one of these steps is always taken at the next
 -- edges with axi_rready high and the controllers returning. Each of them
--- moves a descriptor, a half or a beat forward and none moves back, so every
--- burst drains once no more descriptors are offered.
+-- moves a descriptor, a load, a half or a beat forward and none moves back,
+-- so every burst drains once no more descriptors are offered.
 function step_available() : boolean;
 begin
   return output_count > 0 | in_flight() > 0 | can_allocate()
@@ -877,9 +1162,10 @@ begin
          | (exists ctx : Context do
               exists k : Chunk do reads[ctx][k] != READ_IDLE end
             end)
+         | joining.valid | picked.valid | assembling.valid
          | (exists q : Queue do
               (credits > 0 & eligible(q))
-              | exists p : Position do p < queues[q].depth & !queues[q].loaded[p] end
+              | queues[q].listed & queues[q].held + loads_in_flight(q) < REGISTER_ENTRIES
             end);
 end;
 
