@@ -4,6 +4,9 @@
 set CTS_TOOL_ARGS [list -max_skew $CTS_MAX_SKEW]
 
 # Hold repair names each buffer it adds holdN.
+# It also pads ends that already meet the margin unless told not to. After global routing that
+# gave 996 buffers for five ends under the margin.
+set HOLD_REPAIR_ARGS {-hold_missed_only}
 set HOLD_BUFFER_NAMES {^hold[0-9]+$}
 
 # Have wire estimates foretell extraction
