@@ -19,6 +19,30 @@ proc clock_muxes {} {
     return $muxes
 }
 
+# Find the mux inputs that a port drives
+# The walk back from each input passes buffers and pads only.
+proc mux_inputs {mux port} {
+    set pins {}
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        while {![llength [$net getBTerms]]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} { lappend pins $iterm }
+        }
+    }
+    return $pins
+}
+
+# Name pins as the timer does
+proc pin_names {iterms} {
+    lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }
+}
+
 proc microns {x y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
@@ -69,10 +93,11 @@ proc mean_arrival {pins {scene ""}} {
 
 # Pad until a measure reaches its target
 # The last pad stays only if it brings the measure closer, and then takes the best of
-# CTS_PAD_SIZES.
+# CTS_PAD_SIZES. One pad moves the measure in steps of about 20 ps, so where that still
+# misses by more than CTS_PAD_TOLERANCE, the last two pads are sized together, with and
+# without one pad more.
 proc pad_to {where location measure target} {
-    set pads 0
-    set last ""
+    set pads {}
     while {1} {
         set before [{*}$measure]
         if {$before >= $target} break
@@ -84,22 +109,53 @@ proc pad_to {where location measure target} {
             estimate_parasitics -placement
             break
         }
-        set last $pad
+        lappend pads $pad
         lappend ::clock_pads $pad
-        incr pads
     }
-    if {$last ne ""} {
-        set best [list [expr {abs([{*}$measure] - $target)}] [$last getMaster]]
-        foreach size $::CTS_PAD_SIZES {
-            $last swapMaster [[ord::get_db] findMaster $size]
-            estimate_parasitics -placement
-            set error [expr {abs([{*}$measure] - $target)}]
-            if {$error < [lindex $best 0]} { set best [list $error [$last getMaster]] }
-        }
-        $last swapMaster [lindex $best 1]
+    set error [expr {abs([{*}$measure] - $target)}]
+    if {[llength $pads]} { set error [size_pads [lrange $pads end end] $measure $target] }
+    if {$error > $::CTS_PAD_TOLERANCE && [llength $pads] > 1} {
+        set error [size_pads [lrange $pads end-1 end] $measure $target]
+    }
+
+    # Try one pad more, sized together with the last
+    if {$error > $::CTS_PAD_TOLERANCE && [{*}$measure] < $target} {
+        set masters [lmap pad $pads { $pad getMaster }]
+        set extra [insert_buffer {*}$where -buffer_cell $::CTS_PAD_BUFFER -location $location -buffer_name clkpad]
         estimate_parasitics -placement
+        if {[size_pads [concat [lrange $pads end end] [list $extra]] $measure $target] < $error} {
+            lappend pads $extra
+            lappend ::clock_pads $extra
+        } else {
+            remove_buffers [list [$extra getName]]
+            foreach pad $pads master $masters { $pad swapMaster $master }
+            estimate_parasitics -placement
+        }
     }
-    return $pads
+    llength $pads
+}
+
+# Size pads for the closest measure
+# Every combination of CTS_PAD_SIZES is tried, and the best is kept.
+proc size_pads {pads measure target} {
+    set combinations {{}}
+    foreach pad $pads {
+        set longer {}
+        foreach combination $combinations {
+            foreach size $::CTS_PAD_SIZES { lappend longer [concat $combination [list $size]] }
+        }
+        set combinations $longer
+    }
+    set best [list [expr {abs([{*}$measure] - $target)}] [lmap pad $pads { $pad getMaster }]]
+    foreach combination $combinations {
+        foreach pad $pads size $combination { $pad swapMaster [[ord::get_db] findMaster $size] }
+        estimate_parasitics -placement
+        set error [expr {abs([{*}$measure] - $target)}]
+        if {$error < [lindex $best 0]} { set best [list $error [lmap pad $pads { $pad getMaster }]] }
+    }
+    foreach pad $pads master [lindex $best 1] { $pad swapMaster $master }
+    estimate_parasitics -placement
+    lindex $best 0
 }
 
 # Find the registers at both ends of a crossing

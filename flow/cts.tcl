@@ -12,23 +12,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set muxes [clock_muxes]
 
-# Move the clock muxes to their ports
-# Placement leaves the DFI muxes 100 um from their pins, on an unbuffered clock wire.
-dict for {port mux} $muxes {
-    set pin [[$block findBTerm $port] getBBox]
-    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
-    $mux setLocation $x $y
-    puts "cts: $port mux [$mux getName] ([[$mux getMaster] getName]) moved to [format {%.2f %.2f} {*}[microns $x $y]]"
+# Find the place of a macro clock buffer
+# It sits just outside the halo, on the side that the macro's pins face.
+set halo [expr {round([lindex $MACRO_PLACE_HALO 1] * $dbu)}]
+set buffer_height [[[ord::get_db] findMaster $CTS_MACRO_BUFFER] getHeight]
+proc macro_buffer_point {iterm} {
+    set inst [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMax] + $::halo : [[$inst getBBox] yMin] - $::halo - $::buffer_height}]
+    list $x $y
 }
-
-# Buffer the functional clock ports
-# A port must meet one buffer, not the two functional pins of its mux.
-dict for {port mux} $muxes {
-    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $CTS_PORT_BUFFER \
-        -location [microns {*}[$mux getLocation]] -buffer_name clkbuf_port
-}
-detailed_placement
 
 # Take the SRAM clock pins off the tree
 # The tree builder would put the macros on a tree of their own, apart from their registers.
@@ -43,6 +37,50 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Move the clock muxes
+# The aclk and reg_clk muxes go to their ports. A DFI mux goes to the middle of its slice's
+# write clock buffers. Its write spine is short there, and the scan clock runs 169 um to it
+# instead of 214 um to the DFI pin. The functional clock pays for the longer way out of the
+# pads that balance it against aclk anyway.
+dict for {port mux} $muxes {
+    set writes [lmap entry $macro_clock_pins {
+        lassign $entry iterm tree
+        if {$tree ne $port || [[$iterm getMTerm] getName] ne "wclk"} continue
+        macro_buffer_point $iterm
+    }]
+    if {[llength $writes]} {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $writes { lindex $point 0 }]] / [llength $writes]}]
+        set y [lindex $writes 0 1]
+    } else {
+        set pin [[$block findBTerm $port] getBBox]
+        set x [$pin xMin]
+        set y [$pin yMin]
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$mux getMaster] getHeight])}]
+    $mux setLocation $x $y
+    puts "cts: $port mux [$mux getName] moved to [format {%.2f %.2f} {*}[microns $x $y]]"
+}
+
+# Take the LVT twin of each mux
+# Synthesis leaves the muxes RVT, which took 52 to 60 ps at SS in both modes (run 13). The
+# LVT twin takes 44 to 47 ps.
+dict for {port mux} $muxes {
+    set twin [regsub {_ASAP7_75t_(R|SL)$} [[$mux getMaster] getName] _ASAP7_75t_L]
+    $mux swapMaster [[ord::get_db] findMaster $twin]
+}
+
+# Buffer the functional clock ports
+# A port must meet one buffer at its pin, not the two functional pins of its mux.
+dict for {port mux} $muxes {
+    set pin [[$block findBTerm $port] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax])}]
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell $CTS_PORT_BUFFER \
+        -location [microns $x $y] -buffer_name clkbuf_port
+}
+detailed_placement
 
 # Build the functional trees
 # Starting at the mux outputs keeps the builder from buffering the port wires ahead of the muxes.
@@ -110,16 +148,12 @@ proc tree_root {mux} {
 
 # Hang the SRAM read clocks on the aclk tree
 # Each pin gets a buffer beside its macro, timed to the registers of the nearest leaf.
-set halo [expr {round([lindex $MACRO_PLACE_HALO 1] * $dbu)}]
-set buffer_height [[[ord::get_db] findMaster $CTS_MACRO_BUFFER] getHeight]
 set write_clocks [dict create]
 foreach entry $macro_clock_pins {
     lassign $entry iterm tree
     set inst [$iterm getInst]
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[$inst getOrient] eq "MX" ? [[$inst getBBox] yMax] + $halo : [[$inst getBBox] yMin] - $halo - $buffer_height}]
+    lassign [macro_buffer_point $iterm] x y
     set name [regsub -all {[^A-Za-z0-9]} $pin_name _]
     set branch [odb::dbNet_create $block clknet_macro_$name]
     $iterm connect $branch
@@ -136,52 +170,65 @@ foreach entry $macro_clock_pins {
               [clock_arrival $pin_name] $target $pads]
 }
 
-# Pad the DFI and register trees towards aclk
-# Pads sit right behind each mux, so scan_clk passes them too. This pass stops one pad short
-# of the aclk mean at the tree's crossings.
-set groups [crossing_groups]
-set targets [dict create]
-dict for {tree group} $groups {
-    lassign $group own aclk_pins
-    dict set targets $tree [mean_arrival $aclk_pins]
-    set mux [dict get $muxes $tree]
-    pad_to [list -net [[output_net $mux] getName]] [microns {*}[$mux getLocation]] [list mean_arrival $own] \
-        [expr {[dict get $targets $tree] - $CTS_PAD_STEP}]
-}
-
 # Hang the slice write clocks on the DFI trees
-# Each write clock leads the capture registers by CTS_WRITE_TAP, so that the write inputs meet
-# the macro's hold without delay cells. A spine buffer fed among the pads drives one padded
-# buffer beside each macro.
+# A spine buffer on the mux output drives one buffer beside each macro.
+set groups [crossing_groups]
+set targets [dict map {tree group} $groups { mean_arrival [lindex $group 1] }]
+set spines [dict create]
 dict for {tree pins} $write_clocks {
     set mux [dict get $muxes $tree]
-    set target [expr {[dict get $targets $tree] - $CTS_WRITE_TAP}]
     set spine [odb::dbNet_create $block clknet_spine_$tree]
-    set root_buffer [tree_root $mux]
-    set spine_buffer [clock_buffer clkbuf_spine_$tree $CTS_SPINE_BUFFER {*}[$mux getLocation] [[$root_buffer findITerm A] getNet] $spine]
+    clock_buffer clkbuf_spine_$tree $CTS_SPINE_BUFFER {*}[$mux getLocation] [output_net $mux] $spine
     set buffers [lmap pin $pins {
         lassign $pin pin_name name branch x y
-        clock_buffer clkbuf_macro_$name $CTS_MACRO_BUFFER $x $y $spine $branch
+        list $pin_name [clock_buffer clkbuf_macro_$name $CTS_MACRO_BUFFER $x $y $spine $branch]
     }]
-    set pin_names [lmap pin $pins { lindex $pin 0 }]
-    set feed [feed_from $spine_buffer $pin_names $target]
-    foreach pin_name $pin_names buffer $buffers {
-        set pads [pad_to [list -load_pins [list [$buffer getName]/A]] [microns {*}[$buffer getLocation]] \
-                      [list clock_arrival $pin_name] $target]
-        puts [format "cts: %s fed from %s, arrival %.1f ps for %.1f ps, %d pads" $pin_name [$feed getName] \
-                  [clock_arrival $pin_name] $target $pads]
-    }
+    dict set spines $tree $buffers
 }
 
-# Pad the trees the last steps
-# These pads sit behind the spine's feed, so the write clocks keep their lead.
+# Measure the lead of the write clocks over their tree's crossing registers
+proc write_lead {own pins} {
+    expr {[mean_arrival $own] - [tcl::mathfunc::max {*}[lmap pin $pins { clock_arrival $pin }]]}
+}
+
+# Hold the DFI trees behind their spines
+# Pads between the mux and the tree root give the write clocks their lead. They are the only
+# pads behind a DFI mux, so scan_clk passes no more of them than this. They stand at the mux
+# and drive the wire to the root, which cost the mux about 18 ps at SS.
+dict for {tree buffers} $spines {
+    set own [lindex [dict get $groups $tree] 0]
+    set mux [dict get $muxes $tree]
+    set root_buffer [tree_root $mux]
+    set pin_names [lmap entry $buffers { lindex $entry 0 }]
+    set pads [pad_to [list -load_pins [list [$root_buffer getName]/A]] [microns {*}[$mux getLocation]] \
+                  [list write_lead $own $pin_names] $CTS_WRITE_TAP]
+    puts [format "cts: %s write clocks lead by %.1f ps behind %d pads" $tree [write_lead $own $pin_names] $pads]
+}
+
+# Pad the DFI and register trees towards aclk
+# The pads go between the port buffer and the mux, where only the functional clock passes.
+# Run 13 had 130 to 150 ps of them behind the muxes, and the scan clock paid for them on top
+# of its own way from the pin.
 dict for {tree group} $groups {
     lassign $group own aclk_pins
-    set root_buffer [tree_root [dict get $muxes $tree]]
-    set pads [pad_to [list -load_pins [list [$root_buffer getName]/A]] [microns {*}[$root_buffer getLocation]] \
+    set mux [dict get $muxes $tree]
+    set pads [pad_to [list -load_pins [pin_names [mux_inputs $mux $tree]]] [microns {*}[$mux getLocation]] \
                   [list mean_arrival $own] [dict get $targets $tree]]
-    puts [format "cts: %s padded to %.1f ps at %d crossing registers, aclk %.1f ps at %d, %d pads in the last pass" \
+    puts [format "cts: %s padded to %.1f ps at %d crossing registers, aclk %.1f ps at %d, %d pads ahead of the mux" \
               $tree [mean_arrival $own] [llength $own] [dict get $targets $tree] [llength $aclk_pins] $pads]
+}
+
+# Pad the write clocks to their lead
+# Each write clock leads the capture registers by CTS_WRITE_TAP, so that the write inputs meet
+# the macro's hold without delay cells.
+dict for {tree buffers} $spines {
+    set target [expr {[mean_arrival [lindex [dict get $groups $tree] 0]] - $CTS_WRITE_TAP}]
+    foreach entry $buffers {
+        lassign $entry pin_name buffer
+        set pads [pad_to [list -load_pins [list [$buffer getName]/A]] [microns {*}[$buffer getLocation]] \
+                      [list clock_arrival $pin_name] $target]
+        puts [format "cts: %s arrival %.1f ps for %.1f ps, %d pads" $pin_name [clock_arrival $pin_name] $target $pads]
+    }
 }
 
 # Lay a chain of clock buffers
@@ -189,10 +236,12 @@ proc buffer_chain {name input from to} {
     lassign $from x0 y0
     lassign $to x1 y1
     set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-    set stages [expr {max(1, int(ceil(double($length) / ($::CTS_SCAN_SPACING * $::dbu))))}]
+    set stages [expr {int(ceil(double($length) / ($::CTS_SCAN_SPACING * $::dbu)))}]
+    # A mux within a few microns of the pin takes one buffer, which saved 17 ps on aclk.
+    if {$length < $::CTS_SCAN_SPACING * $::dbu / 10} { set stages 0 }
     set net $input
     for {set stage 0} {$stage <= $stages} {incr stage} {
-        set along [expr {$length * $stage / $stages}]
+        set along [expr {$stages ? $length * $stage / $stages : 0}]
         if {$along <= abs($y1 - $y0)} {
             set point [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
         } else {
@@ -214,7 +263,7 @@ set scan_pin [[$block findBTerm scan_clk] getBBox]
 set scan_start [list [expr {min(max([$scan_pin xMin], [$core xMin]), [$core xMax])}] \
                      [expr {min(max([$scan_pin yMin], [$core yMin]), [$core yMax])}]]
 dict for {tree mux} $muxes {
-    set scan_inputs [lmap iterm [$mux getITerms] { if {[$iterm getNet] eq $scan_net} { set iterm } else continue }]
+    set scan_inputs [mux_inputs $mux scan_clk]
     set branch [buffer_chain scan_$tree $scan_net $scan_start [$mux getLocation]]
     foreach iterm $scan_inputs {
         $iterm disconnect
@@ -230,10 +279,7 @@ dict for {tree group} $groups { dict set own_groups $tree [lindex $group 0] }
 set latest [tcl::mathfunc::max {*}[lmap pins [dict values $own_groups] { mean_arrival $pins }]]
 dict for {tree pins} $own_groups {
     set mux [dict get $muxes $tree]
-    set scan_inputs [lmap iterm [$mux getITerms] {
-        if {![$iterm isInputSignal] || ![string match clknet_scan* [[$iterm getNet] getName]]} continue
-        format %s/%s [$mux getName] [[$iterm getMTerm] getName]
-    }]
+    set scan_inputs [pin_names [mux_inputs $mux scan_clk]]
     set pads [pad_to [list -load_pins $scan_inputs] [microns {*}[$mux getLocation]] [list mean_arrival $pins] $latest]
     puts [format "cts: %s scan branch padded by %d cells, mean %.1f ps for %.1f ps" $tree $pads [mean_arrival $pins] $latest]
 }

@@ -51,8 +51,8 @@ set CTS_MACRO_BUFFER BUFx8_ASAP7_75t_L
 set CTS_SPINE_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_PAD_BUFFER BUFx4_ASAP7_75t_L
 set CTS_PAD_SIZES {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-# The first padding pass stops this far short of its aim, in ps
-set CTS_PAD_STEP 25
+# Pads are sized in pairs where one pad misses its aim by more than this, in ps
+set CTS_PAD_TOLERANCE 4
 set CTS_SCAN_BUFFER BUFx12f_ASAP7_75t_L
 # Longest gap between the buffers of a scan clock branch, in um
 set CTS_SCAN_SPACING 100
@@ -78,8 +78,9 @@ set ROUTING_ITERATIONS 100
 
 # Clock balance on the routed wires
 # A scan clock branch is padded where its tree leads the latest by more than ECO_CLOCK_LEAD ps
-# in ECO_SHIFT_SCENE, and a slice write clock where it leads by that much over CTS_WRITE_TAP
-# in ECO_FUNC_SCENE.
+# in ECO_SHIFT_SCENE. In ECO_FUNC_SCENE a DFI or reg_clk tree is padded where it leads aclk at
+# their crossings by that much, and a slice write clock where it leads by that much over
+# CTS_WRITE_TAP.
 set ECO_SHIFT_SCENE shift_SS
 set ECO_FUNC_SCENE func_SS
 set ECO_CLOCK_LEAD 10
