@@ -33,7 +33,7 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 
 # Repair hold in both modes at every corner
 set before [lmap inst [$block getInsts] { $inst getName }]
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_ARGS
 set known [dict create]
 foreach name $before { dict set known $name 1 }
 set hold_buffers [lmap inst [$block getInsts] { if {[dict exists $known [$inst getName]]} continue; set inst }]

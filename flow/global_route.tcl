@@ -20,7 +20,7 @@ report_scene_slack "global_route: routed"
 global_route -start_incremental
 repair_held_nets
 repair_timing -setup -setup_margin $SETUP_MARGIN
-repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_ARGS
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
