@@ -117,6 +117,9 @@ gds: final
 
 # Sign-off
 # A whole run takes over 20 minutes and up to 36 GB: start it alone, in the background.
+# Flags of the whole sign-off run, for example --record or --release
+SIGNOFF_FLAGS ?=
+
 # Fresh SRAM views, compared with the committed ones by the sign-off
 REBUILT_VIEWS := $(BUILD)/views
 
@@ -128,7 +131,7 @@ rebuilt-views:
 signoff-run: gds rebuilt-views
 	@mkdir -p $(LOGS)
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
-	$(SIGNOFF) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
 # The whole sign-off, then the project's own checks and their bad inputs
 signoff: signoff-run
