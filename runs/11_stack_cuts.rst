@@ -1,8 +1,35 @@
 Run 11: four cuts in the stacks
 ===============================
 
-Every stack onto the mesh now has four rows or columns of cuts, so the M5
-pieces over the macros are 366 nm wide. The placement and everything after
+Run 10 failed the deck's ``M5.W.3`` rule, "M5 horizontal width may not be
+an even integer multiple of its minimum width", at 76 places, all at the
+supply via stacks over the north macro row. Each stack lands on M5 with
+one piece as wide as its V4 cuts: n cuts at a pitch of 114 nm, each 24 nm
+wide, give (n - 1) x 114 + 24 nm. The five cuts that run 09 set to clear
+``M6.W.2`` and ``M7.W.2`` gave 480 nm, 20 times the 24 nm minimum. Every
+stack onto the mesh now has four rows or columns of cuts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10 (five cuts)
+     - Run 11 (four cuts)
+   * - M5 landing piece over the macros
+     - 480 nm, 20 x 24 nm
+     - 366 nm, not a multiple of 24 nm
+   * - M6 and M7 pieces of the stacks
+     - under 640 nm
+     - under 640 nm
+   * - ``M5.W.3`` markers
+     - 76
+     - none (run 13's sign-off)
+   * - ``M6.W.2`` and ``M7.W.2`` markers
+     - none
+     - none (run 13's sign-off)
+   * - Static drop, VDD and VSS
+     - about 1%
+     - 0.89% and 1.05% (run 13's sign-off) The placement and everything after
 it changed with the grid. The flow's own figures were close to run 10:
 
 .. code-block:: text
