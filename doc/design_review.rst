@@ -137,3 +137,88 @@ row says otherwise.
        output register and four skid entries. The bypass takes exactly the
        six cycles allowed.
      - Bench runs ``workload`` and ``latency``; pipeline model.
+
+Order-queue loader
+------------------
+
+The plan's change to three loaded entries a queue and two loads in flight
+(section Queues and loaded entries) was read before its RTL by a reviewer
+who was given only the requirements and the changed plan. The reviewer
+worked the cases through by hand and with a small cycle model of the
+section as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The plan merged only arrivals at the loader stages. A dfi reset of
+       one dfi cycle that met a load in its read or assemble stage left the
+       loaded entry without the lost bit, its chunk was never returned,
+       and the queue stopped.
+     - serious
+     - Channel resets are merged at every loader stage, as arrivals are.
+       Note that the specification's minimum reset of four cycles keeps
+       the lost bits set for eight ``aclk`` cycles, longer than the three
+       loader stages, so only a shorter pulse shows the case.
+     - Bench run ``reset_dfi`` (one-cycle dfi resets at 16 offsets against
+       a one-ID stream), which stops on an RTL copy without the merges.
+   * - L2
+     - The plan said only that a new burst is linked behind the list tail.
+       Added to an empty list, it left the list head pointing at a stale
+       context, which was then loaded in place of the new burst.
+     - serious
+     - A burst added to an empty list becomes both head and tail. The read
+       stage empties the list only when no burst is added in that cycle.
+     - Bench run ``alloc_wait`` (a one-burst list with a new burst of the
+       same ID offered in each cycle from before the pick to after the
+       landing), and ten of the twelve runs fail on an RTL copy without
+       the rule.
+   * - L3
+     - The pipeline model, at two contexts and two queues, could never
+       reach a third entry or a second load in flight.
+     - serious
+     - A model run with fewer register entries and more contexts, so that
+       two loads are in flight for one queue.
+     - Pipeline model (see the plan, section Protocol models).
+   * - L4
+     - The size figures and the 54% starting utilisation predate the
+       change.
+     - minor
+     - Resynthesised. The outline stays fixed and the utilisation rises
+       to 58.3% (see the plan, section Size).
+     - Run 14.
+   * - L5
+     - The plan did not say where a direct burst goes in a cycle in which
+       the head leaves. One reading left a gap between the entries, and
+       the queue stopped.
+     - minor
+     - A direct burst and a loaded burst both take the first entry free
+       after that cycle's pop, so the occupied entries are always the
+       first ones.
+     - Bench runs ``single_id`` and ``sixteen_ids``.
+   * - L6
+     - The plan did not say whether the pick reads the held count before
+       or after the pop, nor that the ``aclk`` reset clears the loads in
+       flight.
+     - minor
+     - Both counts are registered at the start of the cycle, and the reset
+       table names the loads in flight.
+     - Bench run ``reset_aclk``.
+
+These cases were worked through and hold: one ID with 2-beat bursts at
+full rate, where the load picked in the cycle after a pop lands one cycle
+before it is needed; a head that waits for data while two loads are in
+flight; ``axi_rready`` low with loads in flight; a one-burst list loaded
+while a burst of the same ID is added in the pick or the read cycle;
+arrivals while a burst sits in the third entry or a loader stage; the
+``aclk`` reset in the middle of loads; sixteen IDs all needing loads at
+once, where round-robin reaches each queue within 15 picks; a landing load
+always finding a free entry; order within each ID; and the unchanged
+latency bounds and one-cycle choice, since the third entry is not a
+candidate.

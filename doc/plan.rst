@@ -560,19 +560,29 @@ stacks to every M9 strap that crosses the macro.
 Clock trees
 -----------
 
-Each functional clock port drives a ``BUFx4`` and then its root mux, which
-is placed beside the port. Every tree starts at its mux output. The
-``aclk`` tree is a trunk from the centre, built with wire estimates from
-the kit's extraction rules and LVT buffers. The small dfi and ``reg_clk``
-trees are padded at their roots until their mean arrival at the crossing
-registers (the hand-off registers and the register-block synchronisers)
-matches the ``aclk`` tree's. The slice write clocks hang on a spine among
-those pads, so each ``wclk`` leads the capture registers by 15 to 30 ps
-and the macros' input hold is met without delay cells. In shift mode
-``scan_clk`` reaches the four muxes over buffered branches of its own,
-padded in front of each mux so that the trees meet again at the crossing
-registers. The pads sit where only ``scan_clk`` passes, so the functional
-balance is untouched.
+Each functional clock port drives a ``BUFx4`` at its pin and then its root
+mux, an LVT ``OA222x2`` that selects ``scan_clk`` in shift mode. The
+``aclk`` and ``reg_clk`` muxes stand beside their ports. Each DFI mux stands
+in the middle of its slice's write clock buffers, so the write spine is
+short and ``scan_clk`` runs 169 um to it instead of 214 um to the DFI pin.
+Every tree starts at its mux output. The ``aclk`` tree is a trunk from the
+centre, built with wire estimates from the kit's extraction rules and LVT
+buffers.
+
+The small DFI and ``reg_clk`` trees are padded until their mean arrival at
+the crossing registers (the hand-off registers and the register-block
+synchronisers) matches the ``aclk`` tree's. The pads stand between the port
+buffer and the mux, where only the functional clock passes, so they add
+nothing to the shift-mode insertion. Where one pad misses its aim by more
+than 4 ps, the last two are sized together. The slice write clocks hang on
+a spine at the mux output, behind just the pads that give each ``wclk`` its
+lead of about 30 ps over the capture registers at SS, so the macros' input
+hold is met without delay cells. In shift mode ``scan_clk`` reaches the
+four muxes over buffered branches of its own, padded in front of each mux
+so that the trees meet again at the crossing registers.
+
+After routing, the ECO stage measures the trees on the extracted wires and
+pads what came out early (section ECO stage).
 
 .. list-table::
    :header-rows: 1
@@ -640,6 +650,35 @@ tree's insertion cancels, but the spread of the dfi trees at their capture
 registers (up to 61 ps at SS) and the 60 ps input hold leave some inputs
 short at FF. In shift mode the cross-tree paths are balanced within 5 ps
 (run 07), and the scan paths take 0.94%.
+
+ECO stage
+---------
+
+The last changes to the layout are made by a script on the routed
+database, ``flow/eco.tcl``, which ``make`` runs as the stage ``eco``
+between detailed routing and fill. It reads the routed database and its
+SPEF and makes four kinds of change, each only where the extracted wires
+call for it:
+
+- A scan clock branch whose tree leads the latest tree by more than 10 ps
+  at the crossing registers in shift mode at SS is padded in front of its
+  mux.
+- A DFI or ``reg_clk`` tree that leads ``aclk`` by more than 10 ps at its
+  crossings in functional mode at SS is padded ahead of its mux, where
+  only the functional clock passes.
+- A slice write clock that leads its registers by more than 40 ps at SS
+  is padded at the buffer beside its macro.
+- Hold is repaired at the 5 ps margin in both modes at SS, TT and FF on
+  the extracted wires. The repairs before routing mend only the ends under
+  the margin, so this step finishes the few that extraction leaves under
+  it.
+
+Every other cell is locked while the new cells are legalised. The wires of
+each net that a new cell touches are removed, and global and detailed
+routing run again on those nets alone. The stage writes
+``6_5_eco.odb`` with its SPEF. Because it is an ordinary stage with its
+inputs hashed, ``make signoff`` rebuilds the signed layout from a clean
+checkout, ECO included.
 
 Port budgets
 ------------

@@ -96,16 +96,36 @@ four-state simulator as well.
      - ``dfi_rst0_n`` and then ``dfi_rst1_n`` alone during traffic, with
        reads in the splitter and in the controller, stray returns during
        the reset, a held read returned in the first cycle after, and a
-       descriptor waiting for the drain.
-     - S1, S2, R4
+       descriptor waiting for the drain. Then resets of one dfi cycle on
+       each channel against a one-ID stream (ID 0x3C, 2-beat bursts whose
+       chunks alternate between the channels, in-order returns after 12
+       cycles, ``axi_rready`` high). Eight of them fall on consecutive
+       ``aclk`` cycles at the start of the stream, where bursts go straight
+       into the queue entries. Eight more follow a six-cycle pause in the
+       descriptors after 120 cycles at full rate, so the loader is ahead of
+       the returns and the reset cuts off the chunk of a burst in its read
+       and assemble stages.
+     - S1, S2, R4, L1
      - SLVERR on the beats of cut-off chunks, strays ignored, exact
-       ``DROPPED`` counts, epoch inverted, affected bursts drain
+       ``DROPPED`` counts, epoch inverted, affected bursts drain. In the
+       stream, every burst drains within 2,000 cycles, bursts allocated up
+       to the edge at which the logic enters the reset leave with SLVERR,
+       and the stream runs at one beat per cycle with at least five bursts
+       queued before the pause.
    * - ``alloc_wait``
      - Ring 0 filled with ``desc_valid`` held high, one chunk freed with the
        R channel then stopped, every context made live, one context freed.
-     - R6
+       Then queue 7 (ID 0x27) with three bursts in its entries behind a
+       parked head and a fourth in its list. The head is let go and a fifth
+       burst of the same ID is offered on 14 consecutive cycles, with three
+       return orders (in queue order, the listed and the new burst first,
+       and 1-beat bursts ahead of a listed burst that returns last). The
+       fifth burst is added before the load of the listed burst is picked,
+       in its pick, read and assemble cycles, and after it lands.
+     - R6, L2
      - No overlap with live slots or contexts, allocation within 40 cycles
-       of exactly enough room, ``STATUS`` live count
+       of exactly enough room, ``STATUS`` live count, and the order, RID,
+       RLAST and data of every beat of queue 7
    * - ``registers``
      - Reset values, ``CONTROL`` bits, writes to read-only and unused
        addresses, ``STATUS`` with live bursts, counters read during traffic,
@@ -305,8 +325,29 @@ studied:
        allows. The real fault is a bus changing at a synchroniser, which
        zero-delay simulation resolves in one cycle.
 
+The loader sweeps in ``reset_dfi`` and ``alloc_wait`` were each seen to
+fail on a copy of the order queues with one fault. Without the read-stage
+and the assemble-stage lost merge (case L1 of the loader review), the queue
+stops in ``reset_dfi``. Without the lost bit of a burst that goes straight
+into an entry, ``reset_dfi`` stops as well. Without the term that keeps a
+queue from being picked in the cycle after its last pick, ``alloc_wait``
+sends a listed burst twice. A list head that is not written when a burst
+joins an empty list fails ten of the twelve runs. Either lost merge alone
+can be dropped without a visible change, because a reset of one dfi cycle
+sets the lost bits for two ``aclk`` cycles and the other stage or the
+tracker row then covers it.
+
 Known gaps
 ----------
+
+- The loader sweep of ``reset_dfi`` pulses each dfi reset for one dfi
+  cycle, shorter than the four cycles that the interface specification
+  asks for (section Clocks and resets), because only such a pulse meets a
+  single loader stage. With a legal reset the lost bits stay set for eight
+  ``aclk`` cycles, and the loader's lost merges cannot be told apart at
+  the ports. The run checks the same outcome as for a legal reset.
+- Dropping the read-stage lost merge alone, or the assemble-stage merge
+  alone, is not visible at the ports for any reset that the block can see.
 
 - The scan path is not exercised by the bench. ``scan_clk`` stays low and
   ``test_mode`` is 0. The scan shift simulation covers the chains.

@@ -433,24 +433,25 @@ package rrm_ref_pkg;
       for (int i = late.size() - 1; i >= 0; i--)
         if (late[i].ch == ch) late.delete(i);
       for (int q = 0; q < QUEUES; q++)
-        for (int i = 0; i < order[q].size(); i++) begin
-          rrm_burst b;
-          b = order[q][i];
-          for (int k = 0; k < b.chunks; k++) begin
-            int upper;
-            if (b.map[k] != ch) continue;
-            upper = 2 * k + 1;
-            for (int beat = 2 * k; beat <= upper && beat < b.beats; beat++) begin
-              if (beat < b.next_beat) continue;
-              if (!b.arrived[upper]) begin
-                b.marked[beat]     = 1;
-                b.mark_cycle[beat] = fall_cycle;
-              end else if (b.arrival[upper] >= fall_cycle - RESET_WINDOW) begin
-                b.either[beat] = 1;
-              end
-            end
+        foreach (order[q][i]) cut_off(order[q][i], ch, fall_cycle);
+    endfunction
+
+    // Mark the chunks of one burst on channel ch that have not completed
+    function void cut_off(rrm_burst b, int ch, longint fall_cycle);
+      for (int k = 0; k < b.chunks; k++) begin
+        int upper;
+        if (b.map[k] != ch) continue;
+        upper = 2 * k + 1;
+        for (int beat = 2 * k; beat <= upper && beat < b.beats; beat++) begin
+          if (beat < b.next_beat) continue;
+          if (!b.arrived[upper]) begin
+            b.marked[beat]     = 1;
+            b.mark_cycle[beat] = fall_cycle;
+          end else if (b.arrival[upper] >= fall_cycle - RESET_WINDOW) begin
+            b.either[beat] = 1;
           end
         end
+      end
       touched = 1;
     endfunction
 

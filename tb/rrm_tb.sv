@@ -222,6 +222,7 @@ module rrm_tb;
   longint       dfi_fall [2];
   longint       dfi_rise [2];
   longint       dfi_fall_cycle [2];
+  longint       epoch_flip [2];
   bit           dfi_marked [2];
   bit           stray_enable [2];
   longint       reg_fall;
@@ -338,6 +339,7 @@ module rrm_tb;
       dfi_fall[ch]       = 0;
       dfi_rise[ch]       = -1;
       dfi_fall_cycle[ch] = 0;
+      epoch_flip[ch]     = -1;
       dfi_marked[ch]     = 1;
       stray_enable[ch]   = 0;
       pend[ch]           = 1;
@@ -562,6 +564,13 @@ module rrm_tb;
     b = model.allocate(ctx, int'(desc_slot0), int'(desc_slot1), desc_epoch);
     d = desc_accepted.size() > 0 ? desc_accepted.pop_front() : null;
     if (b != null && d != null) split_burst(d, b);
+
+    // Cut off a burst allocated after the model marked a channel reset. The logic enters the
+    // reset on the third edge after the port falls, and an allocation made on that edge is seen
+    // one edge later, so the burst was live at the assertion.
+    for (int ch = 0; ch < 2; ch++)
+      if (b != null && dfi_marked[ch] && cycle > dfi_fall_cycle[ch] && cycle <= dfi_fall_cycle[ch] + 4)
+        model.cut_off(b, ch, dfi_fall_cycle[ch]);
     last_alloc  = cycle;
     alloc_stall = 0;
   endfunction
@@ -731,6 +740,13 @@ module rrm_tb;
     cycle++;
     dfi_edge = dfi_clk0 === 1'b1;
     if (dfi_edge) dfi_cycle++;
+
+    // Invert an epoch bit on the edge at which the logic leaves a channel reset
+    for (int ch = 0; ch < 2; ch++)
+      if (cycle == epoch_flip[ch]) begin
+        model.epoch[ch] = !model.epoch[ch];
+        epoch_flip[ch]  = -1;
+      end
 
     // Check the outputs once the reset has acted
     if (cycle >= 4) begin
@@ -964,7 +980,7 @@ module rrm_tb;
     if (ch == 0) dfi_rst0_n = 1;
     else dfi_rst1_n = 1;
     dfi_rise[ch]      = dfi_cycle;
-    model.epoch[ch]   = !model.epoch[ch];
+    epoch_flip[ch]    = cycle + 3;
     pend_release[ch]  = dfi_cycle;
   endtask
 
@@ -1711,6 +1727,81 @@ module rrm_tb;
       check_counters($sformatf("reset_dfi, channel %0d", ch));
     end
     double_channel_reset();
+    stream_resets();
+  endtask
+
+  // Pulse a channel reset of one dfi cycle into a one-ID stream of 2-beat
+  // bursts at full rate, on consecutive cycles. Near the start of the stream
+  // the reset meets bursts that go straight into the queue entries. Later the
+  // queue holds a list, and a load is in its read stage every second cycle.
+  // There the descriptors pause for six cycles first, so that the loader runs
+  // ahead of the returns and the burst it loads still waits for its chunk
+  // when the reset cuts the chunk off. The sweep after the pause starts with
+  // the lost window on the read and assemble stages of the first such load.
+  task automatic stream_resets();
+    set_channels(12, 12, 1, 0);
+    chan[0].span       = 1;
+    chan[1].span       = 1;
+    gen_beats          = '{2};
+    gen_ids            = '{8'h3C};
+    gen_map_kind       = MAP_BALANCED;
+    gen_order          = ORDER_FORWARD;
+    gen_delay_max      = 0;
+    gen_error_permille = 0;
+    feed_outstanding   = 1000;
+    rready_permille    = 1000;
+    report("reset_dfi: one-dfi-cycle resets at the start of a one-ID stream");
+    for (int delay = 0; delay < 8; delay++)
+      for (int ch = 0; ch < 2; ch++) stream_reset(ch, 0, delay);
+    report("reset_dfi: one-dfi-cycle resets after a pause in a one-ID stream at full rate");
+    for (int delay = 10; delay < 18; delay++)
+      for (int ch = 0; ch < 2; ch++) stream_reset(ch, 6, delay);
+    chan[0].span = 0;
+    chan[1].span = 0;
+    check_counters("reset_dfi, stream");
+  endtask
+
+  task automatic stream_reset(input int ch, input int pause, input int delay);
+    string  when;
+    longint bursts;
+    longint error_beats;
+    longint accepted;
+    int     depth;
+    when        = $sformatf("reset_dfi, stream, pause %0d, dfi_rst%0d_n at cycle %0d", pause, ch, delay);
+    bursts      = model.count[CNT_BURSTS];
+    error_beats = model.count[CNT_ERRORS];
+
+    // Start on the aclk cycle after a dfi edge, so every stream starts alike
+    while (dfi_clk0 !== 1'b1) @(negedge aclk);
+    gen_channel = 0;
+    feed_left   = -1;
+    desc_enable = 1;
+
+    // Run at full rate for 120 cycles, then hold the descriptors back
+    if (pause > 0) begin
+      wait_cycles(88);
+      accepted = accept_count;
+      wait_cycles(32);
+      depth = model.order[12].size();
+      if (accept_count - accepted != 32 || depth < 5)
+        fail($sformatf("%s: %0d beats in the last 32 cycles and %0d bursts in queue 12, so the loader is not busy",
+                       when, accept_count - accepted, depth));
+      desc_enable = 0;
+      wait_cycles(pause);
+      desc_enable = 1;
+    end
+    wait_cycles(delay);
+    depth = model.order[12].size();
+    pulse_channel_reset(ch, 1);
+
+    // Stop the stream and let every burst drain
+    feed_left = 0;
+    wait_idle(2000, when);
+    wait_pending_end(ch, 400, when);
+    report($sformatf("%s: %0d bursts in queue 12 at the reset, %0d bursts, %0d error beats", when, depth,
+                     model.count[CNT_BURSTS] - bursts, model.count[CNT_ERRORS] - error_beats));
+    if (pause > 0 && model.count[CNT_ERRORS] == error_beats)
+      fail($sformatf("%s: no beat left with SLVERR", when));
   endtask
 
   // Two resets of channel 1 while the splitter holds a read of a live burst.
@@ -1852,7 +1943,62 @@ module rrm_tb;
     wait_idle(6000, "alloc_wait, contexts");
     sweep_contexts();
     free_at_acceptance();
+    append_sweep();
     check_counters("alloc_wait");
+  endtask
+
+  // Add a burst to queue 7 while the one burst of its list is loaded. Three
+  // bursts take the entries behind a parked head and a fourth waits in the
+  // list. The head is let go, and a fifth burst is offered on consecutive
+  // cycles from then on, so that it is added before the load is picked, in
+  // its pick, read and assemble cycles, and after it lands.
+  task automatic append_sweep();
+    set_channels(4, 4, 1, 0);
+    rready_permille = 1000;
+    report("alloc_wait: a burst added to queue 7 around the load of its one listed burst");
+    for (int variant = 0; variant < 3; variant++)
+      for (int offset = 0; offset < 14; offset++) append_case(variant, offset);
+  endtask
+
+  // Variant 0 returns every burst in queue order. Variant 1 returns the
+  // listed burst and the new one before the two bursts ahead of them, which
+  // keeps three entries held once the load lands. Variant 2 has 1-beat bursts
+  // ahead of the list, which leave on consecutive cycles, so one entry is
+  // held while the load is read, and the listed burst returns last.
+  task automatic append_case(input int variant, input int offset);
+    rrm_burst queued[$];
+    string    when;
+    int       waited;
+    longint   bursts;
+    when   = $sformatf("alloc_wait, append variant %0d at cycle %0d", variant, offset);
+    bursts = model.count[CNT_BURSTS];
+
+    // Fill the entries and the list
+    for (int i = 0; i < 4; i++) begin
+      rrm_desc d;
+      d = directed(8'h27, variant == 2 && i < 3 ? 1 : 2, i % 2 == 1 ? '1 : '0, ORDER_FORWARD);
+      d.park = i == 0 || variant == 0 || (variant == 1 && i < 3) || (variant == 2 && i == 3);
+      send(d);
+    end
+    wait_allocated(bursts + 4, 200, waited);
+    queued = model.order[7];
+    if (queued.size() != 4) begin
+      fail($sformatf("%s: %0d bursts in queue 7, expected 4", when, queued.size()));
+      return;
+    end
+    wait_cycles(16);
+
+    // Let the head go on the cycle after a dfi edge, then offer the new burst
+    while (dfi_clk0 !== 1'b1) @(negedge aclk);
+    if (variant == 0) unpark(-1);
+    else unpark(queued[0].ctx);
+    wait_cycles(offset);
+    send(directed(8'h27, 2, '0, ORDER_FORWARD));
+    wait_allocated(bursts + 5, 200, waited);
+    if (model.count[CNT_BURSTS] != bursts + 5) fail($sformatf("%s: the new burst was not allocated", when));
+    wait_cycles(24);
+    unpark(-1);
+    wait_idle(600, when);
   endtask
 
   // Hold the beat of a 1-beat burst in the output stage with a descriptor
@@ -2324,6 +2470,8 @@ module rrm_tb;
       "errors":       test_errors();
       "reset_aclk":   test_reset_aclk();
       "reset_dfi":    test_reset_dfi();
+      "reset_stream": stream_resets();
+      "append":       append_sweep();
       "reset_reg":    test_reset_reg();
       "alloc_wait":   test_alloc_wait();
       "registers": begin
