@@ -121,13 +121,21 @@ row says otherwise.
        the 60 ps input hold on all 558 channel inputs.
      - minor
      - Port budgets count from the mean clock arrival at the capture
-       registers, so insertion cancels at the ports. The functional dfi
-       trees are still kept short, because the mid-period hand-off already
-       has a full ``aclk`` period of hold margin, and any padding for shift
-       mode goes into the ``scan_clk`` branch ahead of each clock mux.
-     - Sign-off hold at FF passes (run 06). The insertion does cancel, but
-       the spread of the dfi trees still costs 3,100 hold buffers at the
-       ports, 3.16% of the cell area, inside the 8% budget (run 10).
+       registers, so insertion cancels at the ports. The pads that balance
+       the dfi trees against ``aclk`` stand ahead of each mux, where only
+       the functional clock passes, so the shift-mode insertion stays
+       short, and the scan branches are padded ahead of the muxes.
+     - Hold passes at FF with 5.2 ps (run 21, flow timing) and passed
+       sign-off with 12.4 ps (run 20). The insertion does cancel in
+       functional mode, where every channel input keeps 15.8 ps or more
+       before hold buffering, so the 60 ps input hold costs no buffer. The
+       2,473 port hold buffers (2.11% of the cell area, within the 8%
+       budget) are set by shift mode at FF. There an input budget starts at
+       the early clock of an ``aclk`` reference pin and ends at the late
+       clock of the capturing register, with no common-path credit. Of that
+       50 ps gap on the worst channel input, the derates give 19 ps, the
+       early and late spread without derates 15 ps and the late leaves of
+       ``dfi_clk0`` 16 ps (run 22).
    * - S5
      - A slice read needs four cycles from the grant to the output
        register, so three-cycle landing was wrong and four credits gave

@@ -616,40 +616,402 @@ the west edge and in the north-east corner. SLVT buffers in the tree saved
 Hold
 ----
 
-Hold is repaired at SS, TT and FF in both modes after the tree, and again
-after global routing. The hold buffers take 4.23% of the standard-cell
-area (run 10), against a budget of 8%.
+Hold is repaired to a margin of 5 ps in both modes at SS, TT and FF, on top
+of the 8 ps hold uncertainty and the 5% early and late derates. The repairs
+after the clock trees and after global routing mend only the ends under the
+margin, and the ECO stage repairs once more on the extracted wires (section
+ECO stage). Each repair names its buffers ``holdN``. The budget for hold
+buffers is 8% of the standard-cell area.
+
+To see what the buffers serve, run ``make hold-analysis``. It runs
+``scripts/hold_analysis.tcl`` on the routed database and writes
+``hold_analysis.rpt`` and ``hold_paths.rpt`` into ``build/checks/hold``. The
+script joins the buffers that drive each other into groups and times every
+group twice, as routed and with the cell delay of every hold buffer set to
+zero by a derate of 0. The two slacks give the delay that a group adds and
+the number of its buffers that the layout needs at the margin. The wires of
+the groups and the cells that the repair resized stay in the timing, so the
+needed counts are estimates that lean slightly low. Every figure below is
+from the run 21 layout with its extraction.
+
+Buffers by class
+~~~~~~~~~~~~~~~~
+
+The run 21 layout holds 2,573 hold buffers, 206.7 um2 or 2.19% of the
+9,445.2 um2 of standard cells, and needs about 2,221 of them. A group is a
+port group when a port lies at one of its ends, also through logic. The
+flow's own tally (port 2,363, tree 110, scan 87, crossing 13) counts the 110
+buffers that reach a port through logic under tree.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Buffers
-     - Share of cell area
-   * - Ports
-     - 3,100
-     - 3.16%
-   * - Scan paths
-     - 1,058
-     - 0.94%
-   * - Crossings
-     - 101
-     - 0.10%
-   * - Macro pins
-     - 33
-     - 0.03%
-   * - Other
+     - Area (um2)
+     - Share
+     - Needed
+     - Set by
+   * - Channel 0 inputs
+     - 1,127
+     - 91.8
+     - 0.97%
+     - 1,032
+     - shift, FF
+   * - Channel 1 inputs
+     - 1,168
+     - 92.3
+     - 0.98%
+     - 948
+     - shift, FF
+   * - Channel inputs through logic
      - 4
+     - 0.3
      - 0.00%
+     - 2
+     - shift, FF
+   * - Descriptor inputs (18 direct, 94 through logic)
+     - 112
+     - 9.2
+     - 0.10%
+     - 102
+     - shift, FF
+   * - Register port inputs, through logic
+     - 12
+     - 1.1
+     - 0.01%
+     - 12
+     - shift, FF
+   * - Test inputs
+     - 45
+     - 4.0
+     - 0.04%
+     - 39
+     - shift, FF
+   * - Reset inputs
+     - 5
+     - 0.5
+     - 0.01%
+     - 4
+     - shift, FF
+   * - Scan chains (10 of the 13 ``aclk`` chains)
+     - 87
+     - 6.6
+     - 0.07%
+     - 76
+     - FF, both modes alike
+   * - Crossings ``reg_clk`` to ``aclk``
+     - 10
+     - 0.8
+     - 0.01%
+     - 6
+     - shift, FF
+   * - Crossings ``dfi_clk0`` and ``dfi_clk1`` to ``aclk``
+     - 3
+     - 0.2
+     - 0.00%
+     - 0
+     - shift, FF
+   * - Macro pins
+     - 0
+     -
+     -
+     -
+     -
+   * - Total
+     - 2,573
+     - 206.7
+     - 2.19%
+     - 2,221
+     -
 
-The phase-enabled hand-off and the early write clocks did what they were
-meant to: the 512 return bits into ``aclk`` and the slice write pins need
-only 134 buffers together. Most of the buffers sit on the channel inputs
-and R outputs. Their budgets count from the mean clock arrival, so the
-tree's insertion cancels, but the spread of the dfi trees at their capture
-registers (up to 61 ps at SS) and the 60 ps input hold leave some inputs
-short at FF. In shift mode the cross-tree paths are balanced within 5 ps
-(run 07), and the scan paths take 0.94%.
+A group is set by the scene that asks for the largest share of the delay it
+gives. FF sets every class, because a port hold buffer gives about 13 ps
+there against 29 ps at SS. A scan hop within one tree sees the same slack in
+both modes, since the common-path credit removes the shared part of the
+tree.
+
+Every path through a hold buffer keeps at least 25.2 ps of setup slack at SS
+in functional mode. The closest are the descriptor groups through logic,
+whose slack equals the worst setup slack of the whole layout, so more delay
+on them costs setup directly. Of the 730 groups, 21 lie between 25 and 50
+ps, 657 keep more than 500 ps, and the 15 test input groups have no
+functional path. In shift mode every path keeps more than 5.1 ns.
+
+Worst paths at FF
+~~~~~~~~~~~~~~~~~
+
+Each row is the worst hold path at FF through the buffers of a class, as
+routed, with its terms from ``report_checks -path_delay min -format
+full_clock_expanded``. Launch is the clock at the launching register, or at
+the reference pin of an input's budget, and capture is the late clock at the
+capturing pin. The last column is the slack gained when every derate is set
+to 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Scene
+     - Launch (ps)
+     - Data (ps)
+     - Capture (ps)
+     - CRPR (ps)
+     - Uncertainty (ps)
+     - Library hold (ps)
+     - Slack (ps)
+     - Derates (ps)
+   * - Channel 0 inputs
+     - shift FF
+     - 162.8
+     - 64.8
+     - 207.7
+     - 0.0
+     - 8.0
+     - 6.0
+     - 5.8
+     - 21.9
+   * - Channel 1 inputs
+     - shift FF
+     - 162.8
+     - 66.4
+     - 198.7
+     - 0.0
+     - 8.0
+     - 8.3
+     - 14.2
+     - 21.5
+   * - Descriptor inputs
+     - shift FF
+     - 162.8
+     - 62.8
+     - 198.5
+     - 0.0
+     - 8.0
+     - 7.9
+     - 11.2
+     - 21.4
+   * - Register port inputs
+     - shift FF
+     - 162.8
+     - 57.5
+     - 196.9
+     - 0.0
+     - 8.0
+     - 2.5
+     - 12.9
+     - 20.9
+   * - Test inputs
+     - shift FF
+     - 162.8
+     - 63.3
+     - 194.4
+     - 0.0
+     - 8.0
+     - 9.9
+     - 13.8
+     - 21.1
+   * - Reset inputs
+     - shift FF
+     - 162.8
+     - 74.0
+     - 196.7
+     - 0.0
+     - 8.0
+     - 11.5
+     - 20.5
+     - 21.8
+   * - Scan chain 4
+     - func FF
+     - 144.1
+     - 54.5
+     - 184.4
+     - 17.4
+     - 8.0
+     - 10.0
+     - 13.6
+     - 8.9
+   * - Crossing ``reg_clk`` to ``aclk``
+     - shift FF
+     - 167.0
+     - 65.1
+     - 198.6
+     - 0.0
+     - 8.0
+     - 7.8
+     - 17.6
+     - 21.7
+   * - Crossing ``dfi_clk0`` to ``aclk``
+     - shift FF
+     - 180.5
+     - 56.8
+     - 194.3
+     - 0.0
+     - 8.0
+     - 8.2
+     - 26.9
+     - 21.8
+
+The data column holds the hold buffers. An input gets no common-path credit
+against its reference pin, and neither does a path between trees in shift
+mode, so the derates cost every such path about 21 ps. The channel 0 inputs
+come closest, 0.8 ps above the margin, where the last repair left them.
+
+What the clock arrangement saves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each arrangement was undone in static timing on the same database, with the
+hold buffers' delay set to zero, and the paths it protects were timed again.
+The buffer counts are estimates by the method above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Paths
+     - Worst slack with it
+     - Worst slack without it
+     - Buffers without it
+   * - Phase-enabled hand-off
+     - 554 hand-off inputs
+     - 942.2 ps (func FF)
+     - 5.2 ps (func FF)
+     - 0
+   * - Early slice write clocks
+     - 576 slice write pins
+     - 23.5 ps (FF, ``u_slice0.u_bank0``)
+     - 1.5 ps (FF, ``u_slice0.u_bank0``)
+     - about 30
+   * - One tree per scan chain
+     - 588 hops between trees
+     - none exist
+     - −35.4 ps (shift SS, ``aclk`` to ``dfi_clk1``)
+     - about 900
+
+The hand-off was timed with its hold check moved back to the same edge (a
+hold multicycle of 0 in place of 1). It then clears the margin by only 0.2
+ps, so it saves no buffers on this layout, though a shift of a few
+picoseconds in tree balance would change that. The write clocks lead their
+registers by 25 to 29 ps at SS and 18 to 23 ps at FF. With a derate on the
+buffer beside each macro that moves every write clock onto the mean of its
+registers, 30 pins of ``u_slice0.u_bank0`` and ``u_bank1`` fall under the
+margin. For the scan order, the flops were ordered by place alone, in 16
+stripes of equal count run north and back south. Each of the 588 hops
+between trees was wired in the analysis on a net without parasitics. They
+fail by up to 35.4 ps in shift mode and 29.3 ps in functional mode. The hops
+within a tree that such an order makes were not timed.
+
+Port inputs in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In functional mode the channel inputs keep at least 15.8 ps before
+buffering, because their 60 ps input hold covers the tree. The descriptor
+and register inputs reach −17.0 and −5.3 ps at FF there before buffering,
+but shift mode asks more of them too. In shift mode every input budget is 0
+ps after the mean arrival of ``scan_clk``, and its reference pin is an
+``aclk`` register. The timer takes that pin's early arrival as the launch
+and the capturing register's late arrival as the capture, with no
+common-path credit between them. The table splits the worst channel 0 input
+before buffering.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - shift SS
+     - shift FF
+     - func FF
+   * - Reference, early (midway)
+     - 271.1 (302.2)
+     - 162.8 (179.6)
+     - 150.5 (163.5)
+   * - Capture, late (midway)
+     - 345.2 (315.1)
+     - 212.8 (195.8)
+     - 188.1 (174.5)
+   * - Gap between them
+     - 74.1
+     - 50.0
+     - 37.6
+   * - of which the 5% derates
+     - 30.8
+     - 18.7
+     - 16.9
+   * - of which early and late spread without derates
+     - 30.3
+     - 15.0
+     - 9.9
+   * - of which tree offset
+     - 13.0
+     - 16.2
+     - 10.9
+   * - Input delay
+     - 0.0
+     - 0.0
+     - 60.0
+   * - Port to register
+     - 27.6
+     - 15.7
+     - 15.7
+   * - Library hold
+     - 9.0
+     - 8.3
+     - 8.3
+   * - Uncertainty
+     - 8.0
+     - 8.0
+     - 8.0
+   * - Slack before buffering
+     - −63.5
+     - −50.6
+     - 21.7
+
+The derates and the spread between the early and late searches still drive
+the port class. Together they make 34 of the 50 ps at FF (about 40 of 48 in
+run 13), and the root muxes give about 6 ps of the spread at FF and 10 ps at
+SS. The tree offset has grown to 16 ps at FF. The channel 0 capture
+registers hang on the late leaves of ``dfi_clk0``, whose registers spread
+over 21 ps at FF against 5 ps on ``dfi_clk1``, and the pads match only the
+mean arrival of each tree at its crossing registers. The worst channel 1
+input sees an offset of 4 ps and is 11 ps better off. All but four port
+buffers are RVT already, so slower port buffers have nothing left to give.
+
+Against run 13 (4,137 buffers, 4.11%), run 21 holds 1,564 fewer buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 13
+     - Run 21
+   * - Shift-mode ``aclk`` mean at SS
+     - 401.8 ps
+     - 301.9 ps
+   * - Tree offset at FF, worst channel input
+     - 8.4 ps
+     - 16.2 ps
+   * - Delay of one port hold buffer at FF
+     - about 15 ps
+     - 13.2 ps
+   * - Hold buffers
+     - 4,137 (4.11%)
+     - 2,573 (2.19%)
+   * - Needed (estimate)
+     - 2,317
+     - 2,221
+   * - Held beyond the need (estimate)
+     - about 1,820
+     - about 350
+
+The repair of missed ends alone saved about 1,470 buffers, the drop in what
+the layout holds beyond its need. The shorter shift insertion saved about
+540. That figure comes from lengthening each ``scan_clk`` branch by a derate
+until the ``aclk`` mean in shift mode is back at 401.8 ps at SS, on which
+the run 21 layout would need 2,758 buffers (its channel groups 2,495 instead
+of 1,982). The two savings are partly spent elsewhere, since at the run 13
+insertion this layout would need about 440 buffers more than run 13 did. A
+hold buffer now gives 13.2 ps at FF against about 15 ps, and the channel 0
+offset has doubled.
 
 ECO stage
 ---------

@@ -142,6 +142,62 @@ has its own page.
      - 0
      - 0
      - 8,427
+   * - `14 <14_three_entries.rst>`_
+     - GDS, three loaded entries
+     - 29.1
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 9,635
+   * - `15 <15_missed_ends.rst>`_
+     - GDS
+     - 39.1
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 9,548
+   * - `16 <16_pads_ahead.rst>`_
+     - Repair after the tree
+     - 11.4
+     - 0
+     -
+     -
+     -
+     -
+   * - `17 <17_dfi_muxes.rst>`_
+     - Repair after the tree
+     - 31.1
+     - 0
+     -
+     -
+     -
+     -
+   * - `18 <18_scan_port_buffer.rst>`_
+     - Clock trees
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `19 <19_paired_pads.rst>`_
+     - ECO (routed)
+     - 31.8 (after the tree)
+     - 0
+     - 10.2 (after the tree)
+     - 0
+     - 0
+     -
+   * - `20 <20_functional_eco.rst>`_
+     - GDS, sign-off of slack, limits and clocks
+     - 46.2 (sign-off)
+     - 0
+     - 12.4 (sign-off)
+     - 0
+     - 0
+     - 8,353
 
 Sign-off
 --------
