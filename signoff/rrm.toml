@@ -1,6 +1,9 @@
 include = "signoff/rrm.limits.toml"
 design = "design.json"
 
+# The timing audit at SS ran past the 60-minute time-out on the 60,000-cell layout of run 21
+patience = 3
+
 # The dfi clocks are aclk divided by two from the same PLL, edge-aligned at the ports
 related_clocks = [["aclk", "dfi_clk0", "dfi_clk1"]]
 
