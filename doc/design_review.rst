@@ -125,8 +125,8 @@ row says otherwise.
        the dfi trees against ``aclk`` stand ahead of each mux, where only
        the functional clock passes, so the shift-mode insertion stays
        short, and the scan branches are padded ahead of the muxes.
-     - Hold passes at FF with 5.2 ps (run 21, flow timing) and passed
-       sign-off with 12.4 ps (run 20). The insertion does cancel in
+     - Hold passes at FF with 5.2 ps in the flow's timing and 4.2 ps in
+       sign-off (run 21). The insertion does cancel in
        functional mode, where every channel input keeps 15.8 ps or more
        before hold buffering, so the 60 ps input hold costs no buffer. The
        2,473 port hold buffers (2.11% of the cell area, within the 8%

@@ -551,8 +551,8 @@ Power grid
 ~~~~~~~~~~
 
 The cell rails run on M1 and M2. The mesh is on M8 and M9, with straps
-1.6 um wide at a pitch of 21.6 um, and the supply pins are the M9
-straps. The rails reach the mesh through M5 straps at a pitch of 10.8 um
+1.6 um wide, each net every 10.8 um, and the supply pins are the M9
+straps. The rails reach the mesh through M5 straps, a pair every 5.4 um,
 and via stacks with wide cut pitches, which keep the stacked arrays within
 the V6 and V8 spacing rules. The SRAM supplies are M4 stripes, joined by
 stacks to every M9 strap that crosses the macro.

@@ -198,9 +198,36 @@ has its own page.
      - 0
      - 0
      - 8,353
+   * - `21 <21_whole_signoff.rst>`_
+     - GDS, whole sign-off, hand-off
+     - 32.8 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     - 0
+     - 0
+     - 9,446
+   * - `22 <22_hold_analysis.rst>`_
+     - Hold analysis of run 21
+     -
+     -
+     -
+     -
+     -
+     -
 
 Sign-off
 --------
+
+Run 21 went through the whole sign-off from a clean checkout, ``make
+signoff SIGNOFF_FLAGS=--record``, in 98 minutes. It passed 25 checks, and
+the timing audit at SS, which four checks read, ran past its 60-minute
+time-out (see its page). The run wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+
+The earlier runs below are kept for their history.
 
 Run 06 went through the whole sign-off, ``signoff run signoff/rrm.toml --out
 build/signoff/full -j 4``, in 89 minutes:
