@@ -75,9 +75,9 @@ row says otherwise.
        SS and used most of the skew budget.
      - minor
      - A tap of about 30 ps at SS, on the slice write clocks only.
-     - Clock check at SS, TT and FF (run 10): ``dfi_clk0`` skew 61.3 ps at
-       SS with the taps, each ``wclk`` 15 to 30 ps early, 33 hold buffers
-       at macro pins. Macro hold passed sign-off at FF (run 06).
+     - Clock check at SS, TT and FF (run 21): ``dfi_clk0`` skew 39.9 ps at
+       SS with the taps, and no hold buffer at a macro pin (run 22). Macro
+       hold passed sign-off at FF (run 21).
    * - R9
      - In shift mode, functional paths between trees stay timed, and the
        small ``reg_clk`` tree was about 200 ps from the others.

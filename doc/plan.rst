@@ -545,7 +545,7 @@ The ingress units fill the west band beside their channel's pins, the
 tracker, queues and selector the centre, and the output stage the east
 edge. ``doc/images/placed.png`` shows the first placement (run ``p01``, at
 128 contexts), and ``doc/images/routed.png`` the routed final layout (run
-10).
+21).
 
 Power grid
 ~~~~~~~~~~
@@ -584,33 +584,40 @@ so that the trees meet again at the crossing registers.
 After routing, the ECO stage measures the trees on the extracted wires and
 pads what came out early (section ECO stage).
 
+The figures below are the project's clock check on the final layout (run
+21): the latest late arrival at a register clock pin without derates, and
+the spread of those arrivals. The DFI trees count the slice write clock
+pins too, whose lead of about 30 ps is part of their spread. The skew is
+the same in both modes within 0.1 ps.
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 10)
-     - SS
-     - TT
-     - FF
-   * - ``aclk`` insertion, functional
-     - 291.5 ps
-     - 215.1 ps
-     - 172.9 ps
-   * - ``aclk`` skew
-     - 21.9 ps
-     - 18.6 ps
-     - 17.7 ps
-   * - ``dfi_clk0`` skew, write clock taps included
-     - 61.3 ps
-     - 42.1 ps
-     - 32.2 ps
-   * - ``aclk`` insertion, shift
-     - 424.2 ps
-     - 311.7 ps
-     - 248.6 ps
+   * - Tree
+     - Functional, SS / TT / FF
+     - Shift, SS / TT / FF
+     - Skew, SS / TT / FF
+   * - ``aclk``
+     - 289.1 / 217.1 / 177.5 ps
+     - 327.3 / 243.7 / 197.7 ps
+     - 20.0 / 21.8 / 23.2 ps
+   * - ``dfi_clk0``
+     - 295.4 / 222.5 / 180.7 ps
+     - 331.3 / 250.3 / 204.2 ps
+     - 39.9 / 37.8 / 36.6 ps
+   * - ``dfi_clk1``
+     - 287.5 / 210.7 / 167.1 ps
+     - 319.8 / 237.3 / 190.7 ps
+     - 34.9 / 27.9 / 24.2 ps
+   * - ``reg_clk``
+     - 276.6 / 202.7 / 159.7 ps
+     - 320.2 / 236.3 / 188.3 ps
+     - 1.6 / 1.4 / 1.2 ps
 
-The shift-mode insertion misses the 350 ps target at SS, because the scan
-clock crosses up to 220 um from its pin on the south edge to the muxes on
-the west edge and in the north-east corner. SLVT buffers in the tree saved
+Every tree meets the 350 ps target in both modes at every corner. The
+crossing registers of each tree meet ``aclk``'s mean arrival within 7.4 ps
+in functional mode and 6.2 ps in shift mode. Runs 16 to 20 record how the
+shift-mode insertion came down from 425 ps. SLVT buffers in the tree saved
 25 ps (run 04) and were not kept, since LVT is the main flavour.
 
 Hold
