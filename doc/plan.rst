@@ -156,9 +156,11 @@ Signals route on M1 to M7. M8 and M9 form the power mesh and carry no
 signal, and the supply pins are the M9 straps. Lower layers carry power
 only as the cell rails and the straps that the via stacks need. Static IR
 drop must stay under 3% per rail at TT, with 2.5 mW on each slice macro and
-1.5 mW on the context macro. The block is one flat level, so the whole 3%
-belongs to it. In a chip, the drop of the SoC grid down to the block's M9
-straps adds to it and must be budgeted at the chip level. LVT is the main
+1.5 mW on the context macro. The block is signed off with ideal supplies
+at its M9 straps and must stay under the 3% by itself. In a chip, the drop
+of the SoC grid down to those straps adds to the block's own, so the chip
+gets what the block leaves: 1.9% on VDD and 2.0% on VSS after the block's
+1.1% and 1.0% (run 21). LVT is the main
 threshold flavour, and SLVT is limited to under 32% of the instances.
 
 Ordering core
