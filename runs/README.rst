@@ -227,6 +227,16 @@ time-out (see its page). The run wrote ``runs/signoff.csv``.
 
    SIGNOFF FAIL rrm (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
 
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of ``9b5e8ad`` on the same layout with ``patience = 3``, judged
+the audit in 87 minutes and passed 29 checks. Its only failure is the
+record, which lacks the audit's five figures:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+   figures: timed_endpoints=53138 exceptions=15 excepted_endpoints=1200 max_delays_ns=12.811 multicycles=1
+
 The earlier runs below are kept for their history.
 
 Run 06 went through the whole sign-off, ``signoff run signoff/rrm.toml --out
