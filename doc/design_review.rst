@@ -126,7 +126,9 @@ row says otherwise.
        the functional clock passes, so the shift-mode insertion stays
        short, and the scan branches are padded ahead of the muxes.
      - Hold passes at FF with 5.2 ps in the flow's timing and 4.2 ps in
-       sign-off (run 21). The insertion does cancel in
+       sign-off (run 21), where the worst path is a scan hop between queue
+       registers and the worst channel input keeps 7.2 ps (sign-off of run
+       23, same layout). The insertion does cancel in
        functional mode, where every channel input keeps 15.8 ps or more
        before hold buffering, so the 60 ps input hold costs no buffer. The
        2,473 port hold buffers (2.11% of the cell area, within the 8%

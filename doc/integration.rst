@@ -11,7 +11,8 @@ the document Kranj-RRM interface.
 The layout figures on this page come from run 21, the final layout, unless
 a figure names another run. Run 21 is what the committed sources give: the
 RTL of run 14, with three loaded entries per order queue, and the flow of
-runs 15 to 20.
+runs 15 to 20. Run 23 rebuilt the same layout byte for byte from a clean
+checkout and carried it through the whole sign-off.
 
 Address splitter
 ----------------
@@ -153,10 +154,11 @@ the latest arrival at a register or macro clock pin of the tree, counted
 from the clock's port (from ``scan_clk`` in shift mode), on the extracted
 wires and without derates. They were measured with the project's clock
 check on run 21's final database, one session per mode and corner, and
-every check passed. Run 21's own sign-off did not judge its clocks, because
-its timing audit ran past the time-out. The insertion delay, skew and
-crossing figures on this page therefore come from the project's clock check
-alone.
+every check passed. Sign-off judged the clocks of the same layout in run
+23 and passed them; its own figures are means over each tree's registers
+(the latest 300.4 ps, ``scan_clk`` in shift mode at SS), so the latest
+arrivals below, from the project's clock check, are the ones to balance
+against.
 
 .. list-table:: Insertion delay (run 21), in ps
    :header-rows: 1
@@ -791,6 +793,12 @@ Known weaknesses
 - The timing model leaves out the shift mode and every exception with
   ``-to`` or ``-through`` (see `Timing model`_). Time shift mode, and the
   reset, hand-off and register-port paths, with the netlist and SPEF.
+- The block's own hold slack at FF is 4.2 ps, on scan hops between queue
+  registers inside the ``aclk`` tree, in both modes (sign-off of run 23).
+  The flow repairs hold to a margin of 5 ps only. A top that times the
+  block flat, with the netlist and SPEF, may read internal hold a few
+  picoseconds lower than the block's own sign-off, so check those paths
+  there before taping out.
 - The hand-off constraints cost the R and descriptor outputs up to 35.2 ps
   of slack against the block's own constraints (run 21, see
   `Constraints`_).

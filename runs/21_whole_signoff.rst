@@ -85,6 +85,8 @@ check-views check-views-bad`` read them back and refused the shifted arc.
      - 331.3 ps
 
 The hold slack fell from 13.2 to 4.2 ps because the repairs before routing
-now leave ends at the margin instead of well past it. It is the worst
-channel 0 input in shift mode at FF, the class that run 22 analyses. The
-run wrote ``runs/signoff.csv``.
+now leave ends at the margin instead of well past it. Sign-off's worst
+hold path is a scan hop between two queue registers, alike in both modes
+at FF; the worst channel 0 input in shift mode at FF, the class that run 22
+analyses, keeps 7.2 ps (sign-off's report of run 23, on the same layout).
+The run wrote ``runs/signoff.csv``.

@@ -214,28 +214,43 @@ has its own page.
      -
      -
      -
+   * - `23 <23_record_and_release.rst>`_
+     - GDS, whole sign-off with the record, release run
+     - 32.8 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     - 0
+     - 0
+     - 9,446
 
 Sign-off
 --------
 
-Run 21 went through the whole sign-off from a clean checkout, ``make
-signoff SIGNOFF_FLAGS=--record``, in 98 minutes. It passed 25 checks, and
-the timing audit at SS, which four checks read, ran past its 60-minute
-time-out (see its page). The run wrote ``runs/signoff.csv``.
+Run 23 rebuilt the layout of run 21 byte for byte from a clean checkout
+of ``13628aa`` and went through the whole sign-off with ``make signoff
+SIGNOFF_FLAGS=--record`` in 101 minutes. The timing audit finished within
+its time-out, and the run wrote ``runs/signoff.csv`` with every figure. Its
+only failure was the pending row for the figures that run 21 had left out,
+which this run made stale; the row was removed. The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``58132a0``
+with an empty build folder, then signed the block off, and the project's
+own checks passed in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run 21, the first whole run of this layout (``b5bda01``), passed 25 checks;
+its timing audit at SS, which four checks read, ran past its 60-minute
+time-out (see its page):
 
 .. code-block:: text
 
    SIGNOFF FAIL rrm (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
 
-The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout of ``9b5e8ad`` on the same layout with ``patience = 3``, judged
-the audit in 87 minutes and passed 29 checks. Its only failure is the
-record, which lacks the audit's five figures:
-
-.. code-block:: text
-
-   SIGNOFF FAIL rrm (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
-   figures: timed_endpoints=53138 exceptions=15 excepted_endpoints=1200 max_delays_ns=12.811 multicycles=1
+A first release run from a clean checkout of ``9b5e8ad``, on the same
+layout with ``patience = 3``, judged the audit and passed 29 checks, and
+failed only the record, which then lacked the audit's five figures.
 
 The earlier runs below are kept for their history.
 
