@@ -108,3 +108,37 @@ the same build, and all passed:
 
 The mutant check drew the same four survivors as run 21 (Verification,
 section Mutants).
+
+Record run on the release commit
+--------------------------------
+
+Beside the release run, ``make signoff SIGNOFF_FLAGS=--record`` ran once
+more on another clean checkout of ``58132a0``, with an empty build folder,
+in 111 minutes (the two runs shared the machine). With the pending row
+gone it signed off, the project's own checks and their bad inputs passed
+in the same run, and the ``runs/signoff.csv`` it wrote equals the
+committed file:
+
+.. code-block:: text
+
+   PASS  clocks       19 of 19 items passed, 5807 s
+   PASS  sdc          24 of 24 items passed, 5809 s
+   SIGNOFF PASS rrm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+A ``--record`` run does not judge the record, so it counts one check fewer
+than the release run.
+
+Further DRC draws
+-----------------
+
+Sign-off's DRC checks 50 of the die's 247 windows of 10 um on each run.
+Two more draws on the release build, ``signoff run signoff/rrm.toml --only
+drc --seed 2`` and ``--seed 3``, each with its own output folder, passed in
+15 minutes each, with no marker beyond the stock rules. How far the three
+draws overlap was not worked out, so at least 50 and at most 150 of the 247
+windows have been checked.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 907 s      (seed 2)
+   PASS  drc          3 of 3 items passed, 927 s      (seed 3)
