@@ -79,10 +79,12 @@ check-clocks:
 	echo "check-clocks: PASS in both modes at SS, TT and FF"
 
 # The placed layout has no clock trees, and its clock nets miss the limits by far.
+CLOCKS_BAD_LAYOUT ?= $(BUILD)/6_dpl.odb
+
 check-clocks-bad:
-	@echo "check-clocks-bad: $(BUILD)/6_dpl.odb has no clock trees and must be refused"
+	@echo "check-clocks-bad: $(CLOCKS_BAD_LAYOUT) has no clock trees and must be refused"
 	$(call refuse,check-clocks-bad,\
-	    CHECK_LAYOUT=$(BUILD)/6_dpl.odb CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
+	    CHECK_LAYOUT=$(CLOCKS_BAD_LAYOUT) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
 	    $(CHECK_LOGS)/check_clocks_bad.log,MISS insertion delay of aclk)
 
 # Hold buffers
