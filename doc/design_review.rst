@@ -232,3 +232,148 @@ once, where round-robin reaches each queue within 15 picks; a landing load
 always finding a free entry; order within each ID; and the unchanged
 latency bounds and one-cycle choice, since the third entry is not a
 candidate.
+
+Counter freeze ECO
+------------------
+
+The counter freeze of release 1.1 was reviewed before its patch was
+written, by a reviewer who was given only the requirements, the change to
+the interface specification and the plan's section Counter freeze ECO.
+These faults were found and fixed in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - While bit 2 is 0 the ECO netlist behaves as release 1.0, so a gate
+       of the wrong kind or on part of a counter's enable passes every 1.0
+       test. The plan named no equivalence check and no new test.
+     - serious
+     - The ECO configuration proves the ECO netlist equal to the patched
+       RTL, resynthesised, and the testbench patch adds a freeze run.
+     - Sign-off ``equiv`` of ``rrm_eco``; bench run ``freeze``.
+   * - E2
+     - A gate on one leaf of a counter's split enable tree lets the other
+       bits count: a frozen 0x0000FFFF read 0x0003FFFF after three beats.
+     - serious
+     - The rule is stated by loads: the gate takes over every functional
+       load of the event register, on the first net that has more than
+       one, and the event registers feed their counters alone.
+     - Sign-off ``equiv`` of ``rrm_eco``; bench run ``freeze``.
+   * - E3
+     - Every empty site holds fill, so every new cell removes fill, and
+       counted as cells the ECO would pass 25 removed cells.
+     - minor
+     - The targets count logic and buffer cells, and the plan gives the
+       order: fill out, legalise with the 1.0 cells locked, repair, fill
+       back in place where free, new fill in the gaps.
+     - Sign-off ``frozen`` and ``goals`` of ``rrm_eco`` (fill is not
+       counted there); run record of release 1.1.
+   * - E4
+     - Edited in place, the RTL would rebuild release 1.0 with the freeze,
+       and the ECO script would add it twice.
+     - serious
+     - The RTL change is ``eco/rrm_csr.patch``, applied to a copy under
+       ``build/rrm_eco``, and ``rtl/`` stays as released.
+     - ``make signoff``, which rebuilds release 1.0 byte for byte.
+   * - E5
+     - The synchroniser was said to be free of any gate, yet listed an
+       inverter.
+     - minor
+     - The plan says that the one inverter between the stages restores
+       the polarity of the QN output, as in bits 0 and 1.
+     - Sign-off ``crossings`` of ``rrm_eco``.
+   * - E6
+     - The rule said that no counter changes while frozen, against the
+       reset table, in which ``aresetn`` clears them.
+     - minor
+     - The rule says that no counter counts, and that ``aresetn`` still
+       clears them.
+     - Bench run ``freeze`` (``aresetn`` while frozen).
+   * - E7
+     - The end of a freeze by ``reg_rst_n`` was not tied to a port event,
+       so a testbench could not tell whether an event was counted.
+     - minor
+     - The end is tied to the third ``reg_clk`` edge after the port
+       falls, and an event in the four ``aclk`` cycles after it may or
+       may not be counted.
+     - Bench run ``freeze`` (``reg_rst_n`` while frozen).
+   * - E8
+     - The table of requests that meet had no row for an event at a
+       freeze edge, nor for a write that changes several ``CONTROL``
+       bits, whose synchronisers may let them take effect in either order.
+     - minor
+     - Two rows were added.
+     - Bench run ``freeze``.
+   * - E9
+     - A driver for version 0x01 that writes ones into unused bits of
+       ``CONTROL`` freezes the counters of version 0x02.
+     - minor
+     - The specification asks for 0 in bits 31:3 and in bit 2 unless a
+       freeze is wanted, and the integration notes repeat it.
+     - None: a rule for software.
+
+These cases were worked through and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Why it holds
+     - Covered by
+   * - Freeze set and cleared under traffic
+     - ``stage2[2]`` changes at the second or third ``aclk`` edge after
+       ``csr_ack`` rises, so the last or first counted event lies within
+       four cycles of it.
+     - Bench run ``freeze``.
+   * - One snapshot across the six counters
+     - One flip-flop drives all six gates, so all stop in the same cycle,
+       and the next read starts at least two ``reg_clk`` cycles later.
+     - Bench run ``freeze`` (two reads of all six, equal).
+   * - Freeze across ``aresetn`` alone
+     - ``control[2]`` is on ``reg_rst_n`` and the synchroniser has no
+       reset, so the freeze stays, and the cleared counters stay at 0.
+     - Bench run ``freeze``.
+   * - Freeze across ``reg_rst_n`` alone
+     - ``control[2]`` resets to 0 with ``control[1]``, and the counters,
+       on ``aresetn``, keep their values.
+     - Bench run ``freeze``.
+   * - Freeze across ``dfi_rstN_n`` alone
+     - That reset touches neither ``CONTROL`` nor the synchroniser, and
+       the beats and drops it causes pass the gates.
+     - Bench run ``freeze``.
+   * - A counter at 0xFFFFFFFF
+     - The gate holds the increment off, and the first event after the
+       freeze wraps it as before.
+     - Sign-off ``equiv`` of ``rrm_eco``; no bench run reaches a wrap.
+   * - Reads of ``CONTROL`` and ``IDENT``
+     - ``CONTROL`` reads back bits 2:0 and resets to 0x00000001, and
+       ``IDENT`` reads 0x524D02nn with bit 2 of ``nn`` unchanged.
+     - Bench runs ``registers`` and ``freeze`` on the patched copy.
+   * - A write that changes bits 0 and 2 together
+     - Each bit changes once and monotonically, and the state between is
+       one that the four-cycle window already allows.
+     - Sign-off ``crossings`` of ``rrm_eco``.
+   * - ``control[2]`` copied from ``control[1]``
+     - Bit 1 resets to 0 as bit 2 does, while bit 0 resets to 1.
+     - Sign-off ``equiv`` of ``rrm_eco``.
+   * - Unknowns after reset
+     - While ``aresetn`` holds the event registers at 0, an unknown
+       freeze reaches no counter.
+     - Own four-state check on the netlist of the patched RTL.
+   * - Clock and scan attachment
+     - Each new flip-flop is one more sink on an existing leaf, and the
+       chains keep their trees and take the synchroniser in stage order.
+     - Own clock check and scan shift on the ECO layout; sign-off
+       ``frozen`` (clock trees).
+   * - Nets routed again and timing of the gated enables
+     - About 40 nets plus two a hold buffer, against some 1,200, and one
+       gate on an enable path with hundreds of picoseconds to spare.
+     - Sign-off ``frozen``, ``goals`` and ``slack`` of ``rrm_eco``.

@@ -428,13 +428,15 @@ registers are read in the ``aclk`` domain.
    * - 0x00
      - ``IDENT``
      - RO
-     - 0x524D01nn
-     - 0x524D, version 0x01, and ``OUTSTANDING`` - 1 in bits 7:0
+     - 0x524D02nn
+     - 0x524D, version 0x02 in bits 15:8, and ``OUTSTANDING`` - 1 in bits
+       7:0
    * - 0x01
      - ``CONTROL``
      - RW
      - 0x00000001
-     - Bit 0: bypass enable. Bit 1: allocation hold. Other bits read 0
+     - Bit 0: bypass enable. Bit 1: allocation hold. Bit 2: counter
+       freeze. Other bits read 0
    * - 0x02
      - ``STATUS``
      - RO
@@ -483,6 +485,42 @@ after ``csr_ack`` rises, and a burst in progress is not affected.
 With bypass enable at 0 every beat is read back from its slice, and the
 bypass latency no longer applies. With allocation hold at 1 accepted
 descriptors stay in the input register.
+
+Counter freeze lets software read the six counters as one snapshot. While
+bit 2 of ``CONTROL``, as seen in the ``aclk`` domain, is 1, none of
+``BEATS``, ``BYPASS_BEATS``, ``DROPPED0``, ``DROPPED1``, ``ERROR_BEATS``
+and ``BURSTS`` counts, and the events of that time are never counted.
+Only ``aresetn`` still changes them (see the table below).
+Traffic is not affected. The freeze begins and ends within four ``aclk``
+cycles after ``csr_ack`` rises for the write that sets or clears the bit,
+so an event in those cycles may or may not be counted. Reads of frozen
+counters all return the values they held when the freeze began. Version
+0x02 of ``IDENT`` tells software that the bit exists. Version 0x01 has no
+freeze, and bit 2 of its ``CONTROL`` reads 0 and ignores writes, so
+software must write 0 to bits 31:3 of ``CONTROL``, and to bit 2 unless it
+wants a freeze. A driver for version 0x01 that writes ones into unused
+bits freezes the counters of version 0x02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event while frozen
+     - Effect
+   * - ``aresetn`` alone
+     - The counters are cleared, and stay at 0 while the freeze lasts.
+       ``CONTROL`` keeps bit 2, so the freeze goes on after the release.
+   * - ``reg_rst_n`` alone
+     - ``CONTROL`` returns to 0x00000001 from the third ``reg_clk`` edge
+       after ``reg_rst_n`` falls (see `Clocks and resets`_), and the freeze
+       ends within four ``aclk`` cycles after that edge. An event in those
+       cycles may or may not be counted. The counters keep their values
+       and count again from there.
+   * - ``dfi_rstN_n`` alone
+     - No counter changes. The beats that leave with SLVERR and the
+       returns that are dropped during the freeze are not counted.
+   * - A counter at 0xFFFFFFFF
+     - It holds that value. An event after the freeze ends wraps it to 0,
+       as without the freeze.
 
 Scan and test
 -------------
@@ -538,6 +576,13 @@ Requests that meet
      - Acceptance order, never interleaved.
    * - A counter read while it counts
      - See `Register port`_. Either value is correct.
+   * - An event within four ``aclk`` cycles after ``csr_ack`` rises for a
+       write that sets or clears the freeze
+     - Counted or not. Every event after those cycles follows the new
+       value of the bit.
+   * - A ``CONTROL`` write that changes several bits
+     - Each bit takes effect on its own within four ``aclk`` cycles after
+       ``csr_ack`` rises, in either order.
    * - A return for an old epoch
      - Dropped and counted.
    * - ``dfi_rstN_n`` while a chunk's halves are in flight

@@ -1051,6 +1051,110 @@ routing run again on those nets alone. The stage writes
 inputs hashed, ``make signoff`` rebuilds the signed layout from a clean
 checkout, ECO included.
 
+Counter freeze ECO
+------------------
+
+Release 1.1 adds the counter freeze (``CONTROL`` bit 2) as a functional
+ECO on the routed layout of release 1.0. The RTL of release 1.0 stays as
+it is, so ``make`` still builds the signed-off database. The change is a
+patch of one file, ``eco/rrm_csr.patch``, which ``make`` applies to a copy
+of the RTL under ``build/rrm_eco``: ``control`` and its synchroniser grow
+by one bit, the counters count only while ``control_synced[2]`` is low,
+and ``IDENT`` reads version 0x02. No other module changes, and no port is
+added. The testbench and reference model change by a second patch,
+``eco/rrm_tb.patch``.
+
+The patch touches these registers and cones and nothing else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or cone
+     - Clock
+     - Change
+     - Cells
+   * - ``u_csr.control[2]``
+     - ``reg_clk``
+     - New scan flip-flop, loaded from ``csr_wdata[2]`` by the write
+       enable of ``control[1]``, reset to 0 with it. Its next-state gate is
+       a copy of that of ``control[1]``, and an inverter on its QN gives
+       the true value to the synchroniser and the read word.
+     - 1 flip-flop, 2 gates
+   * - ``u_csr.u_control_sync`` bit 2
+     - ``aclk``
+     - Two new scan flip-flops, ``stage1[2]`` and ``stage2[2]``, free of
+       reset and of any gate, as bits 0 and 1 are. The one inverter
+       between them restores the polarity of the QN output, exactly as in
+       bits 0 and 1.
+     - 2 flip-flops, 1 inverter
+   * - Counter enables
+     - ``aclk``
+     - The registered event of each counter is gated with the freeze: an
+       OR with the freeze where the event is active low, an AND with its
+       complement where it is active high. The event registers feed their
+       counters and nothing else, so the gate takes over every functional
+       load of the event, on the first net after the register that has
+       more than one load. Every enable wire of the counter then derives
+       from the gated net. One inverter makes the freeze from the QN of
+       ``stage2[2]`` for the OR gates.
+     - 6 gates, 1 inverter
+   * - ``csr_rdata[2]``, ``[8]``, ``[9]``
+     - ``reg_clk``
+     - The local read word changes in three bits. Bit 2 now reads
+       ``IDENT`` bit 2 or ``control[2]``, which is the function of bit 1
+       with ``control[1]``, so its next-state gates are replaced by a copy
+       of those of bit 1. Bit 9 takes the function of bit 8 (``IDENT``
+       version bit set) and bit 8 that of bit 10 (reads 0 locally) in the
+       same way. The copy takes the bit's own flip-flops (``answer_data``
+       synchroniser, feedback) and shares the decodes of address and port
+       state.
+     - 6 gates added, 6 removed
+
+The patch therefore adds 3 flip-flops and about 17 gates, with some hold
+buffers on the new paths, and removes the six gates of the old read-word
+cones. The targets count logic and buffer cells. Fill and decap cells are
+counted apart: every fill cell is taken out, the new cells are legalised
+with every cell of release 1.0 locked, hold is repaired, and every fill
+cell is put back in its place under its own name unless a new cell now
+stands there. The gaps left beside the new cells get new fill. The run
+record gives the counts of both kinds.
+
+The new cells go beside the logic they join. ``control[2]`` and the
+``csr_rdata`` gates stand among the register-port flip-flops at the north
+edge, east of the slice 1 row. The synchroniser flip-flops stand beside
+``stage1[1]`` and ``stage2[1]``. Each counter gate stands at the centroid
+of the loads that it takes over, so the nets it drives follow the old
+routes. No start cell moves.
+
+Each new flip-flop takes the clock net of its sibling (``control[1]``,
+``stage1[1]``, ``stage2[1]``), which is a leaf of the existing tree, so
+the ``reg_clk`` tree gains one sink and the ``aclk`` tree two, and no tree
+gains a level. The scan enable comes from the sibling's scan enable
+buffer. The scan chains take the new flip-flops next to their siblings:
+``control[2]`` right after ``control[1]``, and ``stage1[2]`` then
+``stage2[2]`` right after ``stage2[1]``. A synchroniser's first stage is
+thus followed by its second stage, and no chain ends on it. Two chains
+grow, by one and by two flip-flops, and the hand-off chain order is
+written again from the layout.
+
+Setup and hold are repaired at the 5 ps margin in both modes at SS, TT
+and FF on the extracted wires, with buffers only. The wires of every net
+whose pins changed are removed and routed again by incremental global
+and detailed routing. The script is ``flow/eco_freeze.tcl``, a stage with
+its own database under ``build/rrm_eco``, and ``make signoff`` runs it
+after the release 1.0 layout is built.
+
+While bit 2 is 0 the ECO netlist behaves as that of release 1.0, so a
+gate of the wrong kind or in the wrong place would pass every 1.0 test.
+The sign-off configuration of release 1.1 (``signoff/rrm_eco.toml``)
+therefore proves the ECO netlist equal to the patched RTL, resynthesised,
+register by register. It has the limits of release 1.0, a ``[frozen]``
+table that holds ports, pins, outline, placement and clock trees to the
+1.0 database, and goals of at most 100 cells added, 25 removed and 2% of
+the nets routed again. The testbench patch adds a run that freezes the
+counters in mid-traffic, and every 1.0 run goes on passing on the patched
+copy.
+
 Port budgets
 ------------
 
