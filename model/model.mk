@@ -1,7 +1,7 @@
 # Protocol models
 
 MODEL_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
-MODEL_BUILD ?= /var/cache/rrm-build/model
+MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300
 
