@@ -89,7 +89,7 @@
       "+test=reset_aclk",
       "+test=reset_dfi",
       "+test=alloc_wait",
-      "+test=registers",
+      "+test=registers,back_to_back",
       "+test=latency",
       "+test=random +seed=7"
     ]

@@ -20,7 +20,9 @@ Runs
 ----
 
 Each run is one entry of the bench's plusargs. The sign-off allows at most
-twelve, so ``backpressure`` and ``registers`` each run two tests in turn.
+twelve, so ``backpressure`` runs two tests in turn, and an entry may name
+several tests, separated by commas, that run one after the other in one
+simulation (``+test=registers,back_to_back``).
 The twelve runs take about 4.5 s of simulation together in the cycle-based
 simulator, and ``latency``, the longest, about 1.3 s. They pass in the
 four-state simulator as well.
@@ -137,6 +139,19 @@ four-state simulator as well.
        access window, hold within 4 cycles, ``BYPASS_BEATS`` unchanged
        with the bypass off, ``csr_ack`` low in reset, ``CONTROL`` back to
        1 after the reset, and traffic unaffected by it
+   * - ``back_to_back``
+     - Runs in the ``registers`` entry. 401 register accesses under
+       traffic with error beats, then 121 with the block idle, at the
+       smallest gap that the handshake allows: the port is driven on the
+       falling edge of ``reg_clk``, each request rises in the first cycle
+       after ``csr_ack`` is seen low and falls in the first after it is
+       seen high, and 15% of the accesses wait one or two cycles more.
+       ``IDENT`` and ``CONTROL`` reads, ``CONTROL`` writes read back at
+       once, ``STATUS`` and counter reads, writes to read-only and unused
+       addresses, and random request fields while ``csr_req`` is low.
+     - Register port
+     - Every read word against the model, and each of the four orders of
+       a ``reg_clk`` and an ``aclk`` register met at the smallest gap
    * - ``latency``
      - Nine directed bursts one at a time (in order, reversed, chunk 0
        last, pairs, odd) with the bypass on, again after both dfi clocks

@@ -19,6 +19,8 @@ package rrm_ref_pkg;
   localparam int MARK_GRACE = 16;
 
   localparam bit [31:0] IDENT_BUILT = {16'h524D, 8'h01, 8'(BUILT_CONTEXTS - 1)};
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
+  localparam bit [31:0] CONTROL_BITS  = 32'h0000_0003;
   localparam bit [1:0]  OKAY        = 2'b00;
   localparam bit [1:0]  SLVERR      = 2'b10;
 

@@ -17,6 +17,16 @@ module rrm_tb;
   localparam bit [5:0] ADDR_CONTROL = 6'h01;
   localparam bit [5:0] ADDR_STATUS  = 6'h02;
   localparam bit [5:0] ADDR_BEATS   = 6'h04;
+  localparam bit [5:0] ADDR_BURSTS  = 6'h09;
+
+  // Access kinds of the back-to-back chain
+  localparam int ACCESS_IDENT    = 0;
+  localparam int ACCESS_READ     = 1;
+  localparam int ACCESS_WRITE    = 2;
+  localparam int ACCESS_STATUS   = 3;
+  localparam int ACCESS_COUNTER  = 4;
+  localparam int ACCESS_READONLY = 5;
+  localparam int ACCESS_UNUSED   = 6;
 
   // Map kinds of the descriptor generator
   localparam int MAP_RANDOM      = 0;
@@ -239,7 +249,11 @@ module rrm_tb;
   longint       control_cycle;
   bit           control_write;
   bit [31:0]    control_next;
+  bit [31:0]    control_value;
   longint       ack_rise_cycle;
+
+  // STATUS as the ports show it, by cycle
+  bit [31:0]    status_history[HISTORY];
 
   // R handshakes since the test last cleared the count
   longint       accept_first;
@@ -388,6 +402,7 @@ module rrm_tb;
     control_cycle      = 0;
     control_write      = 0;
     control_next       = '0;
+    control_value      = CONTROL_RESET;
     ack_rise_cycle     = 0;
     measuring          = 0;
     measure_beats      = 0;
@@ -765,6 +780,7 @@ module rrm_tb;
     end
     check_allocation_progress();
     model.record_history();
+    status_history[int'(cycle % HISTORY)] = status_value();
 
     // Drive the descriptor port. The null test stands alone, because in a
     // compound condition here it is dropped by Verilator 5.046.
@@ -842,6 +858,7 @@ module rrm_tb;
     ack_rise_cycle = cycle;
     if (control_write) begin
       control_hold   = control_next[1];
+      control_value  = control_next & CONTROL_BITS;
       control_cycle  = cycle;
       control_write  = 0;
     end
@@ -990,6 +1007,7 @@ module rrm_tb;
     reg_fall       = reg_edge;
     reg_rise       = -1;
     control_hold   = 0;
+    control_value  = CONTROL_RESET;
     control_cycle  = cycle + 64;
     repeat (length) @(negedge reg_clk);
     reg_rst_n = 1;
@@ -2120,13 +2138,13 @@ module rrm_tb;
 
     report("registers: reset values");
     expect_register(ADDR_IDENT, IDENT_BUILT, "IDENT (as built, 64 contexts)");
-    expect_register(ADDR_CONTROL, 32'h1, "CONTROL");
+    expect_register(ADDR_CONTROL, CONTROL_RESET, "CONTROL");
     expect_register(ADDR_STATUS, status_value(), "STATUS");
     for (int a = 4; a <= 9; a++) expect_register(6'(a), 32'h0, $sformatf("counter 0x%02h", a));
 
     report("registers: CONTROL bits, read-only and unused addresses");
     write_register(ADDR_CONTROL, 32'hFFFF_FFFF);
-    expect_register(ADDR_CONTROL, 32'h3, "CONTROL");
+    expect_register(ADDR_CONTROL, CONTROL_BITS, "CONTROL");
     write_register(ADDR_CONTROL, 32'h2);
     expect_register(ADDR_CONTROL, 32'h2, "CONTROL");
     write_register(ADDR_CONTROL, 32'h1);
@@ -2205,6 +2223,199 @@ module rrm_tb;
     read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_before);
     if (bypass_before == bypass_after) fail("BYPASS_BEATS did not count in-order beats with the bypass enabled");
     check_counters("registers, bypass");
+  endtask
+
+  // Run one access at the smallest gap that the handshake allows. The port is driven and
+  // sampled on the falling edge of reg_clk, half a cycle from the block's edges, so the request
+  // falls in the first cycle after csr_ack is seen high and the caller can raise the next one
+  // in the first cycle after csr_ack is seen low. The other request fields are scrambled while
+  // csr_req is low, since the block must ignore them there.
+  task automatic chained_access(input bit write, input bit [5:0] addr, input bit [31:0] wdata,
+                                output bit [31:0] rdata, output longint req_cycle, output int length);
+    int waited;
+    control_write = write && addr == ADDR_CONTROL;
+    control_next  = wdata;
+    csr_req   = 1'b1;
+    csr_write = write;
+    csr_addr  = addr;
+    csr_wdata = wdata;
+    req_cycle = cycle;
+    waited    = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT);
+    length    = waited;
+    rdata     = csr_rdata;
+    csr_req   = 1'b0;
+    csr_write = 1'(urange(0, 1));
+    csr_addr  = 6'(urange(0, 63));
+    csr_wdata = 32'(next_random());
+    if (csr_ack !== 1'b1) fail($sformatf("no csr_ack for the access to 0x%02h", addr));
+    else if (!write && $isunknown(rdata)) fail($sformatf("csr_rdata unknown for 0x%02h", addr));
+    waited = 0;
+    do begin
+      @(negedge reg_clk);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+    if (csr_ack !== 1'b0) fail("csr_ack stays high after csr_req fell");
+  endtask
+
+  function automatic bit aclk_register(bit [5:0] addr);
+    return addr == ADDR_STATUS || (addr >= ADDR_BEATS && addr <= ADDR_BURSTS);
+  endfunction
+
+  // Tell whether STATUS showed a value at some cycle from the given one until now
+  function automatic bit status_seen(bit [31:0] value, longint from);
+    for (longint c = from < 0 ? 0 : from; c <= cycle; c++)
+      if (cycle - c < HISTORY && status_history[int'(c % HISTORY)] == value) return 1;
+    return 0;
+  endfunction
+
+  // Check the result of one chained access against the model
+  function automatic void check_chained(int kind, bit [5:0] addr, bit [31:0] value, longint req_cycle,
+                                        ref bit [31:0] bypass_seen, input string when);
+    int              index;
+    longint unsigned low;
+    longint unsigned high;
+    index = int'(addr) - int'(ADDR_BEATS);
+    case (kind)
+      ACCESS_IDENT:
+        if (value !== model.ident_value())
+          fail($sformatf("%s: IDENT = 0x%08h, expected 0x%08h", when, value, model.ident_value()));
+      ACCESS_READ, ACCESS_UNUSED:
+        if (addr == ADDR_CONTROL && value !== control_value)
+          fail($sformatf("%s: CONTROL = 0x%08h, expected 0x%08h", when, value, control_value));
+        else if (addr != ADDR_CONTROL && value !== 32'h0)
+          fail($sformatf("%s: unused address 0x%02h = 0x%08h", when, addr, value));
+      ACCESS_STATUS:
+        if (!status_seen(value, req_cycle - COUNTER_LAG))
+          fail($sformatf("%s: STATUS = 0x%08h, not shown since cycle %0d (now 0x%08h)", when, value,
+                         req_cycle - COUNTER_LAG, status_value()));
+      ACCESS_COUNTER:
+        if (index == CNT_BYPASS) begin
+          if (value < bypass_seen || value > 32'(model.count[CNT_BEATS]))
+            fail($sformatf("%s: BYPASS_BEATS = %0d, expected %0d to %0d", when, value, bypass_seen,
+                           model.count[CNT_BEATS]));
+          bypass_seen = value;
+        end else begin
+          high = model.count[index];
+          low  = model.count_at(index, req_cycle - COUNTER_LAG);
+          if (value < 32'(low) || value > 32'(high))
+            fail($sformatf("%s: counter 0x%02h = %0d, expected %0d to %0d", when, addr, value, low, high));
+        end
+      default: ;
+    endcase
+  endfunction
+
+  // Make a chain of accesses, each started in the first cycle after the last one's csr_ack is
+  // seen low, with now and then a gap of one or two cycles. The kinds are drawn at random, a
+  // CONTROL write is often read back at once, and the chain ends by restoring CONTROL.
+  task automatic access_chain(input int count, input string when);
+    int        pairs[4];
+    int        readbacks;
+    int        cycles[2];
+    int        accesses[2];
+    int        kind;
+    int        previous;
+    bit        was_aclk;
+    bit [31:0] bypass_seen;
+    longint    beats;
+    pairs       = '{0, 0, 0, 0};
+    readbacks   = 0;
+    cycles      = '{0, 0};
+    accesses    = '{0, 0};
+    previous    = -1;
+    was_aclk    = 0;
+    bypass_seen = 0;
+    beats       = model.count[CNT_BEATS];
+    @(negedge reg_clk);
+    while (csr_ack !== 1'b0) @(negedge reg_clk);
+    for (int i = 0; i <= count; i++) begin
+      bit        write;
+      bit [5:0]  addr;
+      bit [31:0] wdata;
+      bit [31:0] value;
+      longint    req_cycle;
+      int        length;
+      int        gap;
+      bit        remote;
+
+      // Draw the access
+      if (i == count) kind = ACCESS_WRITE;
+      else if (previous == ACCESS_WRITE && chance(500)) kind = ACCESS_READ;
+      else kind = urange(ACCESS_IDENT, ACCESS_UNUSED);
+      write = 0;
+      wdata = 32'(next_random());
+      case (kind)
+        ACCESS_IDENT:   addr = ADDR_IDENT;
+        ACCESS_READ:    addr = ADDR_CONTROL;
+        ACCESS_WRITE: begin
+          addr  = ADDR_CONTROL;
+          write = 1;
+          wdata = i == count ? CONTROL_RESET : {wdata[31:2], chance(200), chance(700)};
+        end
+        ACCESS_STATUS:  addr = ADDR_STATUS;
+        ACCESS_COUNTER: addr = 6'(ADDR_BEATS + urange(0, COUNTERS - 1));
+        ACCESS_READONLY: begin
+          addr  = chance(300) ? ADDR_STATUS : 6'(ADDR_BEATS + urange(0, COUNTERS - 1));
+          write = 1;
+        end
+        default: begin
+          addr  = chance(300) ? 6'h03 : 6'(urange(6'h0A, 6'h3F));
+          write = chance(500);
+        end
+      endcase
+
+      gap = chance(850) ? 0 : urange(1, 2);
+      repeat (gap) @(negedge reg_clk);
+      chained_access(write, addr, wdata, value, req_cycle, length);
+      if (!write) check_chained(kind, addr, value, req_cycle, bypass_seen, when);
+      remote = aclk_register(addr);
+
+      // Count the orders met at the smallest gap
+      if (i > 0 && gap == 0) begin
+        pairs[{was_aclk, remote}]++;
+        if (previous == ACCESS_WRITE && kind == ACCESS_READ) readbacks++;
+      end
+      cycles[remote] += length;
+      accesses[remote]++;
+      was_aclk = remote;
+      previous = kind;
+    end
+
+    report($sformatf("%s: %0d accesses, %0d R beats meanwhile", when, count + 1, model.count[CNT_BEATS] - beats));
+    report($sformatf("%s: acknowledged after %0.1f reg_clk cycles in reg_clk, %0.1f in aclk", when,
+                     real'(cycles[0]) / (accesses[0] > 0 ? accesses[0] : 1),
+                     real'(cycles[1]) / (accesses[1] > 0 ? accesses[1] : 1)));
+    report($sformatf("%s: pairs at the smallest gap, by domain: reg_clk then reg_clk %0d, reg_clk then aclk %0d, aclk then reg_clk %0d, aclk then aclk %0d; %0d CONTROL writes read back at once",
+                     when, pairs[0], pairs[1], pairs[2], pairs[3], readbacks));
+    foreach (pairs[i])
+      if (pairs[i] < count / 40) fail($sformatf("%s: only %0d pairs of order %0d at the smallest gap", when, pairs[i], i));
+    if (readbacks < count / 40) fail($sformatf("%s: only %0d CONTROL writes read back at once", when, readbacks));
+  endtask
+
+  // Register accesses back to back under traffic, and again with the block idle, where every
+  // counter read must give the model's count
+  task automatic test_back_to_back();
+    set_channels(6, 30, 8, 50);
+    gen_beats          = '{};
+    gen_map_kind       = MAP_RANDOM;
+    gen_order          = -1;
+    gen_error_permille = 40;
+    rready_permille    = 850;
+    write_register(ADDR_CONTROL, CONTROL_RESET);
+    feed_left   = -1;
+    desc_enable = 1;
+    report("back_to_back: traffic before the accesses");
+    wait_cycles(500);
+    access_chain(400, "back_to_back, traffic");
+    feed_left = 0;
+    wait_idle(8000, "back_to_back, traffic");
+    wait_cycles(COUNTER_LAG);
+    access_chain(120, "back_to_back, idle");
+    gen_error_permille = 0;
+    check_counters("back_to_back");
   endtask
 
   // Hold both dfi clocks low between returns. An odd count of aclk cycles
@@ -2439,25 +2650,33 @@ module rrm_tb;
     check_counters("random");
   endtask
 
-  // Run one test
+  // Run the tests
 
-  initial begin : run
-    longint unsigned seed;
-    #0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    seed_random(seed);
-    report($sformatf("test %s, seed %0d", test_name, seed));
-    case (test_name)
-      "workload":     watchdog_cycles = 30000;
-      "single_id":    watchdog_cycles = 30000;
-      "sixteen_ids":  watchdog_cycles = 30000;
-      "random":       watchdog_cycles = 80000;
-      "latency":      watchdog_cycles = 100000;
-      default:        watchdog_cycles = 50000;
+  // Split a comma-separated list of tests that share one run
+  function automatic void split_tests(string list, ref string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        if (i > first) names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  function automatic longint watchdog_for(string name);
+    case (name)
+      "workload":     return 30000;
+      "single_id":    return 30000;
+      "sixteen_ids":  return 30000;
+      "random":       return 80000;
+      "latency":      return 100000;
+      default:        return 50000;
     endcase
-    initial_reset();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":     test_workload();
       "single_id":    test_single_id();
       "sixteen_ids":  test_sixteen_ids();
@@ -2478,10 +2697,26 @@ module rrm_tb;
         test_registers();
         test_reset_reg();
       end
+      "back_to_back": test_back_to_back();
       "latency":      test_latency();
       "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
+      default:        fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : run
+    longint unsigned seed;
+    string           tests[$];
+    #0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    seed_random(seed);
+    split_tests(test_name, tests);
+    report($sformatf("test %s, seed %0d", test_name, seed));
+    watchdog_cycles = 0;
+    foreach (tests[i]) watchdog_cycles += watchdog_for(tests[i]);
+    initial_reset();
+    foreach (tests[i]) run_test(tests[i]);
     wait_cycles(20);
     report($sformatf("%s: %0d beats, %0d bursts in %0d cycles", test_name, model.count[CNT_BEATS],
                      model.count[CNT_BURSTS], cycle));
