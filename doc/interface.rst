@@ -492,8 +492,10 @@ bit 2 of ``CONTROL``, as seen in the ``aclk`` domain, is 1, none of
 and ``BURSTS`` counts, and the events of that time are never counted.
 Only ``aresetn`` still changes them (see the table below).
 Traffic is not affected. The freeze begins and ends within four ``aclk``
-cycles after ``csr_ack`` rises for the write that sets or clears the bit,
-so an event in those cycles may or may not be counted. Reads of frozen
+cycles after ``csr_ack`` rises for the write that sets or clears the bit.
+An event at the last ``aclk`` edge before that rise, or at one of the four
+edges after it, may or may not be counted, because a dropped return reaches
+its counter one cycle later than a beat. Reads of frozen
 counters all return the values they held when the freeze began. Version
 0x02 of ``IDENT`` tells software that the bit exists. Version 0x01 has no
 freeze, and bit 2 of its ``CONTROL`` reads 0 and ignores writes, so
@@ -512,8 +514,9 @@ bits freezes the counters of version 0x02.
    * - ``reg_rst_n`` alone
      - ``CONTROL`` returns to 0x00000001 from the third ``reg_clk`` edge
        after ``reg_rst_n`` falls (see `Clocks and resets`_), and the freeze
-       ends within four ``aclk`` cycles after that edge. An event in those
-       cycles may or may not be counted. The counters keep their values
+       ends within four ``aclk`` cycles after that edge. An event at the
+       last ``aclk`` edge before it or at one of the four after it may or
+       may not be counted. The counters keep their values
        and count again from there.
    * - ``dfi_rstN_n`` alone
      - No counter changes. The beats that leave with SLVERR and the
@@ -576,10 +579,10 @@ Requests that meet
      - Acceptance order, never interleaved.
    * - A counter read while it counts
      - See `Register port`_. Either value is correct.
-   * - An event within four ``aclk`` cycles after ``csr_ack`` rises for a
-       write that sets or clears the freeze
-     - Counted or not. Every event after those cycles follows the new
-       value of the bit.
+   * - An event at the last ``aclk`` edge before ``csr_ack`` rises for a
+       write that sets or clears the freeze, or at one of the four after it
+     - Counted or not. Every other event follows the value of the bit at
+       its edge.
    * - A ``CONTROL`` write that changes several bits
      - Each bit takes effect on its own within four ``aclk`` cycles after
        ``csr_ack`` rises, in either order.

@@ -189,6 +189,50 @@ so you can measure a wider window by hand. The controllers report the
 largest number of later chunks that overtook one chunk, and the run fails
 if it exceeds the window.
 
+Release 1.1 runs
+----------------
+
+The testbench patch of release 1.1 (``eco/rrm_tb.patch``) gives the model
+``IDENT`` version 0x02 and ``CONTROL`` bit 2, and adds two tests to the
+``registers`` entry (``+test=registers,back_to_back,freeze,freeze_edges``).
+The model counts each event as counted, left out, or in doubt: an event at
+the last ``aclk`` edge before ``csr_ack`` rises for a change of the freeze,
+or at one of the four edges after it, is in doubt, and a counter must read
+between the counts without and with those events. Every release 1.0 run
+passes on the patched copy, and ``back_to_back`` also sets and clears the
+freeze at random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``freeze``
+     - Freezes under traffic with error beats, resets each channel while
+       frozen, ends the freeze under traffic, then freezes with the block
+       idle and passes bypass bursts. Then ``reg_rst_n`` alone and
+       ``aresetn`` alone while frozen, each followed by an access in the
+       first ``reg_clk`` cycle after the reset ends.
+     - Two reads of all six counters equal and within the model's range,
+       every counter with events in the window, the counts after the
+       freeze equal to the model's less the window, ``CONTROL`` back to 1
+       after ``reg_rst_n``, counters at 0 and still frozen after
+       ``aresetn``, and counting resumed after each freeze
+   * - ``freeze_edges``
+     - Sets and clears the freeze in eight rounds while both channels drop
+       a return on every dfi edge, so that drops land on the edges around
+       the rise of ``csr_ack``.
+     - The drop counters within the model's range at each edge, and at
+       least one drop on the edge before ``csr_ack`` rises
+
+A dropped return reaches its counter three ``aclk`` edges after its
+capture, one more than a beat, so a drop at the edge before ``csr_ack``
+rises can fall on either side of the freeze. ``freeze_edges`` found this
+on the first draft of the specification, which put the window after the
+rise alone. The specification now includes that edge.
+
 Counterexamples of the protocol models
 --------------------------------------
 
@@ -291,11 +335,11 @@ Mutants
 -------
 
 The sign-off draws 30 mutants over all modules and 20 more in control
-logic. The bench catches 28 of 30 and 18 of 20 (85% and 70% are needed).
-These figures were measured on the RTL of commit 8c7df49 with the bench
-as it stood before ``alternate`` and ``reset_reg`` were folded into
-``backpressure`` and ``registers``. The mutant run will be repeated with
-the twelve runs in the whole sign-off run.
+logic (85% and 70% must be caught). With the runs as committed, the bench
+catches 28 of 30 and 18 of 20 on the RTL of release 1.0, and on the
+patched copy of release 1.1 its runs catch 29 of 30 and 17 of 20 of that
+configuration's own draw (sign-off runs of the mutants group on both
+configurations, before the whole runs of the release).
 
 Three runs were extended to catch earlier survivors. ``backpressure``
 drains four reverse-order bursts on each of the sixteen queues and checks
@@ -327,8 +371,11 @@ studied:
    * - ``u_csr.serve_state`` bit 0 stuck at 1
      - After a request falls, the state passes through two extra cycles,
        and a request that rises in them would be answered with a stale
-       word. The register port keeps the request low for at least three
-       ``reg_clk`` cycles (30 ns, 32 ``aclk`` cycles) between accesses.
+       word. Even at the smallest gap of ``back_to_back`` the register
+       port keeps the request low for at least three ``reg_clk`` cycles
+       (30 ns, 32 ``aclk`` cycles) between accesses, so only a ``reg_clk``
+       faster than ``aclk`` could show it. The same timing leaves lines
+       206 to 210 of ``rrm_csr.sv`` uncovered.
    * - ``u_selector.take_slice[0]`` stuck at 1
      - The read address register then loads in every cycle. It still
        loads on the same edge as the read enable, and the slice follows
@@ -339,6 +386,13 @@ studied:
        which still falls inside the access window that the specification
        allows. The real fault is a bus changing at a synchroniser, which
        zero-delay simulation resolves in one cycle.
+   * - ``u_ingress0.mid_next``: ``!mid_next`` stuck at 0 (release 1.1
+       draw)
+     - It differs only when a beat is already on the channel pins at the
+       first edge after ``dfi_clk0`` was held low. The specification
+       allows the clock to stop only while no return is in flight, and
+       the ingress assertion on the hand-off phase fails in that case
+       too.
 
 The loader sweeps in ``reset_dfi`` and ``alloc_wait`` were each seen to
 fail on a copy of the order queues with one fault. Without the read-stage
@@ -374,6 +428,13 @@ Known gaps
   chunks completed within 4 cycles of the reset, and for marked beats that
   leave within 16 cycles of it.
 - The random run uses one seed in the committed list.
+- Counter reads outside the freeze tests allow eight cycles before
+  ``csr_req`` rises, which is looser than the specification's window.
+- With ``reg_clk`` at 10 ns, the block's wait for the previous answer to
+  fall before it raises a new ``aclk`` request is never needed, so the
+  bench cannot show whether that guard works.
+- A counter wrap during a freeze needs 2^32 events and is not simulated.
+  The equivalence of the ECO netlist with the patched RTL covers it.
 - Full rate with sixteen IDs is shown only for a reorder window of 16
   chunks. With 32 the rings fill and ``sixteen_ids`` drops to about 90%,
   as the table under `Results`_ shows.
