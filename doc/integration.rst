@@ -758,6 +758,48 @@ On run 21's views it ended as follows::
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
 
+Release 1.1
+-----------
+
+Release 1.1 adds the counter freeze, bit 2 of ``CONTROL``, as an ECO on the
+routed layout of release 1.0 (the plan, section Counter freeze ECO). Ports,
+pins, outline and the placement of every release 1.0 cell are unchanged.
+For you the differences are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``IDENT``
+     - 0x524D013F
+     - 0x524D023F
+   * - ``CONTROL`` bit 2
+     - Reads 0, writes ignored
+     - Counter freeze, RW, reset 0
+   * - ``csr_wdata[2]``
+     - Not read
+     - Written into ``CONTROL`` bit 2
+   * - Scan chain 11 (``aclk``)
+     - 941 flops
+     - 943 flops, the two synchroniser stages of bit 2 after
+       ``u_csr.u_control_sync.stage2[1]``
+   * - Scan chain 15 (``reg_clk``)
+     - 108 flops
+     - 109 flops, ``u_csr.control[2]`` after ``u_csr.control[1]``
+   * - Hand-off views
+     - ``build/rrm/handoff``
+     - ``build/rrm_eco/handoff`` (``make eco-handoff``), written from the
+       ECO layout in the same way
+
+Write 0 to bits 31:3 of ``CONTROL``, and to bit 2 unless you want the
+counters frozen. A driver written for ``IDENT`` version 0x01 that sets
+unused bits freezes the counters of version 0x02, so read ``IDENT`` first.
+Take the timing model, netlist, SPEF and scan chain file of release 1.1
+together. The timing arcs at the ports differ from release 1.0 only by the
+wires that were routed again (see the run record of release 1.1).
+
 Known weaknesses
 ----------------
 
@@ -806,3 +848,5 @@ Known weaknesses
   uses such pulses only to reach single loader stages and checks them
   against the outcome of a legal reset (Verification, section Known gaps).
   Hold every reset for the cycles given under `Resets and chN_drained`_.
+- The layout holds no spare cells, in release 1.0 or 1.1. A fix after
+  tape-out therefore needs new base layers, not only new metal masks.

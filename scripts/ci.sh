@@ -25,19 +25,26 @@ step() {
 
 # Judge the verdict line of a sign-off run
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/rrm.toml --out "$out" "$@" 2>&1 | tee "$out.log"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" --out "$out" "$@" 2>&1 | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
     grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$out.log"
 }
 
 mkdir -p build/signoff
-step "sign-off of lock, design, bench, coverage and mutants" signoff_step build/signoff/ci --only lock,design,bench,coverage,mutants
+# Run the bench of release 1.1 on the patched copy
+eco_bench_step() {
+    make eco-sources && signoff_step signoff/rrm_eco.toml build/signoff/ci_eco --only lock,design,bench,coverage,mutants
+}
+
+step "sign-off of lock, design, bench, coverage and mutants" signoff_step signoff/rrm.toml build/signoff/ci --only lock,design,bench,coverage,mutants
+step "the same for release 1.1" eco_bench_step
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equiv
-step "early sign-off of the placed design" signoff_step build/signoff/early --early build/rrm/5_gpl.def
+step "early sign-off of the placed design" signoff_step signoff/rrm.toml build/signoff/early --early build/rrm/5_gpl.def
 step "threshold-voltage share" make check-vt
 
 echo "ci: $passed passed, $failed failed"
