@@ -3,7 +3,7 @@
 ECO_BUILD := build/rrm_eco
 ECO_PATCHES := eco/rrm_csr.patch $(wildcard eco/rrm_tb.patch)
 
-.PHONY: eco-sources eco-synth eco-route eco-final eco-gds eco-handoff eco-check-views eco-equiv eco-signoff-run eco-checks
+.PHONY: eco-sources eco-synth eco-route eco-final eco-gds eco-handoff eco-check-views eco-model-changes eco-equiv eco-signoff-run eco-checks
 
 # Patch a copy of the RTL and the testbench
 # The copy is made again on every call. The stages behind it look at its contents only.
@@ -59,6 +59,19 @@ eco-handoff: eco-gds
 
 eco-check-views: eco-handoff
 	$(ECO_MAKE) -o gds -o handoff SIGNOFF_REPORT=build/signoff/eco/report.json check-views check-views-bad
+
+# What changed in the timing model, corner by corner
+# The report judges nothing. A model cut off in the middle must stop it.
+eco-model-changes: handoff eco-handoff
+	@for corner in SS TT FF; do \
+	    python3 scripts/compare_models.py $(BUILD)/handoff/rrm_$$corner.lib $(ECO_BUILD)/handoff/rrm_$$corner.lib \
+	        > $(ECO_BUILD)/model_changes_$$corner.txt || { cat $(ECO_BUILD)/model_changes_$$corner.txt; exit 1; }; \
+	    echo "eco-model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(ECO_BUILD)/model_changes_$$corner.txt | tr '\n' ' ')"; \
+	done
+	@head -c 300000 $(BUILD)/handoff/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.lib
+	@if python3 scripts/compare_models.py $(ECO_BUILD)/model_cut_SS.lib $(ECO_BUILD)/handoff/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.txt; then \
+	    echo "eco-model-changes: a model cut off at 300 kB was read as whole"; exit 1; fi
+	@echo "eco-model-changes: a model cut off at 300 kB was refused: $$(cat $(ECO_BUILD)/model_cut_SS.txt)"
 
 # Equivalence of the ECO netlist with the patched RTL
 eco-equiv: eco-final eco-synth
