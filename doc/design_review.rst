@@ -274,7 +274,7 @@ These faults were found and fixed in the documents.
        order: fill out, legalise with the 1.0 cells locked, repair, fill
        back in place where free, new fill in the gaps.
      - Sign-off ``frozen`` and ``goals`` of ``rrm_eco`` (fill is not
-       counted there); run record of release 1.1.
+       counted there); run 24.
    * - E4
      - Edited in place, the RTL would rebuild release 1.0 with the freeze,
        and the ECO script would add it twice.

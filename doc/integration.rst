@@ -797,8 +797,14 @@ Write 0 to bits 31:3 of ``CONTROL``, and to bit 2 unless you want the
 counters frozen. A driver written for ``IDENT`` version 0x01 that sets
 unused bits freezes the counters of version 0x02, so read ``IDENT`` first.
 Take the timing model, netlist, SPEF and scan chain file of release 1.1
-together. The timing arcs at the ports differ from release 1.0 only by the
-wires that were routed again (see the run record of release 1.1).
+together. Its timing model adds the setup and hold arcs of
+``csr_wdata[2]``, and no arc is removed. Of the other 3,864 arcs, 114
+moved by more than 0.5 ps at SS: the setup of ``csr_addr``, ``csr_write``
+and ``csr_req``, which feed the new read-word logic, by up to 20.7 ps,
+the minimum period of ``reg_clk`` by 17.0 ps, and the clock-to-output of
+a few ``axi_rdata`` bits by up to 12.7 ps where wires were routed again
+(run 24; ``make eco-model-changes`` lists every arc at each corner). The
+block still meets the port budgets of its constraints at every corner.
 
 Known weaknesses
 ----------------

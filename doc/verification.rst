@@ -338,8 +338,8 @@ The sign-off draws 30 mutants over all modules and 20 more in control
 logic (85% and 70% must be caught). With the runs as committed, the bench
 catches 28 of 30 and 18 of 20 on the RTL of release 1.0, and on the
 patched copy of release 1.1 its runs catch 29 of 30 and 17 of 20 of that
-configuration's own draw (sign-off runs of the mutants group on both
-configurations, before the whole runs of the release).
+configuration's own draw (the whole sign-off of both configurations in
+run 24, whose survivors are those of the table below).
 
 Three runs were extended to catch earlier survivors. ``backpressure``
 drains four reverse-order bursts on each of the sixteen queues and checks

@@ -222,9 +222,30 @@ has its own page.
      - 0
      - 0
      - 9,446
+   * - `24 <24_counter_freeze_eco.rst>`_
+     - Release 1.1: ECO on the layout of run 21, whole sign-off of both
+       releases with the record, release run
+     - 32.2 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     -
+     - 0
+     - 9,448
 
 Sign-off
 --------
+
+Run 24 made release 1.1 as an ECO on the layout of run 21 and went
+through the whole sign-off of both configurations, ``rrm`` and
+``rrm_eco``, with ``--record`` from a clean checkout of ``13f078f``. The
+release run from a clean checkout of ``efd7751`` rebuilt both layouts
+byte for byte and signed both off, with the project's own checks passing
+on both:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
 
 Run 23 rebuilt the layout of run 21 byte for byte from a clean checkout
 of ``13628aa`` and went through the whole sign-off with ``make signoff
