@@ -133,13 +133,11 @@ signoff-run: gds rebuilt-views
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
-# The whole sign-off of both releases, then the project's own checks and their bad inputs
-# The ECO of release 1.1 starts from the final layout of release 1.0, and the two sign-off
-# runs go side by side.
+# The whole sign-off, then the project's own checks and their bad inputs
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run eco-signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad eco-checks || status=1; \
+	$(MAKE) --no-print-directory -k signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
 	exit $$status
 
 signoff-quick: gds
@@ -272,7 +270,6 @@ clean:
 # Equivalence, own checks and protocol models
 include tools/equiv.mk
 include tools/checks.mk
-include eco/eco.mk
 -include model/model.mk
 
 # Test command

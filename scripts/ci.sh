@@ -35,13 +35,7 @@ signoff_step() {
 }
 
 mkdir -p build/signoff
-# Run the bench of release 1.1 on the patched copy
-eco_bench_step() {
-    make eco-sources && signoff_step signoff/rrm_eco.toml build/signoff/ci_eco --only lock,design,bench,coverage,mutants
-}
-
 step "sign-off of lock, design, bench, coverage and mutants" signoff_step signoff/rrm.toml build/signoff/ci --only lock,design,bench,coverage,mutants
-step "the same for release 1.1" eco_bench_step
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equiv
 step "early sign-off of the placed design" signoff_step signoff/rrm.toml build/signoff/early --early build/rrm/5_gpl.def

@@ -18,11 +18,15 @@ package rrm_ref_pkg;
   // the reset synchroniser and the capture pipeline to settle first.
   localparam int MARK_GRACE = 16;
 
-  localparam bit [31:0] IDENT_BUILT = {16'h524D, 8'h01, 8'(BUILT_CONTEXTS - 1)};
+  localparam bit [31:0] IDENT_BUILT = {16'h524D, 8'h02, 8'(BUILT_CONTEXTS - 1)};
   localparam bit [31:0] CONTROL_RESET = 32'h0000_0001;
-  localparam bit [31:0] CONTROL_BITS  = 32'h0000_0003;
+  localparam bit [31:0] CONTROL_BITS  = 32'h0000_0007;
+  localparam bit [31:0] FREEZE_BIT    = 32'h0000_0004;
   localparam bit [1:0]  OKAY        = 2'b00;
   localparam bit [1:0]  SLVERR      = 2'b10;
+
+  // A change of the counter freeze takes effect within this many aclk cycles
+  localparam int FREEZE_CYCLES = 4;
 
   // Counter registers, in address order from 0x04
   localparam int COUNTERS    = 6;
@@ -165,6 +169,8 @@ package rrm_ref_pkg;
     int unsigned serial;
     int          live;
     longint unsigned count[COUNTERS];
+    longint unsigned uncounted[COUNTERS];
+    longint unsigned doubt[COUNTERS];
     longint unsigned history[COUNTERS][HISTORY];
     longint unsigned stale[2];
     longint unsigned wraps[2];
@@ -180,6 +186,19 @@ package rrm_ref_pkg;
     bit          tolerate_stale;
     bit          touched;
 
+    // Counter freeze as last set, and the cycle of its last change
+    bit          frozen;
+    longint      freeze_cycle;
+
+    // Returns dropped on the aclk edge before a change of the freeze
+    longint      last_drop[2];
+    int          edge_drops;
+
+    // Events of the current cycle that are not in doubt, counted and left out
+    longint      tally_cycle[COUNTERS];
+    longint unsigned counted_now[COUNTERS];
+    longint unsigned uncounted_now[COUNTERS];
+
     function new();
       epoch          = 2'b00;
       serial         = 0;
@@ -192,6 +211,11 @@ package rrm_ref_pkg;
       bypass_checks  = 0;
       slice_checks   = 0;
       wraps          = '{0, 0};
+      frozen         = 0;
+      freeze_cycle   = -FREEZE_CYCLES - 1;
+      last_drop      = '{-1, -1};
+      edge_drops     = 0;
+      for (int i = 0; i < COUNTERS; i++) tally_cycle[i] = -1;
       clear();
     endfunction
 
@@ -209,11 +233,16 @@ package rrm_ref_pkg;
       end
       live = 0;
       late.delete();
-      for (int i = 0; i < COUNTERS; i++) count[i] = 0;
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i]     = 0;
+        uncounted[i] = 0;
+        doubt[i]     = 0;
+        tally_cycle[i] = -1;
+      end
     endfunction
 
     function void record_history();
-      for (int i = 0; i < COUNTERS; i++) history[i][int'(cycle % HISTORY)] = count[i];
+      for (int i = 0; i < COUNTERS; i++) history[i][int'(cycle % HISTORY)] = counter_low(i);
     endfunction
 
     function longint unsigned count_at(int index, longint at_cycle);
@@ -222,7 +251,55 @@ package rrm_ref_pkg;
     endfunction
 
     function bit [31:0] ident_value();
-      return {16'h524D, 8'h01, 8'(contexts - 1)};
+      return {16'h524D, 8'h02, 8'(contexts - 1)};
+    endfunction
+
+    // Record a change of CONTROL bit 2 on the cycle in which csr_ack rose for its write, or in
+    // which reg_rst_n took effect
+    // A dropped return reaches its counter one aclk cycle later than a beat, so the events of
+    // the cycle of the change itself are in doubt too, also those counted before the call.
+    function void set_freeze(bit value);
+      if (value == frozen) return;
+      frozen       = value;
+      freeze_cycle = cycle;
+      for (int ch = 0; ch < 2; ch++)
+        if (last_drop[ch] == cycle) edge_drops++;
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (tally_cycle[i] != cycle) continue;
+        doubt[i]         += counted_now[i] + uncounted_now[i];
+        uncounted[i]     -= uncounted_now[i];
+        counted_now[i]   = 0;
+        uncounted_now[i] = 0;
+      end
+    endfunction
+
+    // Count one event. count holds every event, and the counter leaves out those of the freeze.
+    // An event in the cycle of a change of the freeze and the cycles after it may be left out or
+    // not.
+    function void tally(int index);
+      if (tally_cycle[index] != cycle) begin
+        tally_cycle[index]   = cycle;
+        counted_now[index]   = 0;
+        uncounted_now[index] = 0;
+      end
+      count[index]++;
+      if (cycle >= freeze_cycle && cycle <= freeze_cycle + FREEZE_CYCLES) begin
+        doubt[index]++;
+      end else if (frozen) begin
+        uncounted[index]++;
+        uncounted_now[index]++;
+      end else begin
+        counted_now[index]++;
+      end
+    endfunction
+
+    // Range of values that a counter may read now
+    function longint unsigned counter_high(int index);
+      return count[index] - uncounted[index];
+    endfunction
+
+    function longint unsigned counter_low(int index);
+      return count[index] - uncounted[index] - doubt[index];
     endfunction
 
     function int ring_free(int r);
@@ -332,7 +409,7 @@ package rrm_ref_pkg;
       if (owner[ctx] == null) live++;
       owner[ctx] = b;
       order[b.id[3:0]].push_back(b);
-      count[CNT_BURSTS]++;
+      tally(CNT_BURSTS);
       return b;
     endfunction
 
@@ -344,7 +421,8 @@ package rrm_ref_pkg;
       rrm_burst b;
       int       h;
       if (pending || tag_epoch != epoch[ch]) begin
-        if (counting) count[CNT_DROP0 + ch]++;
+        if (counting) tally(CNT_DROP0 + ch);
+        last_drop[ch] = cycle;
         return;
       end
 
@@ -464,8 +542,8 @@ package rrm_ref_pkg;
       int       beat;
       bit       free_data;
       q = id[3:0];
-      count[CNT_BEATS]++;
-      if (resp == SLVERR) count[CNT_ERRORS]++;
+      tally(CNT_BEATS);
+      if (resp == SLVERR) tally(CNT_ERRORS);
       if (order[q].size() == 0) begin
         fail($sformatf("R beat with RID %02h, but queue %0d holds no live burst", id, q));
         return;
