@@ -28,7 +28,7 @@ input_paths:
   - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: 'rrm'
 verilog_design2_top: 'rrm'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))')))]
+liberty_files: $(EQUIV_LIBERTY)
 mode: replace
 golden_x: free
 coarse_cells: true
@@ -43,6 +43,7 @@ log_file: equiv.log
 endef
 export EQUIV_JOB
 comma := ,
+EQUIV_LIBERTY = [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))')))]
 
 EQUIV = cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
@@ -59,3 +60,127 @@ equiv: global_place
 	@( $(EQUIV) ) > $(LOGS)/equiv.log 2>&1; status=$$?; tail -5 $(LOGS)/equiv.log; \
 	    if [ $$status -ne 0 ]; then echo "equiv: FAILED with exit code $$status"; exit 1; fi
 	@echo "equiv: passed"
+
+# Equivalence of the RTL with release 1.1
+# The checker reads no word-level cells in a candidate, and does not pair the registers of a
+# word-level golden with flip-flops. Both releases are therefore synthesized with every register
+# kept under its own name, the two netlists are compared register by register, and each netlist
+# is proved equal to its own RTL.
+EQUIV_RTL_RELEASE := c3db75d
+EQUIV_RTL_NAME ?= equiv_rtl
+EQUIV_RTL_DIR = $(REAL_BUILD)/$(EQUIV_RTL_NAME)
+EQUIV_RTL_THREADS := 4
+EQUIV_RTL_REF = gatesyn ref --top rrm $(addprefix --lib ,$(EQUIV_LIBS))
+
+# Keys of every proof
+# Scan and test mode are held off: the test enable of every clock gate is scan_en, and release
+# 1.1 has no gates to compare in shift. The clocks are unrelated, so crossings are left to the
+# sign-off crossing check.
+define EQUIV_RTL_JOB
+verilog_design1_top: 'rrm'
+verilog_design2_top: 'rrm'
+liberty_files: $(EQUIV_LIBERTY)
+clock: [aclk, dfi_clk0, dfi_clk1, reg_clk, scan_clk]
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+budget_wall_s: 1200
+threads: $(EQUIV_RTL_THREADS)
+report_json: report.json
+log_file: equiv.log
+endef
+export EQUIV_RTL_JOB
+
+# Synthesize one release
+# Arguments: folder, name of the release
+define equiv_rtl_synth
+	@echo "equiv-rtl: synthesizing $(2), log in $(1)/synth.log"
+	@NUM_CORES=$(EQUIV_RTL_THREADS) $(SYNTH) $(1) $(1)/sources.txt $(SDC_FILE) > $(1)/synth.log 2>&1 || \
+	    { tail -10 $(1)/synth.log; echo "equiv-rtl: FAILED, synthesis of $(2) stopped"; exit 1; }
+endef
+
+# Run one proof
+# Only exit code 0 passes. Exit code 2 is no answer, and fails too.
+# Arguments: folder, what is proved.
+define equiv_rtl_prove
+	@echo "equiv-rtl: proving $(2), log in $(1)/equiv.log"
+	@cd $(1) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	sed -n 's/^.*Verdict: /equiv-rtl: /p' $(1)/run.log; \
+	if [ $$status -ne 0 ]; then \
+	    sed -n 's/^.*diagnosis: /equiv-rtl: /p' $(1)/run.log | head -20; \
+	    [ $$status -ne 1 ] || python3 -c "$$EQUIV_RTL_DIFFERENCES" $(1)/report.json; \
+	    echo "equiv-rtl: FAILED, $(2) ended with exit code $$status"; exit 1; \
+	fi
+endef
+
+# Print each point that differs with the values that make it differ
+# A leaf is named by the pin it is read at, so a register kept as DFFHQN shows its complement.
+define EQUIV_RTL_DIFFERENCES
+import json, sys
+for point in json.load(open(sys.argv[1]))["diagnosis"]["failing"][:16]:
+    leaves = " ".join(f"{name}={value}" for name, value in point["leaves"].items())
+    print(f"equiv-rtl: {point['golden']} is {point['values'][0]} in release 1.1 and {point['values'][1]} in the candidate when {leaves}")
+endef
+export EQUIV_RTL_DIFFERENCES
+
+# Prove a netlist equal to its own RTL
+# Arguments: synthesis folder, name of the release.
+define equiv_rtl_anchor
+	@mkdir -p $(1)/rtl/in
+	@$(EQUIV_RTL_REF) -o $(1)/rtl/in/ref.v --findings $(1)/rtl/in/findings.txt $$(cat $(1)/sources.txt) > $(1)/rtl/ref.log 2>&1 || \
+	    { tail -10 $(1)/rtl/ref.log; echo "equiv-rtl: FAILED, no reference of $(2)"; exit 1; }
+	@cp $(1)/1_synth.v $(1)/rtl/in/net.v
+	@{ echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; echo "hints: ['$(1)/synth_stages']"; \
+	   echo "$$EQUIV_RTL_JOB"; } > $(1)/rtl/job.yaml
+	$(call equiv_rtl_prove,$(1)/rtl,the netlist of $(2) against its RTL)
+endef
+
+.PHONY: equiv-rtl equiv-rtl-bad
+equiv-rtl:
+	@rm -rf $(EQUIV_RTL_DIR)
+	@mkdir -p $(EQUIV_RTL_DIR)/golden/reports $(EQUIV_RTL_DIR)/candidate/reports $(EQUIV_RTL_DIR)/pair/in
+
+# Take release 1.1 from history
+	@git cat-file -e $(EQUIV_RTL_RELEASE)^{commit} 2>/dev/null || { \
+	    echo "equiv-rtl: FAILED, commit $(EQUIV_RTL_RELEASE) of release 1.1 is not in this checkout$$( \
+	        [ "$$(git rev-parse --is-shallow-repository 2>/dev/null)" = true ] && echo ', which is shallow: fetch it with git fetch --unshallow')"; \
+	    exit 1; }
+	@git archive $(EQUIV_RTL_RELEASE) rtl eco/rrm_csr.patch design.json | tar -x -C $(EQUIV_RTL_DIR)/golden
+	@patch --quiet --forward --no-backup-if-mismatch -p1 -d $(EQUIV_RTL_DIR)/golden < $(EQUIV_RTL_DIR)/golden/eco/rrm_csr.patch || \
+	    { echo "equiv-rtl: FAILED, eco/rrm_csr.patch of $(EQUIV_RTL_RELEASE) does not apply"; exit 1; }
+	@python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"] if not name.startswith("views/")))' \
+	    $(EQUIV_RTL_DIR)/golden > $(EQUIV_RTL_DIR)/golden/sources.txt
+	@echo "equiv-rtl: release 1.1 is rtl/ of $(EQUIV_RTL_RELEASE) with eco/rrm_csr.patch, $$(wc -l < $(EQUIV_RTL_DIR)/golden/sources.txt) files"
+	@printf '%s\n' $(SOURCES) > $(EQUIV_RTL_DIR)/candidate/sources.txt
+
+	$(call equiv_rtl_synth,$(EQUIV_RTL_DIR)/golden,release 1.1)
+	$(call equiv_rtl_synth,$(EQUIV_RTL_DIR)/candidate,the candidate)
+
+# Compare the netlists register by register
+	@cp $(EQUIV_RTL_DIR)/golden/1_synth.v $(EQUIV_RTL_DIR)/pair/in/golden.v
+	@cp $(EQUIV_RTL_DIR)/candidate/1_synth.v $(EQUIV_RTL_DIR)/pair/in/candidate.v
+	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; echo "registers: paired"; echo "clock_gates: as_enables"; \
+	   echo "trace_vcd: difference.vcd"; echo "$$EQUIV_RTL_JOB"; } > $(EQUIV_RTL_DIR)/pair/job.yaml
+	$(call equiv_rtl_prove,$(EQUIV_RTL_DIR)/pair,the registers of the candidate against release 1.1)
+
+	$(call equiv_rtl_anchor,$(EQUIV_RTL_DIR)/golden,release 1.1)
+	$(call equiv_rtl_anchor,$(EQUIV_RTL_DIR)/candidate,the candidate)
+	@echo "equiv-rtl: passed, the RTL equals release 1.1 register by register"
+
+# The candidate with one register changed
+# The patch must break the proof of the registers, and at that register.
+EQUIV_RTL_BAD_PATCH ?= tests/cases/equiv_rtl_retire_error.patch
+EQUIV_RTL_BAD_REGISTER ?= u_output.retire_error
+EQUIV_RTL_BAD := equiv_rtl_bad
+
+equiv-rtl-bad:
+	@echo "equiv-rtl-bad: the RTL edited by $(EQUIV_RTL_BAD_PATCH) must be refused at $(EQUIV_RTL_BAD_REGISTER)"
+	@rm -rf $(REAL_BUILD)/$(EQUIV_RTL_BAD) && mkdir -p $(REAL_BUILD)/$(EQUIV_RTL_BAD)/source $(LOGS)
+	@cp --parents $(SOURCES) $(REAL_BUILD)/$(EQUIV_RTL_BAD)/source/
+	@patch --quiet --forward --no-backup-if-mismatch -p1 -d $(REAL_BUILD)/$(EQUIV_RTL_BAD)/source < $(EQUIV_RTL_BAD_PATCH) || \
+	    { echo "equiv-rtl-bad: FAILED, $(EQUIV_RTL_BAD_PATCH) does not apply"; exit 1; }
+	$(call refuse,equiv-rtl-bad,$(MAKE) --no-print-directory EQUIV_RTL_NAME=$(EQUIV_RTL_BAD)/proof \
+	    SOURCES="$(addprefix $(REAL_BUILD)/$(EQUIV_RTL_BAD)/source/,$(SOURCES))" equiv-rtl,\
+	    $(LOGS)/equiv_rtl_bad.log,equiv-rtl: .*$(subst .,\.,$(EQUIV_RTL_BAD_REGISTER)))
+	@grep -q '^equiv-rtl: NOT-EQUIVALENT' $(LOGS)/equiv_rtl_bad.log || \
+	    { echo "equiv-rtl-bad: FAILED, the proof gave no difference"; exit 1; }
