@@ -137,7 +137,7 @@ signoff-run: gds rebuilt-views
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad equiv-rtl equiv-rtl-bad || status=1; \
 	exit $$status
 
 signoff-quick: gds
@@ -274,7 +274,8 @@ include tools/checks.mk
 
 # Test command
 # Sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its
-# checks, equivalence of the placed netlist, the early sign-off and the flavour share.
+# checks, equivalence of the placed netlist, equivalence of the RTL with release 1.1 and its bad
+# input, the early sign-off and the flavour share.
 .PHONY: ci
 ci:
 	scripts/ci.sh
