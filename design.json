@@ -3,6 +3,7 @@
     "files": [
         "rtl/rrm_pkg.sv",
         "rtl/rrm_clock_mux.sv",
+        "rtl/rrm_clock_gate.sv",
         "rtl/rrm_sync.sv",
         "rtl/rrm_reset_sync.sv",
         "rtl/rrm_channel_ingress.sv",

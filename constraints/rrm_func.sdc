@@ -100,10 +100,15 @@ foreach {reset synchroniser clock} {
 # The handoff_* registers of each channel load only on the aclk edge in the middle of the DFI
 # period, never on the aclk edge that coincides with a DFI edge. The assertion
 # a_handoff_phase in rrm_channel_ingress checks this in every simulation.
+# Their clock gates take the same phase-qualified enable, so the gates' enable pins get the same
+# moved check.
 foreach channel {0 1} {
     set handoff [get_pins u_ingress${channel}.handoff_*/D]
     # Move the hold check of DFI data into the hand-off registers back by one aclk period.
     set_multicycle_path -hold 1 -end -from [get_clocks dfi_clk$channel] -to $handoff
+    set handoff_gates [get_pins u_ingress${channel}.handoff_gate*/ENA]
+    # Move the hold check of the DFI accept flag into the hand-off gates back by one aclk period.
+    set_multicycle_path -hold 1 -end -from [get_clocks dfi_clk$channel] -to $handoff_gates
 }
 
 # Register port crossings

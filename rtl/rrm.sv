@@ -77,6 +77,8 @@ module rrm
   logic dfi1_reset;
   logic reg_reset;
   logic [1:0] channel_reset;
+  logic       aclk_reset_synchronised;
+  logic [1:0] channel_reset_synchronised;
 
   logic [1:0]             epoch;
   logic [1:0]             pending;
@@ -167,51 +169,59 @@ module rrm
 
   // Resets
   rrm_reset_sync u_aclk_reset_sync (
-    .clock     (aclk_int),
-    .reset_n   (aresetn),
-    .test_mode (test_mode),
-    .reset     (aclk_reset)
+    .clock              (aclk_int),
+    .reset_n            (aresetn),
+    .test_mode          (test_mode),
+    .reset              (aclk_reset),
+    .synchronised_reset (aclk_reset_synchronised)
   );
 
   rrm_reset_sync u_dfi0_reset_sync (
-    .clock     (dfi_clk0_int),
-    .reset_n   (dfi_rst0_n),
-    .test_mode (test_mode),
-    .reset     (dfi0_reset)
+    .clock              (dfi_clk0_int),
+    .reset_n            (dfi_rst0_n),
+    .test_mode          (test_mode),
+    .reset              (dfi0_reset),
+    .synchronised_reset ()
   );
 
   rrm_reset_sync u_dfi1_reset_sync (
-    .clock     (dfi_clk1_int),
-    .reset_n   (dfi_rst1_n),
-    .test_mode (test_mode),
-    .reset     (dfi1_reset)
+    .clock              (dfi_clk1_int),
+    .reset_n            (dfi_rst1_n),
+    .test_mode          (test_mode),
+    .reset              (dfi1_reset),
+    .synchronised_reset ()
   );
 
   rrm_reset_sync u_reg_reset_sync (
-    .clock     (reg_clk_int),
-    .reset_n   (reg_rst_n),
-    .test_mode (test_mode),
-    .reset     (reg_reset)
+    .clock              (reg_clk_int),
+    .reset_n            (reg_rst_n),
+    .test_mode          (test_mode),
+    .reset              (reg_reset),
+    .synchronised_reset ()
   );
 
   rrm_reset_sync u_dfi0_reset_sync_a (
-    .clock     (aclk_int),
-    .reset_n   (dfi_rst0_n),
-    .test_mode (test_mode),
-    .reset     (channel_reset[0])
+    .clock              (aclk_int),
+    .reset_n            (dfi_rst0_n),
+    .test_mode          (test_mode),
+    .reset              (channel_reset[0]),
+    .synchronised_reset (channel_reset_synchronised[0])
   );
 
   rrm_reset_sync u_dfi1_reset_sync_a (
-    .clock     (aclk_int),
-    .reset_n   (dfi_rst1_n),
-    .test_mode (test_mode),
-    .reset     (channel_reset[1])
+    .clock              (aclk_int),
+    .reset_n            (dfi_rst1_n),
+    .test_mode          (test_mode),
+    .reset              (channel_reset[1]),
+    .synchronised_reset (channel_reset_synchronised[1])
   );
 
   // Descriptors and contexts
   rrm_desc_ingest #(.OUTSTANDING(OUTSTANDING)) u_desc_ingest (
-    .clock            (aclk_int),
-    .reset            (aclk_reset),
+    .clock              (aclk_int),
+    .reset              (aclk_reset),
+    .reset_synchronised (aclk_reset_synchronised),
+    .test_enable        (scan_en),
     .channel_reset    (channel_reset),
     .drained          (drained),
     .allocation_hold  (allocation_hold),
@@ -261,6 +271,7 @@ module rrm
     .dfi_reset     (dfi0_reset),
     .aclk          (aclk_int),
     .aclk_reset    (aclk_reset),
+    .test_enable   (scan_en),
     .epoch         (epoch[0]),
     .pending       (pending[0]),
     .ch_valid      (ch0_valid),
@@ -291,6 +302,7 @@ module rrm
     .dfi_reset     (dfi1_reset),
     .aclk          (aclk_int),
     .aclk_reset    (aclk_reset),
+    .test_enable   (scan_en),
     .epoch         (epoch[1]),
     .pending       (pending[1]),
     .ch_valid      (ch1_valid),
@@ -320,6 +332,7 @@ module rrm
     .dfi_clk             (dfi_clk0_int),
     .aclk                (aclk_int),
     .aclk_reset          (aclk_reset),
+    .test_enable         (scan_en),
     .write_enable        (write_enable[0]),
     .write_address       (write_address[0]),
     .write_data          (write_data[0]),
@@ -337,6 +350,7 @@ module rrm
     .dfi_clk             (dfi_clk1_int),
     .aclk                (aclk_int),
     .aclk_reset          (aclk_reset),
+    .test_enable         (scan_en),
     .write_enable        (write_enable[1]),
     .write_address       (write_address[1]),
     .write_data          (write_data[1]),
@@ -354,6 +368,7 @@ module rrm
   rrm_completion_tracker #(.OUTSTANDING(OUTSTANDING)) u_tracker (
     .clock         (aclk_int),
     .reset         (aclk_reset),
+    .test_enable   (scan_en),
     .handoff_valid (handoff_valid),
     .handoff_ctx   (handoff_ctx),
     .handoff_chunk (handoff_chunk),
@@ -362,6 +377,7 @@ module rrm
     .arrival_ctx   (arrival_ctx),
     .arrival_chunk (arrival_chunk),
     .lost_set      (channel_reset),
+    .lost_set_synchronised (channel_reset_synchronised),
     .alloc_valid   (desc_alloc_valid),
     .alloc_ctx     (desc_ctx),
     .read_ctx      (row_read_ctx),
@@ -372,6 +388,7 @@ module rrm
   rrm_order_queues #(.OUTSTANDING(OUTSTANDING)) u_queues (
     .clock              (aclk_int),
     .reset              (aclk_reset),
+    .test_enable        (scan_en),
     .alloc_valid        (desc_alloc_valid),
     .alloc_ctx          (desc_ctx),
     .alloc_burst        (alloc_burst),
@@ -379,6 +396,7 @@ module rrm
     .arrival_ctx        (arrival_ctx),
     .arrival_chunk      (arrival_chunk),
     .lost_set           (channel_reset),
+    .lost_set_synchronised (channel_reset_synchronised),
     .bypass_enable      (bypass_enable),
     .handoff_valid      (handoff_valid),
     .handoff_ctx        (handoff_ctx),
@@ -399,6 +417,7 @@ module rrm
   rrm_beat_selector #(.OUTSTANDING(OUTSTANDING)) u_selector (
     .clock              (aclk_int),
     .reset              (aclk_reset),
+    .test_enable        (scan_en),
     .request            (request),
     .offer              (offer),
     .offer_ctx          (offer_ctx),
@@ -419,6 +438,7 @@ module rrm
   rrm_output_stage #(.OUTSTANDING(OUTSTANDING)) u_output (
     .clock            (aclk_int),
     .reset            (aclk_reset),
+    .test_enable      (scan_en),
     .land_bypass      (land_bypass),
     .land_slice       (land_slice),
     .land_data        (land_data),
@@ -449,6 +469,8 @@ module rrm
     .reg_reset            (reg_reset),
     .aclk                 (aclk_int),
     .aclk_reset           (aclk_reset),
+    .aclk_reset_synchronised (aclk_reset_synchronised),
+    .test_enable          (scan_en),
     .csr_req              (csr_req),
     .csr_write            (csr_write),
     .csr_addr             (csr_addr),

@@ -8,6 +8,7 @@ module rrm_beat_selector
 ) (
   input  logic                         clock,
   input  logic                         reset,
+  input  logic                         test_enable,
 
   input  logic [QUEUES-1:0]            request,
   input  offer_t [QUEUES-1:0]          offer,
@@ -143,14 +144,47 @@ module rrm_beat_selector
       end
   end
 
-  always_ff @(posedge clock) begin
-    if (take_bypass)
-      data1_q <= handoff_data[bypass_channel];
-    if (bypass1_q)
-      data2_q <= data1_q;
-    if (bypass2_q)
-      data3_q <= data2_q;
+  // Gate the bypass data registers
+  // A bypass grant needs a head that offers a bypass beat, so the registered offers stand in
+  // for the late grant at the first stage.
+  logic       offered_bypass;
+  logic [2:0] data_enable;
+  logic [2:0][3:0] data_clock;
 
+  always_comb begin
+    offered_bypass = 1'b0;
+    for (int queue = 0; queue < QUEUES; queue++)
+      offered_bypass = offered_bypass || (|offer[queue].bypass);
+  end
+
+  assign data_enable = {bypass2_q, bypass1_q, credit_q && offered_bypass};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_data_stage
+    for (genvar part = 0; part < 4; part++) begin : g_part
+      rrm_clock_gate u_gate (
+        .clock       (clock),
+        .enable      (data_enable[stage]),
+        .test_enable (test_enable),
+        .gated_clock (data_clock[stage][part])
+      );
+    end
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_data_part
+    always_ff @(posedge data_clock[0][part])
+      if (take_bypass)
+        data1_q[part*64 +: 64] <= handoff_data[bypass_channel][part*64 +: 64];
+
+    always_ff @(posedge data_clock[1][part])
+      if (bypass1_q)
+        data2_q[part*64 +: 64] <= data1_q[part*64 +: 64];
+
+    always_ff @(posedge data_clock[2][part])
+      if (bypass2_q)
+        data3_q[part*64 +: 64] <= data2_q[part*64 +: 64];
+  end
+
+  always_ff @(posedge clock) begin
     beat1_q <= beat;
     beat2_q <= beat1_q;
     beat3_q <= beat2_q;

@@ -8,6 +8,7 @@ module rrm_channel_ingress #(
   input  logic             dfi_reset,
   input  logic             aclk,
   input  logic             aclk_reset,
+  input  logic             test_enable,
   input  logic             epoch,
   input  logic             pending,
 
@@ -134,9 +135,27 @@ module rrm_channel_ingress #(
   end
 
   // Load the fields
-  always_ff @(posedge aclk) begin
+  // The gates of the fields take the same enable as their loads, so their enable pins get the
+  // moved hold check of the hand-off registers.
+  logic [4:0] handoff_clock;
+
+  for (genvar part = 0; part < 5; part++) begin : handoff_gate
+    rrm_clock_gate u_gate (
+      .clock       (aclk),
+      .enable      (handoff_phase && capture_accept),
+      .test_enable (test_enable),
+      .gated_clock (handoff_clock[part])
+    );
+  end
+
+  for (genvar part = 0; part < 4; part++) begin : g_handoff_data
+    always_ff @(posedge handoff_clock[part])
+      if (handoff_phase && capture_accept)
+        handoff_data[part*64 +: 64] <= capture_data[part*64 +: 64];
+  end
+
+  always_ff @(posedge handoff_clock[4]) begin
     if (handoff_phase && capture_accept) begin
-      handoff_data <= capture_data;
       handoff_ctx <= capture_ctx;
       handoff_chunk <= capture_chunk;
       handoff_slot <= capture_slot;

@@ -6,6 +6,7 @@ module rrm_completion_tracker #(
 ) (
   input  logic                  clock,
   input  logic                  reset,
+  input  logic                  test_enable,
 
   input  logic [1:0]            handoff_valid,
   input  logic [1:0][CTX_W-1:0] handoff_ctx,
@@ -17,6 +18,7 @@ module rrm_completion_tracker #(
   output logic [1:0][4:0]       arrival_chunk,
 
   input  logic [1:0]            lost_set,
+  input  logic [1:0]            lost_set_synchronised,
   input  logic                  alloc_valid,
   input  logic [CTX_W-1:0]      alloc_ctx,
 
@@ -40,8 +42,24 @@ module rrm_completion_tracker #(
   end
 
   // Clear a row at allocation, then collect its chunks
+  // A row's clock runs only in a cycle that can change it: its allocation, an arrival for it or
+  // a channel reset, which marks every row.
   for (genvar row = 0; row < OUTSTANDING; row++) begin : g_row
     logic [31:0] chunk_set;
+    logic        row_enable;
+    logic        row_clock;
+
+    assign row_enable = (alloc_valid && alloc_ctx == CTX_W'(row))
+                     || (arrival_valid[0] && arrival_ctx[0] == CTX_W'(row))
+                     || (arrival_valid[1] && arrival_ctx[1] == CTX_W'(row))
+                     || (|lost_set_synchronised);
+
+    rrm_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (row_enable),
+      .test_enable (test_enable),
+      .gated_clock (row_clock)
+    );
 
     always_comb begin
       chunk_set = '0;
@@ -50,7 +68,7 @@ module rrm_completion_tracker #(
           chunk_set[arrival_chunk[channel]] = 1'b1;
     end
 
-    always_ff @(posedge clock)
+    always_ff @(posedge row_clock)
       if (alloc_valid && alloc_ctx == CTX_W'(row)) begin
         arrival_q[row] <= '0;
         lost_q[row]    <= lost_set;

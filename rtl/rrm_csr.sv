@@ -7,6 +7,8 @@ module rrm_csr #(
   input  logic        reg_reset,
   input  logic        aclk,
   input  logic        aclk_reset,
+  input  logic        aclk_reset_synchronised,
+  input  logic        test_enable,
 
   input  logic        csr_req,
   input  logic        csr_write,
@@ -167,8 +169,18 @@ module rrm_csr #(
       events <= {burst_allocated, error_beat_accepted, dropped1, dropped0, bypass_beat_accepted, beat_accepted};
   end
 
-  always_ff @(posedge aclk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  // Clock each counter only for its event or the reset
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic counter_clock;
+
+    rrm_clock_gate u_gate (
+      .clock       (aclk),
+      .enable      (aclk_reset_synchronised || events[i]),
+      .test_enable (test_enable),
+      .gated_clock (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
       if (aclk_reset)
         counters[i] <= '0;
       else if (events[i] && !counter_freeze)

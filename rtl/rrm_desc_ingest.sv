@@ -8,6 +8,8 @@ module rrm_desc_ingest
 ) (
   input  logic             clock,
   input  logic             reset,
+  input  logic             reset_synchronised,
+  input  logic             test_enable,
   input  logic [1:0]       channel_reset,
   input  logic [1:0]       drained,
   input  logic             allocation_hold,
@@ -105,13 +107,28 @@ module rrm_desc_ingest
   end
 
   // Mask the chunks of the burst as the descriptor is taken
-  always_ff @(posedge clock)
+  // desc_valid is an input, so the registered ready alone opens the gates of the input register.
+  logic [1:0] input_clock;
+
+  for (genvar part = 0; part < 2; part++) begin : g_input_gate
+    rrm_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (desc_ready),
+      .test_enable (test_enable),
+      .gated_clock (input_clock[part])
+    );
+  end
+
+  always_ff @(posedge input_clock[0])
     if (accept) begin
       id_q     <= desc_id;
       beats_q  <= desc_beats;
       map_q    <= desc_map;
-      chunks_q <= ~(32'hffff_fffe << desc_beats[5:1]);
     end
+
+  always_ff @(posedge input_clock[1])
+    if (accept)
+      chunks_q <= ~(32'hffff_fffe << desc_beats[5:1]);
 
   // Count the chunks per channel a cycle after acceptance
   always_ff @(posedge clock) begin
@@ -129,21 +146,34 @@ module rrm_desc_ingest
   assign allocate = held_q && pick_valid_q && !(|pending_q) && !allocation_hold
                  && ((&room_any) || (counted_q && (&room_exact)));
 
+  // Clock the allocation fields only while a descriptor is held
+  logic allocation_clock;
+
+  rrm_clock_gate u_allocation_gate (
+    .clock       (clock),
+    .enable      (reset_synchronised || held_q),
+    .test_enable (test_enable),
+    .gated_clock (allocation_clock)
+  );
+
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset)
       desc_alloc_valid <= 1'b0;
+    else
+      desc_alloc_valid <= allocate;
+  end
+
+  always_ff @(posedge allocation_clock) begin
+    if (reset) begin
       desc_ctx         <= '0;
       desc_slot0       <= '0;
       desc_slot1       <= '0;
       desc_epoch       <= '0;
-    end else begin
-      desc_alloc_valid <= allocate;
-      if (allocate) begin
-        desc_ctx   <= pick_q;
-        desc_slot0 <= tail_q[0];
-        desc_slot1 <= tail_q[1];
-        desc_epoch <= epoch_q;
-      end
+    end else if (allocate) begin
+      desc_ctx   <= pick_q;
+      desc_slot0 <= tail_q[0];
+      desc_slot1 <= tail_q[1];
+      desc_epoch <= epoch_q;
     end
   end
 
@@ -165,18 +195,33 @@ module rrm_desc_ingest
         pick = CTX_W'(index);
   end
 
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      free_q       <= '1;
-      pick_valid_q <= 1'b0;
-      pick_q       <= '0;
-      live_count   <= '0;
-    end else begin
+  // Clock the free list for an allocation or a retirement
+  logic free_clock;
+
+  rrm_clock_gate u_free_gate (
+    .clock       (clock),
+    .enable      (reset_synchronised || held_q || retire_valid),
+    .test_enable (test_enable),
+    .gated_clock (free_clock)
+  );
+
+  always_ff @(posedge free_clock) begin
+    if (reset)
+      free_q <= '1;
+    else
       for (int index = 0; index < OUTSTANDING; index++)
         if (allocate && pick_q == CTX_W'(index))
           free_q[index] <= 1'b0;
         else if (retire_ctx_free && retire_ctx == CTX_W'(index))
           free_q[index] <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      pick_valid_q <= 1'b0;
+      pick_q       <= '0;
+      live_count   <= '0;
+    end else begin
       pick_valid_q <= |free_q;
       pick_q       <= pick;
       live_count   <= live_count + {7'd0, desc_alloc_valid} - {7'd0, retire_ctx_free};
@@ -187,7 +232,29 @@ module rrm_desc_ingest
   // A freed slot is taken off the used count a cycle after the head passes it, to keep the head
   // lookup out of the count adder. The count only errs on the safe side.
   for (genvar channel = 0; channel < 2; channel++) begin : g_ring
+    logic freed_clock;
+
     assign advance[channel] = freed_q[channel][head_q[channel]];
+
+    // Clock the freed slots for a retirement or a step of the head
+    rrm_clock_gate u_freed_gate (
+      .clock       (clock),
+      .enable      (reset_synchronised || retire_valid || advance[channel]),
+      .test_enable (test_enable),
+      .gated_clock (freed_clock)
+    );
+
+    always_ff @(posedge freed_clock) begin
+      if (reset)
+        freed_q[channel] <= '0;
+      else
+        for (int slot = 0; slot < 64; slot++)
+          if (retire_valid && retire_free_slot && retire_channel == channel
+              && retire_slot == 6'(slot))
+            freed_q[channel][slot] <= 1'b1;
+          else if (advance[channel] && head_q[channel] == 6'(slot))
+            freed_q[channel][slot] <= 1'b0;
+    end
 
     always_ff @(posedge clock) begin
       if (reset) begin
@@ -195,7 +262,6 @@ module rrm_desc_ingest
         head_q[channel]     <= '0;
         used_q[channel]     <= '0;
         advanced_q[channel] <= 1'b0;
-        freed_q[channel]    <= '0;
       end else begin
         if (desc_alloc_valid)
           tail_q[channel] <= tail_q[channel] + count_q[channel];
@@ -205,12 +271,6 @@ module rrm_desc_ingest
         used_q[channel] <= used_q[channel]
                          + (desc_alloc_valid ? {1'b0, count_q[channel]} : 7'd0)
                          - {6'd0, advanced_q[channel]};
-        for (int slot = 0; slot < 64; slot++)
-          if (retire_valid && retire_free_slot && retire_channel == channel
-              && retire_slot == 6'(slot))
-            freed_q[channel][slot] <= 1'b1;
-          else if (advance[channel] && head_q[channel] == 6'(slot))
-            freed_q[channel][slot] <= 1'b0;
       end
     end
   end

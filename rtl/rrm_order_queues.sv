@@ -8,6 +8,7 @@ module rrm_order_queues
 ) (
   input  logic                         clock,
   input  logic                         reset,
+  input  logic                         test_enable,
 
   input  logic                         alloc_valid,
   input  logic [CTX_W-1:0]             alloc_ctx,
@@ -17,6 +18,7 @@ module rrm_order_queues
   input  logic [1:0][CTX_W-1:0]        arrival_ctx,
   input  logic [1:0][4:0]              arrival_chunk,
   input  logic [1:0]                   lost_set,
+  input  logic [1:0]                   lost_set_synchronised,
 
   input  logic                         bypass_enable,
   input  logic [1:0]                   handoff_valid,
@@ -48,6 +50,10 @@ module rrm_order_queues
     logic [31:0]      arrival;
     logic [1:0]       lost;
   } entry_t;
+
+  // Split each entry between two gates, so that no gate drives more than about 60 flops
+  localparam int ENTRY_W = $bits(entry_t);
+  localparam int ENTRY_SPLIT = ENTRY_W / 2;
 
   // Fill an entry from a context word
   function automatic entry_t make_entry(logic [CTX_W-1:0] ctx, burst_t burst, logic [31:0] arrival,
@@ -87,6 +93,13 @@ module rrm_order_queues
         || (valid[1] && ctxs[1] == ctx && chunks[1] == chunk);
   endfunction
 
+  // Tell whether an arrival this cycle is for a context
+  function automatic logic touched(logic [1:0]            valid,
+                                   logic [1:0][CTX_W-1:0] ctxs,
+                                   logic [CTX_W-1:0]      ctx);
+    return (valid[0] && ctxs[0] == ctx) || (valid[1] && ctxs[1] == ctx);
+  endfunction
+
   // Tell whether a hand-off carries a given beat of a context
   function automatic logic carries(logic             valid,
                                    logic [CTX_W-1:0] handoff,
@@ -104,6 +117,8 @@ module rrm_order_queues
 
   logic [3:0]       alloc_queue;
   entry_t           alloc_entry;
+  entry_t           empty_entry;
+  logic             lost_any;
   entry_t           load_entry;
   logic [CTX_W-1:0] link_q [OUTSTANDING];
   logic [CTX_W-1:0] link_next;
@@ -133,6 +148,12 @@ module rrm_order_queues
   assign alloc_queue = alloc_burst.id[3:0];
 
   assign alloc_entry = make_entry(alloc_ctx, alloc_burst, '0, lost_set);
+
+  // Take what an empty entry loads, for its gate
+  // An empty entry loads the new burst in every cycle. Its clock is stopped while it already
+  // holds that word, which then stays the same until the descriptor or allocation registers load.
+  assign empty_entry = make_entry(alloc_ctx, alloc_burst, '0, lost_set_synchronised);
+  assign lost_any    = |lost_set_synchronised;
 
   // Pick a queue to load from its list
   assign load_pick = round_robin(need, load_above_q);
@@ -193,9 +214,23 @@ module rrm_order_queues
 
     link_address_q <= list_tail[alloc_queue];
     link_data_q    <= alloc_ctx;
+  end
 
-    if (link_write_q)
-      link_q[link_address_q] <= link_data_q;
+  // Clock eight links at a time, and only for a write among them
+  for (genvar group = 0; group < OUTSTANDING / 8; group++) begin : g_link
+    logic link_clock;
+
+    rrm_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (link_write_q && link_address_q[CTX_W-1:3] == (CTX_W-3)'(group)),
+      .test_enable (test_enable),
+      .gated_clock (link_clock)
+    );
+
+    always_ff @(posedge link_clock)
+      for (int index = 0; index < 8; index++)
+        if (link_write_q && link_address_q == CTX_W'(group * 8 + index))
+          link_q[group * 8 + index] <= link_data_q;
   end
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
@@ -216,6 +251,17 @@ module rrm_order_queues
     logic [CTX_W-1:0] list_tail_q;
     logic [1:0] in_flight_q;
 
+    entry_t     head_d;
+    entry_t     next_d;
+    entry_t     third_d;
+    logic       head_enable;
+    logic       next_enable;
+    logic       third_enable;
+    logic       list_enable;
+    logic [1:0] head_clock;
+    logic [1:0] next_clock;
+    logic [1:0] third_clock;
+    logic       list_clock;
     entry_t     head_merged;
     entry_t     next_merged;
     entry_t     third_merged;
@@ -285,27 +331,86 @@ module rrm_order_queues
     assign keep_head = head_valid_q && !pop;
     assign new_beats = next_valid_q ? next_q.beats : incoming.beats;
 
-    always_ff @(posedge clock) begin
+    always_comb begin
       if (keep_head && grant[queue])
-        head_q <= head_advanced;
+        head_d = head_advanced;
       else if (keep_head)
-        head_q <= head_merged;
+        head_d = head_merged;
       else if (next_valid_q)
-        head_q <= next_merged;
+        head_d = next_merged;
       else
-        head_q <= incoming;
+        head_d = incoming;
 
       if (keep_head && next_valid_q)
-        next_q <= next_merged;
+        next_d = next_merged;
       else if (!keep_head && third_valid_q)
-        next_q <= third_merged;
+        next_d = third_merged;
       else
-        next_q <= incoming;
+        next_d = incoming;
 
       if (keep_head && third_valid_q)
-        third_q <= third_merged;
+        third_d = third_merged;
       else
-        third_q <= incoming;
+        third_d = incoming;
+    end
+
+    // Gate the entries
+    // An entry's clock runs for a grant or a load into the queue, for an arrival at its context
+    // or a channel reset, and, while the entry takes the new burst, when that burst differs from
+    // what it holds. The grant comes late, so the queue's registered request stands in for it.
+    assign head_enable = request[queue] || loaded || lost_any
+                      || touched(arrival_valid, arrival_ctx, head_q.ctx)
+                      || (!head_valid_q && next_valid_q)
+                      || (!head_valid_q && (head_q != empty_entry || beat_q != 6'd0 || beat_next_q != 6'd1
+                                            || last_q != (alloc_burst.beats == 6'd0)));
+    assign next_enable = request[queue] || loaded || lost_any
+                      || touched(arrival_valid, arrival_ctx, next_q.ctx)
+                      || (!head_valid_q && third_valid_q)
+                      || ((!head_valid_q || !next_valid_q) && next_q != empty_entry);
+    assign third_enable = request[queue] || loaded || lost_any
+                       || touched(arrival_valid, arrival_ctx, third_q.ctx)
+                       || ((!head_valid_q || !third_valid_q) && third_q != empty_entry);
+
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      rrm_clock_gate u_head_gate (
+        .clock       (clock),
+        .enable      (head_enable),
+        .test_enable (test_enable),
+        .gated_clock (head_clock[part])
+      );
+
+      rrm_clock_gate u_next_gate (
+        .clock       (clock),
+        .enable      (next_enable),
+        .test_enable (test_enable),
+        .gated_clock (next_clock[part])
+      );
+
+      rrm_clock_gate u_third_gate (
+        .clock       (clock),
+        .enable      (third_enable),
+        .test_enable (test_enable),
+        .gated_clock (third_clock[part])
+      );
+    end
+
+    always_ff @(posedge head_clock[0])
+      head_q[ENTRY_W-1:ENTRY_SPLIT] <= head_d[ENTRY_W-1:ENTRY_SPLIT];
+
+    always_ff @(posedge next_clock[0])
+      next_q[ENTRY_W-1:ENTRY_SPLIT] <= next_d[ENTRY_W-1:ENTRY_SPLIT];
+
+    always_ff @(posedge next_clock[1])
+      next_q[ENTRY_SPLIT-1:0] <= next_d[ENTRY_SPLIT-1:0];
+
+    always_ff @(posedge third_clock[0])
+      third_q[ENTRY_W-1:ENTRY_SPLIT] <= third_d[ENTRY_W-1:ENTRY_SPLIT];
+
+    always_ff @(posedge third_clock[1])
+      third_q[ENTRY_SPLIT-1:0] <= third_d[ENTRY_SPLIT-1:0];
+
+    always_ff @(posedge head_clock[1]) begin
+      head_q[ENTRY_SPLIT-1:0] <= head_d[ENTRY_SPLIT-1:0];
 
       if (!keep_head) begin
         beat_q      <= 6'd0;
@@ -417,7 +522,17 @@ module rrm_order_queues
       end
     end
 
-    always_ff @(posedge clock) begin
+    // Clock the list registers for an allocation into the queue or a load from it
+    assign list_enable = (alloc_valid && alloc_queue == queue) || take;
+
+    rrm_clock_gate u_list_gate (
+      .clock       (clock),
+      .enable      (list_enable),
+      .test_enable (test_enable),
+      .gated_clock (list_clock)
+    );
+
+    always_ff @(posedge list_clock) begin
       if (append && (!list_valid_q || (take && list_head_q == list_tail_q)))
         list_head_q <= alloc_ctx;
       else if (take)

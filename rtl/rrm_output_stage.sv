@@ -8,6 +8,7 @@ module rrm_output_stage
 ) (
   input  logic                 clock,
   input  logic                 reset,
+  input  logic                 test_enable,
 
   input  logic                 land_bypass,
   input  logic [1:0]           land_slice,
@@ -36,6 +37,7 @@ module rrm_output_stage
 );
 
   localparam int SKID = 4;
+  localparam int ITEM_PARTS = 5;
 
   typedef struct packed {
     logic [255:0]     data;
@@ -73,9 +75,33 @@ module rrm_output_stage
   assign skid_empty = write_q == read_q;
   assign load       = !valid_q || axi_rready;
 
-  always_ff @(posedge clock)
-    if (landed)
-      skid_q[write_q[1:0]] <= landing;
+  // Clock a skid entry only when a landing beat is written into it
+  // Every landing beat is written, so at full rate each entry loads one cycle in four.
+  localparam int ITEM_W = $bits(item_t);
+  localparam int PART_W = (ITEM_W + ITEM_PARTS - 1) / ITEM_PARTS;
+
+  for (genvar entry = 0; entry < SKID; entry++) begin : g_skid
+    logic                  skid_enable;
+    logic [ITEM_PARTS-1:0] skid_clock;
+
+    assign skid_enable = landed && write_q[1:0] == 2'(entry);
+
+    for (genvar part = 0; part < ITEM_PARTS; part++) begin : g_part
+      localparam int LOW = part * PART_W;
+      localparam int HIGH = (LOW + PART_W < ITEM_W ? LOW + PART_W : ITEM_W) - 1;
+
+      rrm_clock_gate u_gate (
+        .clock       (clock),
+        .enable      (skid_enable),
+        .test_enable (test_enable),
+        .gated_clock (skid_clock[part])
+      );
+
+      always_ff @(posedge skid_clock[part])
+        if (landed && write_q[1:0] == 2'(entry))
+          skid_q[entry][HIGH:LOW] <= landing[HIGH:LOW];
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -114,12 +140,25 @@ module rrm_output_stage
   assign accepted   = valid_q && axi_rready;
 
   // Retire the accepted beat a cycle later
+  // axi_rready is a late input, so a full output register stands in for the acceptance at the
+  // gate of the retirement fields.
+  logic retire_clock;
+
+  rrm_clock_gate u_retire_gate (
+    .clock       (clock),
+    .enable      (valid_q),
+    .test_enable (test_enable),
+    .gated_clock (retire_clock)
+  );
+
   always_ff @(posedge clock) begin
     if (reset)
       retire_valid <= 1'b0;
     else
       retire_valid <= accepted;
+  end
 
+  always_ff @(posedge retire_clock) begin
     if (accepted) begin
       retire_ctx       <= ctx_q;
       retire_last      <= beat_q.last;

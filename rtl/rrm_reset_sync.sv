@@ -4,7 +4,8 @@ module rrm_reset_sync (
   input  logic clock,
   input  logic reset_n,
   input  logic test_mode,
-  output logic reset
+  output logic reset,
+  output logic synchronised_reset
 );
 
   logic stage1;
@@ -19,5 +20,8 @@ module rrm_reset_sync (
 
   // Bypass the stages in scan shift
   assign reset = test_mode ? !reset_n : !stage2;
+
+  // Give clock gate enables the stages alone, so that no input port reaches a gate in shift
+  assign synchronised_reset = !stage2;
 
 endmodule

@@ -4,6 +4,7 @@ module rrm_slice (
   input  logic         dfi_clk,
   input  logic         aclk,
   input  logic         aclk_reset,
+  input  logic         test_enable,
 
   input  logic         write_enable,
   input  logic [6:0]   write_address,
@@ -73,9 +74,21 @@ module rrm_slice (
   );
 
   // Error flags
-  always_ff @(posedge aclk) begin
-    if (error_write_enable)
-      error_flags[error_write_address] <= error_write_value;
+  // Each half of the flags is clocked only for a write into it.
+  for (genvar half = 0; half < 2; half++) begin : g_error
+    logic error_clock;
+
+    rrm_clock_gate u_gate (
+      .clock       (aclk),
+      .enable      (error_write_enable && error_write_address[6] == 1'(half)),
+      .test_enable (test_enable),
+      .gated_clock (error_clock)
+    );
+
+    always_ff @(posedge error_clock)
+      for (int index = 0; index < 64; index++)
+        if (error_write_enable && error_write_address == 7'(half * 64 + index))
+          error_flags[half * 64 + index] <= error_write_value;
   end
 
   // Follow the read into the banks
