@@ -16,41 +16,55 @@ module rrm_scan_tb;
 
   always #5 scan_clk = !scan_clk;
 
-  // Hold the functional clocks, resets and inputs
+  // Toggle every functional input at every shift edge
+  // The shift constraints remove the data checks of the flops that these inputs feed, because
+  // scan_en selects the scan input. Each input flips in the same time step as the rising edge of
+  // scan_clk, in either order with the flops, and the chains must still shift exactly.
+  logic          phase = 1'b0;
+  logic [255:0]  pattern;
+
+  always @(posedge scan_clk)
+    phase = !phase;
+
+  assign pattern = phase ? {128{2'b01}} : {128{2'b10}};
+
+  // Hold the functional clocks low, and the mode pins in shift
   rrm dut (
     .aclk        (1'b0),
     .dfi_clk0    (1'b0),
     .dfi_clk1    (1'b0),
     .reg_clk     (1'b0),
     .scan_clk,
-    .aresetn     (1'b1),
-    .dfi_rst0_n  (1'b1),
-    .dfi_rst1_n  (1'b1),
-    .reg_rst_n   (1'b1),
-    .desc_valid  (1'b0),
+    .aresetn     (phase),
+    .dfi_rst0_n  (!phase),
+    .dfi_rst1_n  (phase),
+    .reg_rst_n   (!phase),
+    .desc_valid  (phase),
     .desc_ready  (),
-    .desc_id     ('0),
-    .desc_beats  ('0),
-    .desc_map    ('0),
+    .desc_id     (pattern[7:0]),
+    .desc_beats  (pattern[13:8]),
+    .desc_map    (pattern[45:14]),
     .desc_alloc_valid (),
     .desc_ctx    (),
     .desc_slot0  (),
     .desc_slot1  (),
     .desc_epoch  (),
-    .ch0_valid   (1'b0), .ch0_data ('0), .ch0_ctx ('0), .ch0_chunk ('0), .ch0_slot ('0),
-    .ch0_beat    (1'b0), .ch0_error (1'b0), .ch0_epoch (1'b0), .ch0_drained (1'b1),
-    .ch1_valid   (1'b0), .ch1_data ('0), .ch1_ctx ('0), .ch1_chunk ('0), .ch1_slot ('0),
-    .ch1_beat    (1'b0), .ch1_error (1'b0), .ch1_epoch (1'b0), .ch1_drained (1'b1),
+    .ch0_valid   (phase), .ch0_data (pattern), .ch0_ctx (pattern[5:0]), .ch0_chunk (pattern[10:6]),
+    .ch0_slot    (pattern[16:11]), .ch0_beat (pattern[17]), .ch0_error (pattern[18]),
+    .ch0_epoch   (pattern[19]), .ch0_drained (pattern[20]),
+    .ch1_valid   (!phase), .ch1_data (~pattern), .ch1_ctx (~pattern[5:0]), .ch1_chunk (~pattern[10:6]),
+    .ch1_slot    (~pattern[16:11]), .ch1_beat (~pattern[17]), .ch1_error (~pattern[18]),
+    .ch1_epoch   (~pattern[19]), .ch1_drained (~pattern[20]),
     .axi_rvalid  (),
-    .axi_rready  (1'b0),
+    .axi_rready  (phase),
     .axi_rdata   (),
     .axi_rid     (),
     .axi_rresp   (),
     .axi_rlast   (),
-    .csr_req     (1'b0),
-    .csr_write   (1'b0),
-    .csr_addr    ('0),
-    .csr_wdata   ('0),
+    .csr_req     (phase),
+    .csr_write   (!phase),
+    .csr_addr    (pattern[5:0]),
+    .csr_wdata   (pattern[31:0]),
     .csr_ack     (),
     .csr_rdata   (),
     .test_mode   (1'b1),
