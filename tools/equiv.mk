@@ -116,7 +116,7 @@ endef
 # A leaf is named by the pin it is read at, so a register kept as DFFHQN shows its complement.
 define EQUIV_RTL_DIFFERENCES
 import json, sys
-for point in json.load(open(sys.argv[1]))["diagnosis"]["failing"][:16]:
+for point in json.load(open(sys.argv[1]))["diagnosis"]["failing"][:8]:
     leaves = " ".join(f"{name}={value}" for name, value in point["leaves"].items())
     print(f"equiv-rtl: {point['golden']} is {point['values'][0]} in release 1.1 and {point['values'][1]} in the candidate when {leaves}")
 endef
@@ -167,10 +167,10 @@ equiv-rtl:
 	$(call equiv_rtl_anchor,$(EQUIV_RTL_DIR)/candidate,the candidate)
 	@echo "equiv-rtl: passed, the RTL equals release 1.1 register by register"
 
-# The candidate with one register changed
-# The patch must break the proof of the registers, and at that register.
-EQUIV_RTL_BAD_PATCH ?= tests/cases/equiv_rtl_retire_error.patch
-EQUIV_RTL_BAD_REGISTER ?= u_output.retire_error
+# The candidate with one enable term left out of the free list gate
+# The patch must break the proof of the registers, and at the registers behind that gate.
+EQUIV_RTL_BAD_PATCH ?= tests/cases/equiv_rtl_free_gate.patch
+EQUIV_RTL_BAD_REGISTER ?= u_desc_ingest.free_q
 EQUIV_RTL_BAD := equiv_rtl_bad
 
 equiv-rtl-bad:
