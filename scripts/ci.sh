@@ -39,7 +39,7 @@ step "sign-off of lock, design, bench, coverage and mutants" signoff_step signof
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equiv
 step "equivalence of the RTL with release 1.1" make equiv-rtl
-step "the same on an RTL with one register changed" make equiv-rtl-bad
+step "the same on an RTL with a clock gate enable cut short" make equiv-rtl-bad
 step "early sign-off of the placed design" signoff_step signoff/rrm.toml build/signoff/early --early build/rrm/5_gpl.def
 step "threshold-voltage share" make check-vt
 
