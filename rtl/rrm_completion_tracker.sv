@@ -27,8 +27,8 @@ module rrm_completion_tracker #(
   output logic [1:0]            read_lost
 );
 
-  logic [31:0] arrival_q [OUTSTANDING];
-  logic [1:0]  lost_q [OUTSTANDING];
+  logic [OUTSTANDING-1:0][31:0] arrival_q;
+  logic [OUTSTANDING-1:0][1:0]  lost_q;
 
   // Register upper halves as chunk arrivals
   always_ff @(posedge clock) begin

@@ -75,7 +75,7 @@ module rrm_csr #(
   logic [31:0]  answer_data;
   logic [31:0]  selected;
   logic [COUNTERS-1:0] events;
-  logic [31:0]  counters [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counters;
 
   // Decode the port address
   assign remote = csr_addr == STATUS || (csr_addr >= BEATS && csr_addr <= BURSTS);

@@ -73,7 +73,7 @@ module rrm_desc_ingest
   logic [1:0][6:0]  used_q;
   logic [1:0][5:0]  tail_q;
   logic [1:0][5:0]  head_q;
-  logic [63:0]      freed_q [2];
+  logic [1:0][63:0] freed_q;
   logic [1:0]       advance;
   logic [1:0]       advanced_q;
   logic [1:0]       room_any;

@@ -120,7 +120,7 @@ module rrm_order_queues
   entry_t           empty_entry;
   logic             lost_any;
   entry_t           load_entry;
-  logic [CTX_W-1:0] link_q [OUTSTANDING];
+  logic [OUTSTANDING-1:0][CTX_W-1:0] link_q;
   logic [CTX_W-1:0] link_next;
   logic             link_write_q;
   logic [CTX_W-1:0] link_address_q;

@@ -47,7 +47,7 @@ module rrm_output_stage
 
   item_t      landing;
   logic       landed;
-  item_t      skid_q [SKID];
+  item_t [SKID-1:0] skid_q;
   logic [2:0] write_q;
   logic [2:0] read_q;
   logic       skid_empty;
