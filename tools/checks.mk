@@ -175,3 +175,77 @@ hold-analysis:
 	$(call run_check,HOLD_LAYOUT=$(CHECK_LAYOUT) HOLD_CHAINS=$(CHECK_CHAINS) HOLD_DIR=$(CHECKS)/hold \
 	    $(HOLD_TIMEOUT) laypnr -threads $(CHECK_THREADS) -no_init -exit scripts/hold_analysis.tcl,\
 	    $(CHECK_LOGS)/hold_analysis.log,hold_analysis)
+
+# Standard-cell power at idle
+# The final netlist of a layout folder runs with the kit's cell models: all four functional clocks
+# at their periods, every reset asserted and released, and no traffic. The activity of a window
+# after the resets gives the power of the standard cells, as sign-off takes it: at its power corner
+# (TT), on an extraction of the same layout made as sign-off makes its own, with the macros left
+# out. It runs on any layout folder, for example IDLE_DIR=/var/cache/rrm2/base-build/rrm_eco, with
+# its results in build/checks/idle/IDLE_NAME, and reports; it judges nothing.
+IDLE_DIR ?= $(BUILD)
+IDLE_LAYOUT ?= $(IDLE_DIR)/6_final.odb
+IDLE_DEF ?= $(IDLE_DIR)/6_final.def
+IDLE_NETLIST ?= $(IDLE_DIR)/6_final.v
+IDLE_NAME ?= $(notdir $(abspath $(IDLE_DIR)))
+IDLE := $(CHECKS)/idle/$(IDLE_NAME)
+IDLE_SPEF ?= $(IDLE)/rrm_TT.spef
+IDLE_CORNER := TT
+# The window starts 220 ns after the release of the resets (22 reg_clk cycles) and lasts 1,000 ns:
+# 1,067 aclk, 533 dfi_clk and 100 reg_clk cycles.
+IDLE_FROM_PS := 300000
+IDLE_PS := 1000000
+IDLE_SCOPE := rrm_idle_tb/dut
+IDLE_FIGURES := total clock sequential combinational leakage
+
+IDLE_SIM = $(SIMULATE) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(1) tests/idle/rrm_idle_tb.sv --top rrm_idle_tb \
+    +idle_from_ps=$(IDLE_FROM_PS) +idle_ps=$(IDLE_PS) \
+    --activity $(2) --activity-scope $(subst /,.,$(IDLE_SCOPE)) --activity-from $(IDLE_FROM_PS)
+IDLE_POWER = CHECK_LAYOUT=$(IDLE_LAYOUT) CHECK_CORNER=$(IDLE_CORNER) IDLE_SPEF=$(IDLE_SPEF) IDLE_SAIF=$(1) \
+    IDLE_SCOPE=$(2) IDLE_PS=$(IDLE_PS) IDLE_OUT=$(3) $(CHECK_RUN) scripts/idle_power.tcl
+
+# Read the figures of a report: each one once, and the verdict
+IDLE_READ = for figure in $(IDLE_FIGURES); do \
+	    test "$$(grep -cE "^idle_power: standard cells [0-9]+\.[0-9]{3} mW $$figure\b" $(1))" = 1 || \
+	        { echo "idle-power: FAIL, no single $$figure figure in $(1)"; exit 1; }; \
+	done; \
+	grep -q '^idle_power: PASS' $(1) || { echo "idle-power: FAIL, the power report in $(1) did not finish"; exit 1; }
+
+.PHONY: idle-power idle-power-bad
+
+# OpenROAD's extractor, which sign-off uses; about a minute
+$(IDLE)/rrm_TT.spef: $(IDLE_DEF) scripts/idle_extract.tcl
+	@mkdir -p $(IDLE)
+	@echo "idle-power: extracting $<"
+	@LIBERTY_CORNER=$(IDLE_CORNER) IDLE_DEF=$< IDLE_SPEF_OUT=$@.part $(CHECK_TIMEOUT) openroad -threads $(CHECK_THREADS) -no_init -exit \
+	    scripts/idle_extract.tcl > $(IDLE)/idle_extract.log 2>&1 && grep -q '^idle_extract: wrote' $(IDLE)/idle_extract.log || \
+	    { tail -5 $(IDLE)/idle_extract.log; echo "idle-power: FAIL, the extraction did not finish"; exit 1; }
+	@mv $@.part $@
+
+idle-power: $(CELL_MODELS)/models.f $(IDLE_SPEF)
+	@mkdir -p $(IDLE) $(CHECK_LOGS)
+	@echo "idle-power: $(IDLE_NETLIST), $(IDLE_LAYOUT), $(IDLE_SPEF)"
+	@rm -f $(IDLE)/idle.saif
+	$(call run_check,$(call IDLE_SIM,$(IDLE_NETLIST),$(IDLE)/idle.saif),$(IDLE)/idle_sim.log,idle)
+	@grep -q '^idle: PASS' $(IDLE)/idle_sim.log || { echo "idle-power: FAIL, the idle run did not finish"; exit 1; }
+	$(call run_check,$(call IDLE_POWER,$(IDLE)/idle.saif,$(IDLE_SCOPE),$(IDLE)/instances.tsv),$(IDLE)/idle_power.log,idle_power)
+	@$(call IDLE_READ,$(IDLE)/idle_power.log)
+
+# The activity must be refused when it is missing, empty or under another scope, and a report
+# that lacks a figure must not be read.
+idle-power-bad:
+	@mkdir -p $(IDLE)/bad
+	@echo "idle-power-bad: a missing, an empty and a misplaced activity file, and a cut report, must be refused"
+	@test -s $(IDLE)/idle_power.log || { echo "idle-power-bad: run idle-power first, for $(IDLE)/idle_power.log"; exit 1; }
+	@sed -f tests/cases/idle_report_cut.sed $(IDLE)/idle_power.log > $(IDLE)/bad/report_cut.log
+	$(call refuse,idle-power-bad (report),$(call IDLE_READ,$(IDLE)/bad/report_cut.log),\
+	    $(IDLE)/bad/report_cut.log.check,idle-power: FAIL. no single clock figure)
+	$(call refuse,idle-power-bad (missing),$(call IDLE_POWER,$(IDLE)/bad/missing.saif,$(IDLE_SCOPE),),\
+	    $(IDLE)/bad/missing.log,idle_power: FAIL. no file .*missing.saif)
+	@: > $(IDLE)/bad/empty.saif
+	$(call refuse,idle-power-bad (empty),$(call IDLE_POWER,$(IDLE)/bad/empty.saif,$(IDLE_SCOPE),),\
+	    $(IDLE)/bad/empty.log,idle_power: FAIL. .*empty.saif is empty)
+	@sed -f tests/cases/idle_wrong_scope.sed $(IDLE)/idle.saif > $(IDLE)/bad/wrong_scope.saif
+	@cmp -s $(IDLE)/idle.saif $(IDLE)/bad/wrong_scope.saif && { echo "idle-power-bad: FAILED, the edit found no scope"; exit 1; } || true
+	$(call refuse,idle-power-bad (scope),$(call IDLE_POWER,$(IDLE)/bad/wrong_scope.saif,$(IDLE_SCOPE),),\
+	    $(IDLE)/bad/wrong_scope.log,idle_power: FAIL. no pin took an activity .* the scope $(IDLE_SCOPE) matches nothing)
