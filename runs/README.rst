@@ -231,6 +231,15 @@ has its own page.
      -
      - 0
      - 9,448
+   * - `25 <25_power_baseline.rst>`_
+     - Power of release 1.1: the layout of run 24 rebuilt, sign-off's
+       power and the idle check
+     -
+     -
+     -
+     -
+     -
+     -
 
 Sign-off
 --------
