@@ -95,12 +95,14 @@ cells at idle; ``idle-power-bad`` shows it refusing bad inputs. Both are in
   at their periods, the four resets are held for 8 ``reg_clk`` cycles and
   released at 80 ns, and every functional input stays at 0 but the two
   ``chN_drained``, which are 1: with no read outstanding a channel is
-  drained. With both at 0 the figures below came out the same to the
-  last digit. ``scan_en``, ``test_mode`` and ``scan_clk`` are 0. poppy
+  drained. ``scan_en``, ``test_mode`` and ``scan_clk`` are 0. poppy
   writes the activity of the window from 300 ns to 1,300 ns as SAIF:
   1,067 ``aclk``, 533 DFI and 100 ``reg_clk`` cycles, starting 22
   ``reg_clk`` cycles after the release. The bench checks that the control
-  outputs are known and idle then and do not move in the window.
+  outputs are known and idle then and do not move in the window. The
+  block starts from random values in two states (poppy's
+  ``--two-state=random:1`` on ``rrm``), as sign-off's Verilator runs do,
+  so that no flop that the resets miss stays unknown (see below).
 - ``scripts/idle_extract.tcl`` extracts ``6_final.def`` in OpenROAD as
   sign-off does. For release 1.1 its SPEF equals sign-off's ``TT.spef``
   line for line beyond the header. The flow's own ``6_final.spef`` comes
@@ -126,7 +128,8 @@ Idle power of release 1.1
 -------------------------
 
 ``make idle-power IDLE_DIR=/var/cache/rrm2/base-build/rrm_eco`` on branch
-``power`` at ``6793ecc`` took 90 seconds, 64 of them for the extraction:
+``power`` took about 2 minutes: 64 seconds for the extraction, 55 for the
+simulation and 13 for the power:
 
 .. code-block:: text
 
@@ -134,11 +137,11 @@ Idle power of release 1.1
    idle: PASS, 1000000 ps of idle activity written
    idle_power: 61802 nets under rrm_idle_tb/dut in build/checks/idle/rrm_eco/idle.saif, 61802 of them in the layout
    idle_power: 270915 of 270915 standard-cell pins (100.00%) took their activity from build/checks/idle/rrm_eco/idle.saif under rrm_idle_tb/dut
-   idle_power: standard cells 21.003 mW total, internal 16.169, switching 4.808, leakage 0.027 (corner TT, window 1000.0 ns, 9 macros left out)
+   idle_power: standard cells 22.989 mW total, internal 18.152, switching 4.808, leakage 0.029 (corner TT, window 1000.0 ns, 9 macros left out)
    idle_power: standard cells 6.765 mW clock (372 cells)
-   idle_power: standard cells 14.205 mW sequential (12911 cells)
-   idle_power: standard cells 0.034 mW combinational (47148 cells)
-   idle_power: standard cells 0.027 mW leakage
+   idle_power: standard cells 16.188 mW sequential (12911 cells)
+   idle_power: standard cells 0.036 mW combinational (47148 cells)
+   idle_power: standard cells 0.029 mW leakage
    idle_power: PASS
 
 .. list-table::
@@ -150,39 +153,43 @@ Idle power of release 1.1
      - Release 2.0 target
    * - Total
      - 27.612
-     - 21.003
-     - 22.089 workload, 10.502 idle
+     - 22.989
+     - 22.089 workload, 11.495 idle
    * - Clock
      - 6.766
      - 6.765
      -
    * - Sequential
      - 17.071
-     - 14.205
+     - 16.188
      -
    * - Combinational
      - 3.775
-     - 0.034
+     - 0.036
      -
    * - Leakage
      - 0.025
-     - 0.027
+     - 0.029
      -
 
-At idle the clocks still run into every flop, so 76% of the workload's
+At idle the clocks still run into every flop, so 83% of the workload's
 standard-cell power remains. The clock trees draw the same in both runs,
-and the flops 83% of their workload power. By block, the idle power of the
-flops is ``u_queues`` 6.73 mW (5,733 flops), ``u_tracker`` 2.34 (2,200),
-``u_output`` 1.57 (1,430), ``u_selector`` 0.96 (891), both ingresses
-0.49 each (562 each), ``u_desc_ingest`` 0.47 (377), both slices 0.41 each
-(393 each) and ``u_csr`` 0.33 (358), about 1.1 uW a flop. The 50% target
-therefore asks for about 10.5 mW less from flops and their clock leaves.
+and the flops 95% of their workload power. By block, the idle power of the
+flops is ``u_queues`` 7.40 mW (5,733 flops), ``u_tracker`` 2.84 (2,200),
+``u_output`` 1.85 (1,430), ``u_selector`` 1.15 (891), both ingresses
+0.55 each (562 each), both slices 0.51 each (393 each), ``u_desc_ingest``
+0.49 (377) and ``u_csr`` 0.34 (358): 1.29 uW an ``aclk`` flop, about 1.0
+uW one on a DFI clock or ``reg_clk``. The 50% target therefore asks for
+11.5 mW less, from flops and their clock leaves.
 
-The netlist starts at X, and the flops that no reset reaches keep X
-through the window, as 30,191 of the 61,802 nets do. They would not
-switch at idle either way. Time at X counts as neither high nor a
-transition, which only moves the leakage (0.027 mW against 0.025 mW in
-the workload).
+From X, as ``tests/xcheck`` starts, the flops that no reset reaches keep X
+through the window, on 30,191 of the 61,802 nets. They switch no more
+than from known values, but the timer then reads each of them as a flop
+whose data differs from its output (duty 0 on both ``D`` and ``QN``) and
+takes lower internal power for its clock. From X the same check gave
+21.003 mW, sequential 14.205; from random values it gives 22.989 with
+seeds 1, 2 and 3 alike, with no net at X. The two ``chN_drained`` at 0
+gave the same figures, from either start.
 
 The bad inputs, each refused for its own reason:
 
@@ -204,3 +211,121 @@ clock line (``tests/cases/idle_report_cut.sed``).
 poppy left a continuous assignment of the concatenation of all eight
 control outputs in the bench at 0 while ``desc_ready`` was 1 (shorter
 concatenations were right), so the bench reads the outputs one by one.
+
+Enable duty of the gated RTL
+----------------------------
+
+Once the gated RTL of release 2.0 (``4508b9f``) was merged,
+``make gate-duty`` ran the locked bench's workload run and the idle bench
+on the RTL, with a counter bound into each of the 243 instances of
+``rrm_clock_gate`` (``tests/duty/rrm_gate_duty.sv``) and the bench itself
+untouched. Each counter counts the rising edges of its gate's clock in the
+window, and those with the enable high. The workload window is the
+bench's throughput window, 6,000 ``aclk`` cycles from 1,780 ns; the idle
+window is that of ``idle-power``, 1,067 cycles from the same random
+start: from X the 96 order-queue entry gates hold an unknown enable all
+through it. The flops behind each gate come from the synthesised netlist,
+where 10,861 of the 12,911 flops sit behind a gate. Every gate is on
+``aclk``. ``scripts/gate_duty.py`` writes a row a gate to
+``build/checks/duty/gate_duty.tsv`` and a row a bank (the gates whose
+paths differ in their indices alone), with the duty weighted by flops, to
+``gate_duty.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Flops a gate
+     - Workload (range)
+     - Idle
+   * - ``u_tracker.g_row[*].u_gate``
+     - 64
+     - 34
+     - 1.0% (0.0-3.8)
+     - 0
+   * - ``u_queues.g_queue[*].g_part[*].u_head_gate``
+     - 32
+     - 49-62
+     - 40.1% (27.9-80.1)
+     - 0
+   * - ``u_queues.g_queue[*].g_part[*].u_next_gate``
+     - 32
+     - 49
+     - 40.2% (27.9-80.0)
+     - 0
+   * - ``u_queues.g_queue[*].g_part[*].u_third_gate``
+     - 32
+     - 49
+     - 40.7% (27.9-82.0)
+     - 0
+   * - ``u_output.g_skid[*].g_part[*].u_gate``
+     - 20
+     - 53-57
+     - 25.0% (0.0-100.0)
+     - 0
+   * - ``u_selector.g_data_stage[*].g_part[*].u_gate``
+     - 12
+     - 64
+     - 3.4% (2.1-5.8)
+     - 0
+   * - ``u_queues.g_link[*].u_gate``
+     - 8
+     - 48
+     - 0.9% (0.0-3.3)
+     - 0
+   * - ``u_ingress0.handoff_gate[*].u_gate``, ``u_ingress1``
+     - 5, 5
+     - 19-64
+     - 49.3%, 49.2%
+     - 0
+   * - ``u_csr.g_counter[*].u_gate``
+     - 6
+     - 32
+     - 19.3% (0.0-100.0)
+     - 0
+   * - ``u_queues.g_queue[*].u_list_gate``
+     - 16
+     - 12
+     - 1.5% (0.0-6.3)
+     - 0
+   * - ``u_desc_ingest.g_ring[*].u_freed_gate``
+     - 2
+     - 64
+     - 100%
+     - 0
+   * - ``u_slice0.g_error[*].u_gate``, ``u_slice1``
+     - 2, 2
+     - 64
+     - 24.6%, 24.6%
+     - 0
+   * - ``u_desc_ingest.g_input_gate[*].u_gate``
+     - 2
+     - 32-46
+     - 75.2%
+     - 100%
+   * - ``u_desc_ingest.u_free_gate``
+     - 1
+     - 64
+     - 100%
+     - 0
+   * - ``u_desc_ingest.u_allocation_gate``
+     - 1
+     - 20
+     - 24.8%
+     - 0
+   * - ``u_output.u_retire_gate``
+     - 1
+     - 17
+     - 100%
+     - 0
+   * - All gates
+     - 243
+     - 10,861 flops
+     - 27.2%
+     - 0.7%
+
+At idle only the two descriptor input gates open, on every cycle: their
+enable is ``desc_ready``, which is high while the block waits. The free
+list, the freed slots and the retirement fields are open on every
+workload cycle.

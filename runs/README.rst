@@ -233,7 +233,7 @@ has its own page.
      - 9,448
    * - `25 <25_power_baseline.rst>`_
      - Power of release 1.1: the layout of run 24 rebuilt, sign-off's
-       power and the idle check
+       power and the idle check; enable duty of the gated RTL
      -
      -
      -

@@ -197,8 +197,14 @@ IDLE_FROM_PS := 300000
 IDLE_PS := 1000000
 IDLE_SCOPE := rrm_idle_tb/dut
 IDLE_FIGURES := total clock sequential combinational leakage
+# The block starts from random values in two states, as in sign-off's simulations, so that no
+# register that the resets miss stays unknown; from X, the timer would take each such flop for one
+# whose data differs from its output, and the release 1.1 figure comes out 2 mW lower (run 25).
+# Seeds 1 to 3 gave the same figures.
+IDLE_SEED := 1
+IDLE_START = --two-state=random:$(IDLE_SEED) --two-state-module rrm
 
-IDLE_SIM = $(SIMULATE) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(1) tests/idle/rrm_idle_tb.sv --top rrm_idle_tb \
+IDLE_SIM = $(SIMULATE) $(IDLE_START) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(1) tests/idle/rrm_idle_tb.sv --top rrm_idle_tb \
     +idle_from_ps=$(IDLE_FROM_PS) +idle_ps=$(IDLE_PS) \
     --activity $(2) --activity-scope $(subst /,.,$(IDLE_SCOPE)) --activity-from $(IDLE_FROM_PS)
 IDLE_POWER = CHECK_LAYOUT=$(IDLE_LAYOUT) CHECK_CORNER=$(IDLE_CORNER) IDLE_SPEF=$(IDLE_SPEF) IDLE_SAIF=$(1) \
@@ -249,3 +255,25 @@ idle-power-bad:
 	@cmp -s $(IDLE)/idle.saif $(IDLE)/bad/wrong_scope.saif && { echo "idle-power-bad: FAILED, the edit found no scope"; exit 1; } || true
 	$(call refuse,idle-power-bad (scope),$(call IDLE_POWER,$(IDLE)/bad/wrong_scope.saif,$(IDLE_SCOPE),),\
 	    $(IDLE)/bad/wrong_scope.log,idle_power: FAIL. no pin took an activity .* the scope $(IDLE_SCOPE) matches nothing)
+
+# Enable duty of the clock gates
+# The locked bench's workload run and the idle bench run on the RTL, each with a counter bound into
+# every rrm_clock_gate (tests/duty/rrm_gate_duty.sv); the bench itself is not touched. The workload
+# counts in the bench's throughput window, the idle run in the window of idle-power and from its
+# random start: from X, the enables of the order queue entries stay unknown at idle. The flops
+# behind each gate come from the synthesised netlist. It reports, and judges nothing.
+DUTY := $(CHECKS)/duty
+BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["bench"]["files"] if not f.startswith("views/")))' 2>/dev/null)
+DUTY_SIM = $(SIMULATE) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(SOURCES) tests/duty/rrm_gate_duty.sv
+
+.PHONY: gate-duty
+gate-duty: $(CELL_MODELS)/models.f synth
+	@mkdir -p $(DUTY)
+	@echo "gate-duty: workload run of the locked bench and idle run, on the RTL"
+	@$(DUTY_SIM) $(BENCH_SOURCES) tests/duty/rrm_duty_workload.sv --top rrm_tb --top rrm_duty_window \
+	    +test=workload +period_ns=0.937 > $(DUTY)/workload.log 2>&1; \
+	    grep -q '^BENCH PASS' $(DUTY)/workload.log || { tail -5 $(DUTY)/workload.log; echo "gate-duty: FAIL, the workload run did not pass"; exit 1; }
+	@$(DUTY_SIM) $(IDLE_START) tests/idle/rrm_idle_tb.sv tests/duty/rrm_duty_idle.sv --top rrm_idle_tb --top rrm_duty_window \
+	    +idle_from_ps=$(IDLE_FROM_PS) +idle_ps=$(IDLE_PS) > $(DUTY)/idle.log 2>&1; \
+	    grep -q '^idle: PASS' $(DUTY)/idle.log || { tail -5 $(DUTY)/idle.log; echo "gate-duty: FAIL, the idle run did not pass"; exit 1; }
+	@python3 scripts/gate_duty.py --synth $(BUILD)/1_synth.v --workload $(DUTY)/workload.log --idle $(DUTY)/idle.log --out $(DUTY)
