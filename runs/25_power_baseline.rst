@@ -127,9 +127,9 @@ their activity alone.
 Idle power of release 1.1
 -------------------------
 
-``make idle-power IDLE_DIR=/var/cache/rrm2/base-build/rrm_eco`` on branch
-``power`` took about 2 minutes: 64 seconds for the extraction, 55 for the
-simulation and 13 for the power:
+``make idle-power IDLE_DIR=/var/cache/rrm2/base-build/rrm_eco`` with the
+check of commit ``de37d21`` on branch ``power`` took 3 minutes from an
+empty result folder, about one for the extraction, and gave:
 
 .. code-block:: text
 
