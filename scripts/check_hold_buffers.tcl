@@ -4,7 +4,8 @@ source scripts/read_layout.tcl
 source scripts/clock_trees.tcl
 
 # Limit in percent of the standard-cell area
-set limit [expr {[info exists ::env(HOLD_BUFFER_LIMIT)] ? $::env(HOLD_BUFFER_LIMIT) : 8.0}]
+# Release 2.0 holds hold buffers to 1%, inside the 8% that the requirements allow.
+set limit [expr {[info exists ::env(HOLD_BUFFER_LIMIT)] ? $::env(HOLD_BUFFER_LIMIT) : 1.0}]
 
 # Hold repair names every buffer it adds holdN
 set hold_name {^hold[0-9]+$}
@@ -170,7 +171,7 @@ if {[dict get $count unknown]} {
     incr missed
     puts "check_hold_buffers: MISS [dict get $count unknown] hold buffers lie on no path that could be classified"
 }
-if {$total >= $limit} {
+if {$total > $limit} {
     incr missed
     puts [format "check_hold_buffers: MISS hold buffers take %.2f%% of the standard-cell area, limit %.2f%%" $total $limit]
 }
