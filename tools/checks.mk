@@ -61,8 +61,8 @@ endef
 .PHONY: checks checks-bad check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
         check-vt check-vt-bad check-xprop check-xprop-bad check-scan check-scan-bad
 
-checks: check-clocks check-hold-buffers check-vt check-xprop check-scan
-checks-bad: check-clocks-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad
+checks: check-clocks check-hold-buffers check-vt check-xprop check-scan check-idle-power
+checks-bad: check-clocks-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad check-idle-power-bad
 
 # Clock trees
 # Each mode and corner is timed in a session of its own.
@@ -93,11 +93,11 @@ check-hold-buffers:
 	$(call run_check,CHECK_LAYOUT=$(CHECK_LAYOUT) $(CHECK_RUN) scripts/check_hold_buffers.tcl,\
 	    $(CHECK_LOGS)/check_hold_buffers.log,check_hold_buffers)
 
-# The same layout against a limit of 0.1% of the standard-cell area
+# The same layout against a limit of 0.01% of the standard-cell area
 check-hold-buffers-bad:
-	@echo "check-hold-buffers-bad: $(CHECK_LAYOUT) must be refused under a limit of 0.1%"
+	@echo "check-hold-buffers-bad: $(CHECK_LAYOUT) must be refused under a limit of 0.01%"
 	$(call refuse,check-hold-buffers-bad,\
-	    CHECK_LAYOUT=$(CHECK_LAYOUT) HOLD_BUFFER_LIMIT=0.1 $(CHECK_RUN) scripts/check_hold_buffers.tcl,\
+	    CHECK_LAYOUT=$(CHECK_LAYOUT) HOLD_BUFFER_LIMIT=0.01 $(CHECK_RUN) scripts/check_hold_buffers.tcl,\
 	    $(CHECK_LOGS)/check_hold_buffers_bad.log,MISS hold buffers take)
 
 # Threshold flavours
@@ -236,6 +236,23 @@ idle-power: $(CELL_MODELS)/models.f $(IDLE_SPEF)
 	@grep -q '^idle: PASS' $(IDLE)/idle_sim.log || { echo "idle-power: FAIL, the idle run did not finish"; exit 1; }
 	$(call run_check,$(call IDLE_POWER,$(IDLE)/idle.saif,$(IDLE_SCOPE),$(IDLE)/instances.tsv),$(IDLE)/idle_power.log,idle_power)
 	@$(call IDLE_READ,$(IDLE)/idle_power.log)
+
+# Idle power against the target of release 2.0
+# The limit is half of release 1.1's 22.989 mW, measured by the same check on its layout (run 25).
+IDLE_LIMIT_MW ?= 11.494
+IDLE_JUDGE = awk -v limit=$(1) '/^idle_power: standard cells [0-9.]+ mW total/ { total = $$4; found = 1 } \
+	END { if (!found) { print "check-idle-power: FAIL, no total in the report"; exit 1 } \
+	      if (total > limit) { printf "check-idle-power: MISS standard cells draw %.3f mW at idle, limit %.3f mW\n", total, limit; exit 1 } \
+	      printf "check-idle-power: PASS, standard cells draw %.3f mW at idle, limit %.3f mW\n", total, limit }' $(2)
+
+.PHONY: check-idle-power check-idle-power-bad
+check-idle-power: idle-power
+	@$(call IDLE_JUDGE,$(IDLE_LIMIT_MW),$(IDLE)/idle_power.log)
+
+# The same report against a limit of 1 mW
+check-idle-power-bad: check-idle-power idle-power-bad
+	$(call refuse,check-idle-power-bad,$(call IDLE_JUDGE,1,$(IDLE)/idle_power.log),\
+	    $(CHECK_LOGS)/check_idle_power_bad.log,check-idle-power: MISS standard cells draw)
 
 # The activity must be refused when it is missing, empty or under another scope, and a report
 # that lacks a figure must not be read.
