@@ -101,3 +101,8 @@ reason = "the raw reset reaches the ingress flops only through the test-mode byp
 scheme = "synchroniser"
 from = ["u_csr.request", "u_csr.request_address", "u_csr.control", "u_csr.answer", "u_csr.answer_data"]
 reason = "register-port handshake between reg_clk and aclk; the address and read word are held a cycle before their request or answer and pass two-flop synchronisers"
+
+# Standard-cell power on the workload, at least 20% below release 1.1's 27.612 mW (run 25)
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 22.089
