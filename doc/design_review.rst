@@ -377,3 +377,217 @@ These cases were worked through and hold.
      - About 40 nets plus two a hold buffer, against some 1,200, and one
        gate on an enable path with hundreds of picoseconds to spare.
      - Sign-off ``frozen``, ``goals`` and ``slack`` of ``rrm_eco``.
+
+Release 2.0: clock gating and shift-mode data checks
+----------------------------------------------------
+
+The plan's sections Clock gating and Shift-mode data checks were reviewed
+before the gated RTL was written, by a reviewer who was given only the
+requirements, those sections and the figures of release 1.1. These faults
+were found and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Burst 3 holds context 5, chunk 0 arrived and chunk 1 awaited on
+       channel 1. ``dfi_rst1_n`` alone marks chunk 1 arrived with its
+       error flag, but a tracker row clocked only on its own allocation or
+       arrival never takes the mark, so queue 3, the slice 1 ring and then
+       acceptance stop. An ``aresetn`` alone and a ``reg_rst_n`` alone
+       act across domains in the same way.
+     - serious
+     - Every enable is a superset of every condition under which the
+       release 1.1 RTL changes its bank, the resets of other domains
+       included, and ``make equiv-rtl`` proves the two RTLs equal register
+       by register with the gates taken as enables.
+     - ``make equiv-rtl`` and ``equiv-rtl-bad``; bench runs ``reset_dfi``,
+       ``reset_aclk`` and ``registers`` on the RTL and the netlist.
+   * - G2
+     - Queue 3's head waits for chunk 1 of context 5. The chunk arrives and
+       the tracker row takes it, but the selector grants queue 7 and the
+       bypass beat is dropped. Queue 3 did not move, so a gate opened only
+       by a grant or a pop leaves the head's arrival bit clear and the
+       queue stalls.
+     - serious
+     - The entry enables include an arrival for the entry's context, and a
+       channel reset.
+     - ``make equiv-rtl``; bench runs ``workload``, ``sixteen_ids`` and
+       ``random``.
+   * - G3
+     - A 268-flop skid entry or a 250-flop queue bank puts 115 to 128 fF on
+       one gate, over the kit's 46 to 92 fF, and a buffer stage beneath the
+       gate costs 32 to 46 ps at SS, which takes the shift-mode insertion
+       from 331.3 ps past 350 ps.
+     - serious
+     - No gate drives more than 64 flip-flops, a wider bank is split
+       between gates with one enable, and each gate takes the place of a
+       leaf buffer at the centroid of its flip-flops.
+     - The clock check in both modes at SS, TT and FF after the tree and
+       on the routed layout; sign-off ``electrical`` and ``clocks``.
+   * - G4
+     - ``axi_rready`` is low in cycle u alone at full rate. Beat B enters a
+       skid entry at the end of u, and beats C and D at the ends of u+1 and
+       u+2 with ``axi_rready`` high. A skid gate built from the previous
+       cycle's ``axi_rready`` is closed in u+2 and loses D.
+     - minor
+     - The skid entries take the exact load condition of release 1.1,
+       which writes every landing beat into the entry at the write pointer,
+       from registers alone.
+     - Bench runs ``backpressure`` and ``workload``; ``make equiv-rtl``.
+   * - G5
+     - An enable taken from ``chN_valid`` or ``desc_valid`` keeps the kit
+       gate's unconditional hold check on its enable pin in shift mode, and
+       the hold buffers that the plan removes from the data pins return on
+       the enable pins.
+     - minor
+     - Every enable is taken from registers, and the reset terms from the
+       synchroniser stages without the test bypass.
+     - Sign-off hold in shift mode at FF; the hold analysis by class, with
+       no buffer between a port and an enable pin.
+   * - G6
+     - Release 1.1 uses 49.27 mW on the workload, of which 21.66 mW are the
+       fixed macro estimates. A 50% cut of a total idle figure that counts
+       them is out of reach whenever release 1.1 idles below twice that sum.
+     - minor
+     - The idle target is on standard-cell power, with the macro estimates
+       left out, as the workload target is.
+     - ``make idle-power`` on both releases' layouts.
+
+The sections as written from these fixes were then read by a second
+reviewer, who was given only the requirements and the two sections. These
+faults were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G7
+     - The timing of the reset terms at the enables was not stated. A
+       reset term that asserts between clock edges could open a gate
+       inside the latch's window and send a runt pulse to flip-flops that
+       must keep their state.
+     - serious
+     - The plan states that every reset term comes from the second stage
+       of a reset synchroniser, which samples assertion and release on
+       ``aclk`` edges, and never from the test bypass.
+     - Sign-off ``crossings`` and gating checks in both modes at SS, TT
+       and FF; ``make equiv-rtl``.
+   * - G8
+     - An empty entry whose compared fields equal the new word but whose
+       arrival bits are not all 0 would keep them, where release 1.1 clears
+       them.
+     - minor
+     - All 98 bits of an entry are compared, the arrival bits against 0,
+       and the head's beat index and last flag too. The cost is restated.
+     - ``make equiv-rtl``.
+   * - G9
+     - The comparison cone runs from the descriptor and allocation
+       registers through a wide fan-out, an XOR and a 98-input OR tree, and
+       no slack was given for it.
+     - minor
+     - The gating checks of the entry gates are timed at SS and their
+       slack is recorded (section Clock trees with gates).
+     - Sign-off ``slack`` (gating) in both modes at SS, TT and FF.
+   * - G10
+     - A skid gate that follows the exact write of a usual skid would depend
+       on ``axi_rready``.
+     - minor
+     - The skid enable is the registered landing valid and write pointer,
+       because release 1.1 writes every landing beat into the skid.
+     - Bench runs ``backpressure`` and ``workload``; ``make equiv-rtl``.
+   * - G11
+     - The shift exception leaves the data inputs of the capture registers
+       with no timed path, which the flow's constraint check would take for
+       unconstrained endpoints.
+     - minor
+     - The constraint check of shift mode accepts exactly the cut
+       endpoints, found from the same port list, and fails on any other.
+     - ``make ci-flow``.
+   * - G12
+     - The channel inputs' functional hold at SS and TT had been measured
+       with the shift-mode buffers in place.
+     - minor
+     - Functional hold is repaired and signed off at SS, TT and FF on the
+       release 2.0 layout, which has no shift-mode buffers on those paths.
+     - Sign-off ``slack`` (hold, functional mode, every corner).
+   * - G13
+     - ``scan_en`` falling while ``aclk`` runs reaches 243 gate test
+       enables, and no constraint times that edge.
+     - minor
+     - The integration notes ask you to change ``test_mode`` and
+       ``scan_en`` only while the functional clocks are stopped, and to
+       start functional operation with all four resets asserted.
+     - Not tested: no run changes mode with clocks running.
+   * - G14
+     - Gate load, the gate stage's share of the insertion delay and the
+       skew between gated and ungated leaves were not derived.
+     - minor
+     - The plan gives each gate's load against its limit, and the
+       insertion and skew of every tree in both modes at every corner
+       (section Clock trees with gates).
+     - The clock check after the tree and on the routed layout; sign-off
+       ``electrical`` and ``clocks``.
+
+The second reviewer also worked these cases through the sections and found
+that they hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - Case
+     - Covered by
+   * - The gate and flip-flop counts add up: 243 gates, 10,861 gated and
+       2,050 ungated flip-flops, none above 64 behind one gate, and the
+       banks fit 64 contexts.
+     - Synthesis report; ``make gate-duty``.
+   * - Ordinary traffic: each enable is a superset and the data enables
+       stay, so behaviour, both latencies and the rate are unchanged and no
+       stage is added.
+     - ``make equiv-rtl``; bench runs ``workload``, ``latency``.
+   * - Backpressure: a full output register keeps the retirement gate open,
+       and the queue request opens the heads while the grant stays on the
+       data side.
+     - Bench run ``backpressure``.
+   * - ``axi_rready`` at 515 ps reaches only ungated registers and data
+       enables, never an enable pin.
+     - Sign-off ``slack`` and the hold analysis by class.
+   * - ``desc_valid`` and ``desc_map`` at 470 ps reach only the data inputs
+       of the descriptor register, whose gates open on ``desc_ready``.
+     - Bench run ``alloc_wait``; sign-off ``slack``.
+   * - ``aresetn`` alone in mid-traffic: the gates of the allocation fields,
+       free list, freed slots and counters open on the reset term.
+     - Bench run ``reset_aclk``; ``make equiv-rtl``.
+   * - A DFI reset alone and a return in the first cycle after it: the
+       capture registers are ungated, and the tracker and entry gates take
+       the channel reset.
+     - Bench run ``reset_dfi``.
+   * - ``reg_rst_n`` alone and an access in the first cycle after it: the
+       register port and its handshake are ungated, and no enable has a
+       ``reg_clk`` term.
+     - Bench run ``registers``.
+   * - Shift mode: ``scan_en`` opens all 243 gates, and ``SE`` makes the
+       data inputs irrelevant.
+     - ``make check-scan``, which flips every functional input at every
+       edge.
+   * - In shift mode no port reaches an enable pin, because the reset terms
+       come from the synchroniser stages.
+     - The hold analysis by class.
+   * - Hold at an enable pin gains the gate stage, because the launching
+       flip-flops are clocked one stage after the gate.
+     - Sign-off ``slack`` (gating hold) at FF.
+   * - The hand-off enable is launched at a DFI edge and used at the next
+       (mid) ``aclk`` edge, one ``aclk`` period later.
+     - Bench assertion ``a_handoff_phase``; sign-off ``slack``.

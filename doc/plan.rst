@@ -66,9 +66,11 @@ Units
      - ``reg_clk``, ``aclk``
      - ``CONTROL``, counters, synchronised handshake
    * - Wrappers
-     - ``rrm_clock_mux``, ``rrm_sync``, ``rrm_reset_sync``
+     - ``rrm_clock_mux``, ``rrm_clock_gate``, ``rrm_sync``,
+       ``rrm_reset_sync``
      -
-     - Clock muxes at the tree roots, synchronisers
+     - Clock muxes at the tree roots, the kit's integrated clock gate,
+       synchronisers
 
 Clocks and crossings
 --------------------
@@ -143,8 +145,8 @@ Modes and test
 --------------
 
 In ``func`` mode ``test_mode`` and ``scan_en`` are low. In ``shift`` mode
-both are high, every tree runs on ``scan_clk``, and sixteen chains shift at
-100 MHz. No chain crosses from one clock tree to another: thirteen chains
+both are high, every tree runs on ``scan_clk``, every clock gate is open,
+and sixteen chains shift at 100 MHz. No chain crosses from one clock tree to another: thirteen chains
 are on ``aclk`` and one each on ``dfi_clk0``, ``dfi_clk1`` and ``reg_clk``.
 Flip-flops are swapped to scan flip-flops after the floorplan and stitched
 by location after global placement.
@@ -558,6 +560,175 @@ straps. The rails reach the mesh through M5 straps, a pair every 5.4 um,
 and via stacks with wide cut pitches, which keep the stacked arrays within
 the V6 and V8 spacing rules. The SRAM supplies are M4 stripes, joined by
 stacks to every M9 strap that crosses the macro.
+
+Clock gating
+------------
+
+Release 2.0 has the function of release 1.1 and stops the clock of each
+register bank in the cycles in which the bank cannot change. About 84% of
+the flip-flops sit behind 243 gates. Each gate is an ``rrm_clock_gate``,
+which instantiates the kit's integrated clock gate (``ICGx4``, a latch that
+is open while the clock is low, then an AND). Its test enable is
+``scan_en``, so every gate is open in shift mode and the chains shift as in
+release 1.1. Functional mode holds ``scan_en`` low.
+
+Enables
+~~~~~~~
+
+Every enable follows three rules.
+
+- It is a superset of every condition under which the release 1.1 RTL
+  gives the bank a new value, in any state of the registers and not only
+  in the states that traffic reaches. That includes the bank's own
+  synchronous reset, a channel reset that sets lost bits in ``aclk``
+  flip-flops, and an arrival that lands in a loaded queue entry while its
+  queue does not move. ``make equiv-rtl`` proves the release 2.0 RTL equal
+  to the release 1.1 RTL register by register, with every gate taken as an
+  enable, so no term can be missing.
+- It is taken from registers inside the block through a short cone, so it
+  settles well before the gate's clock pin, which is one stage ahead of its
+  flip-flops. No input port reaches an enable pin. Where the exact load
+  condition depends on a late signal, a registered superset opens the gate
+  and the exact condition stays as the data enable of the flip-flops: the
+  registered request of a queue stands in for its grant, a full output
+  register for ``axi_rready``, and ``desc_ready`` for ``desc_valid``. The
+  reset terms take the second stage of each reset synchroniser
+  (``synchronised_reset``), which samples assertion and release alike on
+  ``aclk`` edges. The synchronisers' reset outputs are not used there,
+  because in shift mode they come straight from the reset ports through the
+  test bypass.
+- A gate drives at most 64 flip-flops. A wider bank is split between gates
+  that share one enable, so that each gate can drive its flip-flops without
+  a buffer beneath it (section Clock trees with gates).
+
+Release 1.1 loads some banks in every cycle. An empty queue entry takes the
+word of the newest allocation in every cycle, whether or not a burst joins
+the queue, and an empty head also resets its beat index and last flag. An
+empty entry's gate is therefore opened only when that word differs from
+what the entry holds, which after the first cycle happens only when the
+descriptor or allocation registers load or a channel reset changes the
+lost bits. All 98 bits of the entry take part in the comparison (the 32
+arrival bits against 0), and the head's 13 beat bits too. The comparisons
+cost about 3,200 XOR gates and 1,500 gates of OR trees for the 48 entries,
+and keep the 4,912 flip-flops of the entries still at idle. Their cone runs
+from the descriptor and allocation registers through one XOR and the OR
+tree to the gate, and its slack is given under Clock trees with gates.
+
+Banks
+~~~~~
+
+The duty of each enable is the share of clock cycles in which it is high,
+measured on the RTL by ``make gate-duty`` from the testbench's ``workload``
+run (in its throughput window of 6,000 cycles) and from the idle run of the
+idle-power check (1,067 ``aclk`` cycles after the resets), weighted by the
+flip-flops behind each gate (run 25). Over all gates the duty is 27.2% on
+the workload and 0.7% at idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Flip-flops
+     - Gates
+     - Enable
+     - Duty, workload / idle
+   * - Tracker rows
+     - 2,176
+     - 64
+     - Allocation of the row, an arrival for the row, or a channel reset
+     - 1.0% / 0%
+   * - Queue heads, with beat index and last flag
+     - 1,776
+     - 32
+     - Request of the queue, a load into it, an arrival for the entry's
+       context, a channel reset, or, while the head is empty, a new word
+       that differs from the entry
+     - 40.1% / 0%
+   * - Queue next and third entries
+     - 3,136
+     - 64
+     - As the head, with the entry's own context and valid bit
+     - 40.5% / 0%
+   * - Queue list head and tail
+     - 192
+     - 16
+     - An allocation into the queue or a load from it
+     - 1.5% / 0%
+   * - Links
+     - 384
+     - 8
+     - A link write into the group of eight contexts
+     - 0.9% / 0%
+   * - Bypass data, three stages
+     - 768
+     - 12
+     - First stage, a credit and a bypass offer at any queue head; then
+       the bypass valid of the stage before
+     - 3.4% / 0%
+   * - Skid entries
+     - 1,124
+     - 20
+     - A landing beat and the write pointer at the entry, both registered
+       (every landing beat is written, whatever ``axi_rready`` does)
+     - 25.0% / 0%
+   * - Retirement fields
+     - 17
+     - 1
+     - A valid beat in the output register
+     - 100% / 0%
+   * - Slice error flags
+     - 256
+     - 4
+     - A hand-off write into the half
+     - 24.6% / 0%
+   * - Hand-off fields, two channels
+     - 550
+     - 10
+     - The hand-off load (mid edge and a captured return)
+     - 49.3% / 0%
+   * - Descriptor input register
+     - 78
+     - 2
+     - ``desc_ready``
+     - 75.2% / 100%
+   * - Allocation fields
+     - 20
+     - 1
+     - Reset, or a descriptor held
+     - 24.8% / 0%
+   * - Free list
+     - 64
+     - 1
+     - Reset, a descriptor held, or a retirement
+     - 100% / 0%
+   * - Freed slots, two rings
+     - 128
+     - 2
+     - Reset, a retirement, or a step of the ring head
+     - 100% / 0%D
+   * - Event counters
+     - 192
+     - 6
+     - Reset, or the counter's registered event
+     - 19.3% / 0%
+
+At full rate a beat retires in every cycle, so the free list, the freed
+slots and the retirement fields are clocked in every cycle of the workload
+and save power only at idle. The descriptor input register is open
+whenever ``desc_ready`` is high, which is always the case at idle, because
+``desc_valid`` is an input port and may not reach a gate.
+
+These 2,050 flip-flops stay ungated:
+
+- the capture registers on the DFI clocks, which load from the channel
+  ports in every cycle, so any enable would come from an input port;
+- the slice read registers and the output register, which load the
+  macros' read data and the skid or landing word in every cycle, or
+  under ``axi_rready``;
+- the pipeline registers of the selector and the loader, the queue state
+  and the credit counters, which load in every cycle;
+- the synchronisers, the reset synchronisers, the register port and its
+  handshake, and the epoch and settle registers.
 
 Clock trees
 -----------
@@ -1022,6 +1193,33 @@ insertion this layout would need about 440 buffers more than run 13 did. A
 hold buffer now gives 13.2 ps at FF against about 15 ps, and the channel 0
 offset has doubled.
 
+Shift-mode data checks
+----------------------
+
+In shift mode ``scan_en`` is high, and every scan flip-flop takes its scan
+input. The kit's ``SDFHx1`` checks its data input ``D`` under ``!SE`` and
+also carries an unconditional default check, which the timer keeps. In
+release 1.1 that default check cost 2,473 of the 2,575 hold buffers: the
+channel inputs met the ``scan_clk`` budget of 0 ps at FF only through
+buffers (section Port inputs in shift mode).
+
+With ``SE`` high the cell's next state is ``SI`` whatever ``D`` does, so
+the data checks of the flip-flops that the functional inputs feed protect
+nothing in shift mode. The shift constraints remove exactly those paths:
+from each functional input port (channel, descriptor, register port,
+``axi_rready`` and the four resets, which reach data inputs through the
+test bypass of their synchronisers) to the ``D`` pins of the flip-flops in
+its fan-out. Setup and hold go together, because a port that keeps a setup
+path must keep its hold check. The scan input checks, every path that
+starts at a register, the enable pins of the clock gates and all of
+functional mode stay timed.
+
+The proof is the cell's function with ``SE`` = 1, and the scan shift test
+(``make check-scan``). In that test every functional input, the resets
+included, flips in the same time step as every rising edge of
+``scan_clk``, in either order with the flip-flops, and every chain must
+still shift its pattern exactly.
+
 ECO stage
 ---------
 
@@ -1053,6 +1251,11 @@ checkout, ECO included.
 
 Counter freeze ECO
 ------------------
+
+Release 2.0 has the counter freeze in its RTL, and this section records how
+release 1.1 added it. The ECO's patch, script and sign-off configuration
+are kept at commit ``c3db75d``, where ``make signoff`` rebuilds releases 1.0
+and 1.1 byte for byte.
 
 Release 1.1 adds the counter freeze (``CONTROL`` bit 2) as a functional
 ECO on the routed layout of release 1.0. The RTL of release 1.0 stays as
