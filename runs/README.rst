@@ -240,6 +240,15 @@ has its own page.
      -
      -
      -
+   * - `26 <26_gated_rtl.rst>`_
+     - Release 2.0 RTL: synthesis, equivalence with release 1.1, bench,
+       coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 13,020 synthesised, macros included
 
 Sign-off
 --------
