@@ -213,16 +213,25 @@ check-constraints: global_place
 	$(call stage,check_shift,$(CHECK_CONSTRAINTS),\
 	    SDC_FILE=constraints/rrm_shift.sdc STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT),)
 
+# Run the constraint check on a bad input
+# It must fail, and for the expected reason. Arguments: target, constraints, what the input
+# holds, expected reason.
+define refuse_constraints
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2) must be refused"
+	@if SDC_FILE=$(2) STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT) > $(LOGS)/$(subst -,_,$(1)).log 2>&1; then \
+	    echo "$(1): FAILED, the check passed $(3)"; exit 1; fi
+	@grep -q "$(4)" $(LOGS)/$(subst -,_,$(1)).log || { echo "$(1): FAILED, the check stopped for another reason"; exit 1; }
+	@echo "$(1): refused as expected"
+endef
+
 # A constraint that matches nothing must stop the constraint check.
 check-constraints-bad: global_place
-	@mkdir -p $(LOGS)
-	@echo "check-constraints-bad: tests/cases/unmatched.sdc must be refused"
-	@if SDC_FILE=tests/cases/unmatched.sdc STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT) \
-	        > $(LOGS)/check_constraints_bad.log 2>&1; then \
-	    echo "check-constraints-bad: FAILED, the check passed a constraint that matches nothing"; exit 1; fi
-	@grep -q "no_such_register" $(LOGS)/check_constraints_bad.log || \
-	    { echo "check-constraints-bad: FAILED, the check stopped for another reason"; exit 1; }
-	@echo "check-constraints-bad: refused as expected"
+	$(call refuse_constraints,check-constraints-bad,tests/cases/unmatched.sdc,a constraint that matches nothing,no_such_register)
+
+# The shift constraints may cut only the paths from functional inputs to D pins of scan flops.
+check-shift-cuts-bad: global_place
+	$(call refuse_constraints,check-shift-cuts-bad,tests/cases/shift_si_cut.sdc,a cut of scan inputs,scan inputs lost their checks)
 
 check-floorplan: global_place
 	$(call stage,check_floorplan,$(BUILD)/3_pdn.def scripts/check_floorplan.tcl $(LAYOUT_COMMON),\
@@ -258,7 +267,7 @@ check-markers-bad:
 	    { echo "check-markers-bad: FAILED, the check stopped for another reason"; exit 1; }
 	@echo "check-markers-bad: refused as expected"
 
-ci-flow: check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-markers-bad
+ci-flow: check-constraints check-constraints-bad check-shift-cuts-bad check-floorplan check-floorplan-bad check-markers-bad
 	@echo "ci-flow: passed"
 
 versions:

@@ -40,6 +40,38 @@ set held_outputs [get_ports {axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast
 set_output_delay {*}$outside -max 4000 $held_outputs
 set_output_delay {*}$outside -min 0 $held_outputs
 
+# Functional inputs into the scan flops
+# scan_en selects the scan input of every scan flop in this mode, so what a functional input
+# brings to a D pin is never captured. The kit's scan flop checks D whatever SE holds, and those
+# checks asked for 2,473 hold buffers at FF in release 1.1. A clocked input keeps its hold check
+# as long as it keeps a setup path, so both are cut together, and only on the paths from these
+# inputs to the D pins of scan flops that they reach with test_mode and scan_en held. SI pins,
+# gate enables and the reset synchronisers' first stages keep their checks.
+set scan_data [dict create]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "direction == input && name == D"] {
+    dict set scan_data [get_full_name $pin] 1
+}
+
+# Find the scan flops' D pins that some inputs reach
+# An empty list would turn the false path into one from the whole port, so it stops the read.
+proc scan_data_reached {inputs scan_data} {
+    set pins [lmap pin [get_fanout -from $inputs -endpoints_only -trace_arcs enabled] {
+        if {![dict exists $scan_data [get_full_name $pin]]} continue
+        set pin
+    }]
+    if {![llength $pins]} { error "rrm_shift.sdc: [get_full_name [lindex $inputs 0]] and the rest reach no scan flop" }
+    return $pins
+}
+
+foreach pattern {ch0_* ch1_* {desc_valid desc_id* desc_beats* desc_map*} {csr_req csr_write csr_addr* csr_wdata*} axi_rready} {
+    set inputs [get_ports $pattern]
+    # Cut the channel, descriptor, register port and axi_rready data at the scan flops' D pins.
+    set_false_path -from $inputs -to [scan_data_reached $inputs $scan_data]
+}
+set resets [get_ports {aresetn dfi_rst0_n dfi_rst1_n reg_rst_n}]
+# Cut the resets, which pass the test bypass of their synchronisers, at the scan flops' D pins.
+set_false_path -from $resets -to [scan_data_reached $resets $scan_data]
+
 # Hand-off registers
 # scan_en selects the scan input of every scan flop in this mode, so the functional data of
 # the hand-off registers is never captured. Their D paths cross from a DFI tree into the aclk
