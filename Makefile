@@ -65,11 +65,11 @@ scan_swap: pdn
 	    $(LAYOUT) flow/scan_swap.tcl,$(BUILD)/4_scan_swap.odb)
 
 global_place: scan_swap
-	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/scan_stitch.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
+	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/scan_stitch.tcl flow/clock_trees.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/global_place.tcl,$(BUILD)/5_gpl.odb)
 
 place: global_place
-	$(call stage,detail_place,$(BUILD)/5_gpl.def flow/detail_place.tcl flow/report_timing.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
+	$(call stage,detail_place,$(BUILD)/5_gpl.def flow/detail_place.tcl flow/clock_trees.tcl flow/report_timing.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/detail_place.tcl,$(BUILD)/6_dpl.odb)
 
 image: place

@@ -55,7 +55,19 @@ proc output_net {inst} {
     return NULL
 }
 
+# Find the clock gates and the clock pins behind each
+proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
+proc clock_gates {} {
+    lmap inst [[ord::get_db_block] getInsts] { if {![is_clock_gate $inst]} continue; set inst }
+}
+
+proc gated_pins {gate} {
+    lmap iterm [[output_net $gate] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }
+}
+
 # Walk a tree from a net
+# Buffers, inverters and clock gates are cells of the tree, and every other pin is a sink.
 proc tree_walk {net} {
     set cells {}
     set sinks {}
@@ -65,7 +77,7 @@ proc tree_walk {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
                 lappend cells $inst
                 lappend nets [output_net $inst]
             } else {
@@ -77,6 +89,22 @@ proc tree_walk {net} {
 }
 
 proc clock_sinks {net} { lindex [tree_walk $net] 1 }
+
+# Hold scan_en at the scan flops alone
+# In shift mode the timer may pass no rising edge through a clock gate whose SE is held at 1,
+# which leaves every gated register untimed there, where sign-off times them. SE stays at 1 on
+# the scan flops, which is all that selects their scan inputs, and free on the gates.
+proc hold_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+}
+
+# Read the load on an output pin in fF
+proc output_load {iterm} {
+    sta::with_output_to_variable text { report_net -digits 3 [get_nets -of_objects [sta::db_to_sta_pin $iterm]] }
+    if {![regexp {Total capacitance: *(?:[0-9.]+-)?([0-9.]+)} $text -> load]} { error "clock_trees: no load on [pin_names [list $iterm]]" }
+    return $load
+}
 
 # Read an arrival midway between early and late
 # With several scenes, a pin's own properties hold the extremes over all of them.

@@ -82,20 +82,77 @@ dict for {port mux} $muxes {
 }
 detailed_placement
 
-# Build the functional trees
-# Starting at the mux outputs keeps the builder from buffering the port wires ahead of the muxes.
+# Size each clock gate to its load
+# A gate drives its flops with no buffer below it, so it is the leaf buffer of its cluster.
 set_wire_rc -clock -layer M5
 use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+estimate_parasitics -placement
+set sizes [dict create]
+set heaviest {0 ""}
+foreach gate [clock_gates] {
+    set load [output_load [$gate findITerm GCLK]]
+    foreach {cell limit} $CTS_GATE_SIZES { if {$load <= $limit} break }
+    $gate swapMaster [[ord::get_db] findMaster $cell]
+    dict incr sizes [regsub {_ASAP7.*} $cell {}]
+    if {$load > [lindex $heaviest 0]} { set heaviest [list $load [$gate getName]] }
+}
+puts "cts: clock gates by size: [join [lmap {cell count} [lsort -stride 2 $sizes] { format "%s %d" $cell $count }] {, }]"
+puts [format "cts: heaviest gate load %.1f fF on %s" {*}$heaviest]
+
+# Build the functional trees
+# Starting at the mux outputs keeps the builder from buffering the port wires ahead of the muxes.
+# The nets behind the clock gates are left out, so no buffer stands below a gate.
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap mux [dict values $muxes] { [output_net $mux] getName }] \
     -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}$CTS_TOOL_ARGS
 estimate_parasitics -placement
+
+# Balance the gated flops against the ungated registers of each tree
+# The builder hangs the gates on its upper levels and balances them coarsely. A gate whose flops
+# come late is moved up to the net that feeds its driver, and one whose flops come early is
+# padded at its clock pin.
+proc gate_error {gate target} { expr {[mean_arrival [pin_names [gated_pins $gate]]] - $target} }
+
+dict for {tree mux} $muxes {
+    lassign [tree_walk [output_net $mux]] cells pins
+    set gates [lmap cell $cells { if {![is_clock_gate $cell]} continue; set cell }]
+    if {![llength $gates]} continue
+    set gated [dict create]
+    foreach gate $gates { foreach pin [pin_names [gated_pins $gate]] { dict set gated $pin 1 } }
+    set target [mean_arrival [lmap pin $pins { if {[dict exists $gated $pin] || ![string match */CLK $pin]} continue; set pin }]]
+    set moved 0
+    set padded 0
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        while {[gate_error $gate $target] > $CTS_GATE_TOLERANCE} {
+            set net [$clock_pin getNet]
+            set driver [[$net getFirstOutput] getInst]
+            if {![string match BUF* [[$driver getMaster] getName]]} break
+            $clock_pin disconnect
+            $clock_pin connect [[$driver findITerm A] getNet]
+            if {![llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+            estimate_parasitics -placement
+            incr moved
+        }
+        if {[gate_error $gate $target] < -$CTS_GATE_TOLERANCE} {
+            incr padded [pad_to [list -load_pins [pin_names [list $clock_pin]]] [microns {*}[$gate getLocation]] \
+                             [list mean_arrival [pin_names [gated_pins $gate]]] $target]
+        }
+    }
+    set errors [lmap gate $gates { gate_error $gate $target }]
+    puts [format "cts: %s gates balanced to %.1f ps, %d moves up, %d pads, gated means %.1f to %.1f ps off" $tree $target \
+              $moved $padded [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+}
 
 # Find the nearest leaf buffer
 proc nearest_leaf {net x y} {
     set best ""
     set distance inf
     foreach inst [lindex [tree_walk $net] 0] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
         set loads [[output_net $inst] getITerms]
         if {![llength [lmap load $loads { if {[[$load getMTerm] getSigType] eq "CLOCK"} { set load } else continue }]]} continue
         lassign [$inst getLocation] bx by
@@ -272,6 +329,7 @@ dict for {tree mux} $muxes {
 }
 set_mode shift
 read_sdc [dict get $TIMING_MODES shift]
+hold_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set own_groups [dict create aclk [lsort -unique [concat {*}[lmap group [dict values $groups] { lindex $group 1 }]]]]

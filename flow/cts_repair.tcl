@@ -48,6 +48,7 @@ report_hold_buffers cts_repair $hold_buffers
 
 # Report timing and trees
 report_scene_slack cts_repair
+report_gating cts_repair
 set_mode func
 report_clock_trees [crossing_groups] $::env(REPORTS_DIR)/clock_trees_repaired.rpt
 

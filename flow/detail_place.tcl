@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/platform.tcl
+source flow/clock_trees.tcl
 read_db $::env(RESULTS_DIR)/5_gpl.odb
 source flow/timing_setup.tcl
 
@@ -14,6 +15,15 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $PORT_BUFFER
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Place each clock gate at the centroid of its flops
+foreach gate [clock_gates] {
+    set xs [lmap iterm [gated_pins $gate] { [[$iterm getInst] getBBox] xCenter }]
+    set ys [lmap iterm [gated_pins $gate] { [[$iterm getInst] getBBox] yCenter }]
+    set master [$gate getMaster]
+    $gate setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs])) - [$master getWidth] / 2}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys])) - [$master getHeight] / 2}]
+}
 
 # Legalise
 detailed_placement

@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source $::env(TOOL_HOOKS)
 source flow/platform.tcl
+source flow/clock_trees.tcl
 read_db $::env(RESULTS_DIR)/6_3_grt.odb
 source flow/scenes.tcl
 source flow/reports.tcl

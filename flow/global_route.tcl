@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source $::env(TOOL_HOOKS)
 source flow/platform.tcl
+source flow/clock_trees.tcl
 source flow/reports.tcl
 read_db $::env(RESULTS_DIR)/6_2_repaired.odb
 source flow/scenes.tcl
@@ -26,6 +27,7 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_scene_slack "global_route: repaired"
+report_gating "global_route: repaired"
 
 # Check antennas
 # ASAP7 has no antenna rules and no diode, so only metal bridges could cure a violation.

@@ -21,6 +21,7 @@ proc route_and_time {step stage} {
     write_spef $::env(RESULTS_DIR)/$stage.spef
     read_spef $::env(RESULTS_DIR)/$stage.spef
     report_scene_slack $step
+    report_gating $step
 }
 
 # Report the worst slack of every scene
@@ -28,6 +29,33 @@ proc report_scene_slack {step} {
     set lines [lmap scene [lmap scene [sta::scenes] { $scene name }] {
         format "%-9s setup %8.1f ps  hold %8.1f ps" $scene [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]
     }]
+    foreach line $lines { puts "$step: $line" }
+    return $lines
+}
+
+# Report the gated flops and gating checks of every scene
+# A gated flop counts as timed where its scan input has a hold check, which the repair after
+# the trees mends like any other.
+proc report_gating {step} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    if {![llength $gates]} return
+    set enables [get_pins -of_objects $gates -filter "name == ENA"]
+    set scan_inputs [get_pins -of_objects [get_cells -of_objects [get_nets -of_objects [get_pins -of_objects $gates -filter "name == GCLK"]]] \
+                         -filter "name == SI"]
+    set lines {}
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        set timed [find_timing_paths -to $scan_inputs -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1]
+        set slacks [dict create]
+        foreach delay {max min} {
+            set worst 1e9
+            foreach path [find_timing_paths -to $enables -path_delay $delay -scenes $scene -group_path_count 1] {
+                set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+            }
+            dict set slacks $delay $worst
+        }
+        lappend lines [format "%-9s %5d of %5d gated flops timed, gating setup %7.1f ps  hold %7.1f ps" $scene \
+                           [llength $timed] [llength $scan_inputs] [dict get $slacks max] [dict get $slacks min]]
+    }
     foreach line $lines { puts "$step: $line" }
     return $lines
 }

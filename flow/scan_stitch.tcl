@@ -3,12 +3,13 @@
 set block [ord::get_db_block]
 
 # Sort scan flops by clock tree
-# Chains never cross trees: aclk takes most of them, and each other tree gets one.
+# Chains never cross trees: aclk takes most of them, and each other tree gets one. A flop's
+# tree is found by walking from the root muxes through buffers and clock gates.
 set chain_plan {aclk 13 dfi_clk0 1 dfi_clk1 1 reg_clk 1}
 set domain_of [dict create]
-foreach {clock count} $chain_plan {
-    foreach cell [all_registers -clock $clock -cells -edge_triggered] {
-        set inst [sta::sta_to_db_inst $cell]
+dict for {clock mux} [clock_muxes] {
+    foreach pin [clock_sinks [output_net $mux]] {
+        set inst [$block findInst [regsub {/[^/]+$} $pin {}]]
         if {[string match SDFH* [[$inst getMaster] getName]]} { dict set domain_of [$inst getName] $clock }
     }
 }

@@ -19,16 +19,18 @@ set_dont_use $DONT_USE_CELLS
 # scan_en and test_mode are held by case analysis in both modes, and repair leaves the nets
 # they hold alone. Their trees still switch at the tester, and sign-off judges their slew.
 proc repair_held_nets {} {
-    set held [get_ports {scan_en test_mode}]
-    foreach {mode sdc} $::TIMING_MODES {
-        set_mode $mode
-        unset_case_analysis $held
-    }
+    set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+    set_mode func
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_mode shift
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis $scan_enables
     repair_design
-    foreach {mode value} {func 0 shift 1} {
-        set_mode $mode
-        set_case_analysis $value $held
-    }
+    set_mode func
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set_mode shift
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    hold_scan_enable
 }
 
 # Read the constraints of every mode
@@ -40,4 +42,6 @@ proc read_mode_constraints {} {
         read_sdc $sdc
         set_propagated_clock [all_clocks]
     }
+    set_mode shift
+    hold_scan_enable
 }

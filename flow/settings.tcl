@@ -41,6 +41,8 @@ set SCAN_EXCLUDE {u_*_reset_sync*}
 # Placement
 set PLACE_DENSITY 0.62
 set PORT_BUFFER BUFx2_ASAP7_75t_L
+# Weight of each gated clock net in global placement, which pulls a gate's flops together
+set GATE_NET_WEIGHT 16
 
 # Clock trees
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
@@ -58,6 +60,12 @@ set CTS_SCAN_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_SCAN_SPACING 100
 # Slice write clocks lead their capture registers by this much at SS, in ps
 set CTS_WRITE_TAP 30
+# Clock gate sizes, each with the largest load in fF that keeps its rise transition at TT
+# under 50 ps. The largest takes any load up to its capacitance limit.
+set CTS_GATE_SIZES {ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 12.5 ICGx3_ASAP7_75t_L 18.5 ICGx4_ASAP7_75t_L 24.5
+                    ICGx5_ASAP7_75t_L 92}
+# Gated flops are balanced to the tree's ungated registers within this many ps
+set CTS_GATE_TOLERANCE 8
 
 # Timing modes
 set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}
