@@ -43,7 +43,7 @@ endef
 .PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-run signoff-quick handoff \
         rebuilt-views \
         check-views check-views-bad \
-        ci-flow check-constraints check-floorplan check-constraints-bad check-placed check-floorplan-bad \
+        ci-flow check-constraints check-floorplan check-constraints-bad check-shift-cuts-bad check-placed check-floorplan-bad check-gate-places-bad \
         check-markers-bad versions clean
 
 synth:
@@ -255,6 +255,18 @@ check-floorplan-bad:
 	 grep -q 'MISS pins axi_rdata\[7\] on top' $(LOGS)/check_floorplan_bad.log || \
 	    { echo "check-floorplan-bad: FAILED, the expected misses were not reported"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
+
+# A placed layout with a clock gate far from its flops must be refused.
+check-gate-places-bad: place
+	@mkdir -p $(LOGS)
+	@echo "check-gate-places-bad: $(BUILD)/6_dpl.def edited by tests/cases/gate_far.sed must be refused"
+	@sed -f tests/cases/gate_far.sed $(BUILD)/6_dpl.def > $(BUILD)/gate_far.def
+	@if CHECK_STAGE=placed CHECK_LAYOUT=$(BUILD)/gate_far.def \
+	        $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_gate_places_bad.log 2>&1; then \
+	    echo "check-gate-places-bad: FAILED, the check passed a gate far from its flops"; exit 1; fi
+	@grep -q 'MISS gate places: 1 gates stand over 3 um' $(LOGS)/check_gate_places_bad.log || \
+	    { echo "check-gate-places-bad: FAILED, the check stopped for another reason"; exit 1; }
+	@echo "check-gate-places-bad: refused as expected"
 
 # A router report with a marker in it must stop the layout checks.
 check-markers-bad:

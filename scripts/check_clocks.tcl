@@ -14,6 +14,7 @@ set crossing_limit 20.0
 # The derates are a margin of the timing checks, not part of the tree, so the figures below
 # are those of the tree itself.
 read_sdc constraints/rrm_$mode.sdc
+if {$mode eq "shift"} { hold_scan_enable }
 unset_timing_derate
 set_propagated_clock [all_clocks]
 add_parasitics $block
@@ -45,8 +46,9 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 # Insertion delay and skew are taken from the late arrivals. The mean arrival of a register
 # lies midway between early and late, as for the port budgets.
 set latency [dict create]
+set on_trees 0
 foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
-    lassign [tree_sinks $tree] sinks cells
+    lassign [tree_sinks $tree] sinks cells gates
     set late {}
     set unclocked 0
     foreach iterm $sinks {
@@ -54,6 +56,25 @@ foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
         if {$times eq ""} { incr unclocked; continue }
         lappend late [lindex $times 1]
         dict set latency [[$iterm getInst] getName] [mean $times]
+    }
+    incr on_trees [llength [lmap iterm $sinks { if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm }]]
+
+    # Measure the flops behind the clock gates apart
+    set gated {}
+    dict for {gate pins} $gates {
+        if {![llength $pins]} {
+            incr missed
+            puts "$prefix: MISS gate $gate on $tree drives no clock pin"
+        }
+        foreach iterm $pins {
+            set times [arrivals $iterm]
+            if {$times ne ""} { lappend gated [lindex $times 1] }
+        }
+    }
+    if {[llength $gated]} {
+        puts [format "%s: tree %s has %d gated flops behind %d gates, late arrival %.1f to %.1f ps, mean %.1f ps" \
+                  $prefix $tree [llength $gated] [dict size $gates] [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] \
+                  [mean $gated]]
     }
     if {![llength $sinks] || [llength $late] < [llength $sinks]} {
         incr missed
@@ -69,6 +90,14 @@ foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
         [format "%.1f ps, limit %.0f ps" $latest $insertion_limit]
     expect {$skew < $skew_limit} "skew of $tree" [format "%.1f ps, limit %.0f ps" $skew $skew_limit]
 }
+
+# Check that every register is on a tree
+# A flop behind a gate that the walk cannot pass would be on none.
+set registers 0
+foreach inst [$block getInsts] {
+    if {[has_clock_pin $inst] && ![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} { incr registers }
+}
+expect {$on_trees == $registers} "registers on trees" "[expr {$registers - $on_trees}] of $registers registers are on no tree"
 
 # Find the register that drives a pin
 # Only buffers and inverters may lie between a synchroniser and its source register.

@@ -44,8 +44,9 @@ set core_height [expr {double([$core dy]) / $dbu}]
 
 # Check utilisation
 # The outline was sized for 54% at RTL freeze and is held above. The three-entry order queues
-# came after the freeze and fill 58% of the same core, so the floorplan is held under 60%.
-# Scan flops and repair buffers come later, so a placed layout is only held under 70%.
+# came after the freeze and filled 58% of the same core, and the clock gates of release 2.0 with
+# their enable logic 61.5% (run 25), so the floorplan is held under 62%. Scan flops and repair
+# buffers come later, so a placed layout is only held under 70%.
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -54,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set utilisation [expr {100.0 * $used / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-    expect {$utilisation <= 60} "utilisation" "[format %.1f $utilisation]% of the core, over 60%"
+    expect {$utilisation <= 62} "utilisation" "[format %.1f $utilisation]% of the core, over 62%"
 } else {
     expect {$utilisation <= 70} "utilisation" "[format %.1f $utilisation]% of the core, over 70%"
 }
@@ -158,6 +159,30 @@ foreach inst $macros {
         }
         expect {![llength $intruders]} "macro $name keep-out" "[llength $intruders] cells inside, such as [lindex $intruders 0]"
     }
+}
+
+# Check the clock gates
+# Each gate drives the flops of one bank slice, at most 64, as a leaf cluster. Once placed it
+# stands at their centroid, within a few rows of legalisation.
+set gate_count 0
+set far {}
+set crowded {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    incr gate_count
+    set net [[$inst findITerm GCLK] getNet]
+    set flops [expr {$net eq "NULL" ? {} : [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; $iterm getInst }]}]
+    if {![llength $flops] || [llength $flops] > 64} { lappend crowded "[$inst getName] ([llength $flops])" }
+    if {$stage ne "placed" || ![llength $flops]} continue
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops { [$flop getBBox] xCenter }]] / double([llength $flops])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops { [$flop getBBox] yCenter }]] / double([llength $flops])}]
+    set distance [expr {(abs([[$inst getBBox] xCenter] - $x) + abs([[$inst getBBox] yCenter] - $y)) / $dbu}]
+    if {$distance > 3.0} { lappend far "[$inst getName] ([format %.1f $distance] um)" }
+}
+puts "check_floorplan: $gate_count clock gates"
+expect {![llength $crowded]} "gate loads" "[llength $crowded] gates drive no flop or more than 64, such as [lindex $crowded 0]"
+if {$stage eq "placed"} {
+    expect {![llength $far]} "gate places" "[llength $far] gates stand over 3 um from the centroid of their flops, such as [lindex $far 0]"
 }
 
 # Check pin sides

@@ -166,7 +166,14 @@ foreach {root members} $groups {
         lappend loads {*}[loads_beyond [output_net [$block findInst [lindex [split $tail /] 0]]]]
     }
     set class ""
+    foreach load $loads {
+        if {![string match *dbBTerm* $load] && [is_clock_gate [$load getInst]] && [[$load getMTerm] getName] eq "ENA"} {
+            set class [list gate "enable[expr {[string match *dbBTerm* $source] ? " from [interface [$source getName]]" : ""}]"]
+            break
+        }
+    }
     foreach end [concat [list $source] $loads] {
+        if {$class ne ""} break
         if {[string match *dbBTerm* $end]} {
             set class [list port "[interface [$end getName]] [string tolower [$end getIoType]]"]
             break
@@ -210,6 +217,23 @@ foreach {root members} $groups {
     dict set class_of $root $class
 }
 puts "hold_analysis: classified [dict size $class_of] groups"
+
+# Count the hold buffers between ports and gate enables
+# The enables come from registers, so no port reaches one and no buffer may stand on such a path.
+set enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "name == ENA"]
+set reached 0
+set port_enable_buffers 0
+set hold_names [dict create]
+foreach buffer $hold_buffers { dict set hold_names [$buffer getName] 1 }
+foreach pin $enables {
+    set starts [get_fanin -to $pin -startpoints_only -trace_arcs all]
+    if {![llength [lmap start $starts { if {![get_property $start is_port]} continue; set start }]]} continue
+    incr reached
+    foreach cell [get_fanin -to $pin -only_cells -trace_arcs all] {
+        if {[dict exists $hold_names [get_full_name $cell]]} { incr port_enable_buffers }
+    }
+}
+say "[llength $enables] gate enables, $reached reached from a port, $port_enable_buffers hold buffers on the way"
 
 # Time every group as it stands
 puts "hold_analysis: timing the groups as routed"
@@ -255,7 +279,7 @@ proc own_delay {root} {
     return $delays
 }
 set kind_delay [dict create]
-foreach kind {all port scan crossing macro other} {
+foreach kind {all port scan crossing macro gate other} {
     set sums [dict create]
     set count 0
     dict for {root members} $groups {

@@ -1,14 +1,21 @@
 # Layout and corner for a check
 
-# Read the database
+# Read the database or DEF
 set layout $::env(CHECK_LAYOUT)
 if {![file exists $layout]} { error "no layout $layout" }
 puts "reading $layout"
-read_db $layout
+if {[file extension $layout] eq ".def"} {
+    read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} { read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+    read_def $layout
+} else {
+    read_db $layout
+}
 set block [ord::get_db_block]
 
 # Read the Liberty of one corner
-# The database carries the LEF views, so only Liberty is read. The SRAM views follow the
+# A database carries its LEF views, and a DEF was read over them, so only Liberty is read. The SRAM views follow the
 # names of the slow ones given to the flow.
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set platform $::env(PLATFORM_DIR)
