@@ -58,11 +58,11 @@ define refuse
 	@echo "$(1): refused as expected"
 endef
 
-.PHONY: checks checks-bad check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
+.PHONY: checks checks-bad check-clocks check-clocks-bad check-clocks-gates-bad check-hold-buffers check-hold-buffers-bad \
         check-vt check-vt-bad check-xprop check-xprop-bad check-scan check-scan-bad
 
 checks: check-clocks check-hold-buffers check-vt check-xprop check-scan
-checks-bad: check-clocks-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad
+checks-bad: check-clocks-bad check-clocks-gates-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad
 
 # Clock trees
 # Each mode and corner is timed in a session of its own.
@@ -86,6 +86,18 @@ check-clocks-bad:
 	$(call refuse,check-clocks-bad,\
 	    CHECK_LAYOUT=$(CLOCKS_BAD_LAYOUT) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
 	    $(CHECK_LOGS)/check_clocks_bad.log,MISS insertion delay of aclk)
+
+# The same layout as DEF, with the gated clock of one tracker row cut off its gate
+GATE_OPEN := $(CHECKS)/gate_open.def
+
+check-clocks-gates-bad:
+	@echo "check-clocks-gates-bad: $(basename $(CHECK_LAYOUT)).def edited by tests/cases/gate_open.sed must be refused"
+	@mkdir -p $(CHECKS)
+	@sed -f tests/cases/gate_open.sed $(basename $(CHECK_LAYOUT)).def > $(GATE_OPEN)
+	@cmp -s $(basename $(CHECK_LAYOUT)).def $(GATE_OPEN) && { echo "check-clocks-gates-bad: FAILED, the edit found no gate"; exit 1; } || true
+	$(call refuse,check-clocks-gates-bad,\
+	    CHECK_LAYOUT=$(GATE_OPEN) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
+	    $(CHECK_LOGS)/check_clocks_gates_bad.log,MISS registers on trees)
 
 # Hold buffers
 check-hold-buffers:

@@ -1,7 +1,8 @@
 # Router options for the flow scripts
 
-# The tree builder spends skew on timing unless a limit bounds it.
-set CTS_TOOL_ARGS [list -max_skew $CTS_MAX_SKEW]
+# The tree builder spends skew on timing unless a limit bounds it. It may also copy clock gates,
+# which are instances of the RTL and must stay one to one with it.
+set CTS_TOOL_ARGS [list -max_skew $CTS_MAX_SKEW -no_gate_clones]
 
 # Hold repair names each buffer it adds holdN.
 # It also pads ends that already meet the margin unless told not to. After global routing that
