@@ -83,9 +83,11 @@ dict for {port mux} $muxes {
 detailed_placement
 
 # Size each clock gate to its load
-# A gate drives its flops with no buffer below it, so it is the leaf buffer of its cluster.
+# A gate drives its flops with no buffer below it, so it is the leaf buffer of its cluster. The
+# wires of ideal clock nets are not estimated, so the clocks are propagated first.
 set_wire_rc -clock -layer M5
 use_extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set sizes [dict create]
 set heaviest {0 ""}
@@ -109,10 +111,12 @@ estimate_parasitics -placement
 
 # Balance the gated flops against the ungated registers of each tree
 # The builder hangs the gates on its upper levels and balances them coarsely. A gate whose flops
-# come late is moved up to the net that feeds its driver, and one whose flops come early is
-# padded at its clock pin.
+# come late takes the next larger size, and at the largest moves up to the net that feeds its
+# driver where that brings them closer. A gate whose flops come early is padded at its clock
+# pin. Each change loads the nets above other gates, so the gates are passed over again.
 proc gate_error {gate target} { expr {[mean_arrival [pin_names [gated_pins $gate]]] - $target} }
 
+set gate_cells [dict keys $CTS_GATE_SIZES]
 dict for {tree mux} $muxes {
     lassign [tree_walk [output_net $mux]] cells pins
     set gates [lmap cell $cells { if {![is_clock_gate $cell]} continue; set cell }]
@@ -121,30 +125,44 @@ dict for {tree mux} $muxes {
     foreach gate $gates { foreach pin [pin_names [gated_pins $gate]] { dict set gated $pin 1 } }
     set target [mean_arrival [lmap pin $pins { if {[dict exists $gated $pin] || ![string match */CLK $pin]} continue; set pin }]]
     set moved 0
+    set resized 0
     set padded 0
-    foreach gate $gates {
-        set clock_pin [$gate findITerm CLK]
-        while {[gate_error $gate $target] > $CTS_GATE_TOLERANCE} {
-            set net [$clock_pin getNet]
-            set driver [[$net getFirstOutput] getInst]
-            if {![string match BUF* [[$driver getMaster] getName]]} break
-            $clock_pin disconnect
-            $clock_pin connect [[$driver findITerm A] getNet]
-            if {![llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]} {
-                odb::dbInst_destroy $driver
-                odb::dbNet_destroy $net
+    for {set pass 1} {$pass <= $CTS_GATE_PASSES} {incr pass} {
+        set off [lmap gate $gates { if {abs([gate_error $gate $target]) <= $CTS_GATE_TOLERANCE} continue; set gate }]
+        puts "cts: $tree pass $pass, [llength $off] of [llength $gates] gates off by more than $CTS_GATE_TOLERANCE ps"
+        if {![llength $off]} break
+        foreach gate $off {
+            set clock_pin [$gate findITerm CLK]
+            while {[set error [gate_error $gate $target]] > $CTS_GATE_TOLERANCE} {
+                set larger [lindex $gate_cells [expr {[lsearch $gate_cells [[$gate getMaster] getName]] + 1}]]
+                set net [$clock_pin getNet]
+                set driver [[$net getFirstOutput] getInst]
+                if {$larger ne ""} {
+                    $gate swapMaster [[ord::get_db] findMaster $larger]
+                    incr resized
+                } elseif {[string match BUF* [[$driver getMaster] getName]] &&
+                          [clock_arrival [pin_names [list $clock_pin]]] - [clock_arrival [$driver getName]/A] < 2 * $error} {
+                    $clock_pin disconnect
+                    $clock_pin connect [[$driver findITerm A] getNet]
+                    if {![llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]} {
+                        odb::dbInst_destroy $driver
+                        odb::dbNet_destroy $net
+                    }
+                    incr moved
+                } else {
+                    break
+                }
+                estimate_parasitics -placement
             }
-            estimate_parasitics -placement
-            incr moved
-        }
-        if {[gate_error $gate $target] < -$CTS_GATE_TOLERANCE} {
-            incr padded [pad_to [list -load_pins [pin_names [list $clock_pin]]] [microns {*}[$gate getLocation]] \
-                             [list mean_arrival [pin_names [gated_pins $gate]]] $target]
+            if {[gate_error $gate $target] < -$CTS_GATE_TOLERANCE} {
+                incr padded [pad_to [list -load_pins [pin_names [list $clock_pin]]] [microns {*}[$gate getLocation]] \
+                                 [list mean_arrival [pin_names [gated_pins $gate]]] $target]
+            }
         }
     }
     set errors [lmap gate $gates { gate_error $gate $target }]
-    puts [format "cts: %s gates balanced to %.1f ps, %d moves up, %d pads, gated means %.1f to %.1f ps off" $tree $target \
-              $moved $padded [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+    puts [format "cts: %s gates balanced to %.1f ps, %d moves up, %d larger gates, %d pads, gated means %.1f to %.1f ps off" \
+              $tree $target $moved $resized $padded [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
 }
 
 # Find the nearest leaf buffer

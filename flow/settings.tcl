@@ -61,11 +61,15 @@ set CTS_SCAN_SPACING 100
 # Slice write clocks lead their capture registers by this much at SS, in ps
 set CTS_WRITE_TAP 30
 # Clock gate sizes, each with the largest load in fF that keeps its rise transition at TT
-# under 50 ps. The largest takes any load up to its capacitance limit.
-set CTS_GATE_SIZES {ICGx1_ASAP7_75t_L 6 ICGx2_ASAP7_75t_L 12.5 ICGx3_ASAP7_75t_L 18.5 ICGx4_ASAP7_75t_L 24.5
-                    ICGx5_ASAP7_75t_L 92}
-# Gated flops are balanced to the tree's ungated registers within this many ps
+# under 45 ps, which leaves 15 ps of the 60 ps clock pin limit to the wire. ICGx5 reaches 60 ps
+# at 36 fF, under the 40 fF that a cluster of 62 flops brings (run 26), so larger loads take
+# ICGx8DC, up to its capacitance limit.
+set CTS_GATE_SIZES {ICGx1_ASAP7_75t_L 5 ICGx2_ASAP7_75t_L 11 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 21.5
+                    ICGx5_ASAP7_75t_L 26 ICGx8DC_ASAP7_75t_L 92}
+# Gated flops are balanced to the tree's ungated registers within this many ps, in at most
+# this many passes over the gates
 set CTS_GATE_TOLERANCE 8
+set CTS_GATE_PASSES 3
 
 # Timing modes
 set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}
