@@ -133,15 +133,16 @@ check-xprop: $(CELL_MODELS)/models.f
 	@grep -q '^xcheck: PASS' $(CHECK_LOGS)/check_xprop.log || { echo "check-xprop: FAIL, the test did not finish"; exit 1; }
 
 # The RTL, with the reset taken off the R channel valid register
+# The RTL instantiates the kit's clock gate, so the cell models are read as well.
 XPROP_BAD := $(CHECKS)/xprop_bad
-check-xprop-bad:
+check-xprop-bad: $(CELL_MODELS)/models.f
 	@echo "check-xprop-bad: the RTL edited by tests/cases/rvalid_no_reset.sed must be refused"
 	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
 	@cp $(SOURCES) $(XPROP_BAD)/rtl/
 	@sed -f tests/cases/rvalid_no_reset.sed rtl/rrm_output_stage.sv > $(XPROP_BAD)/rtl/rrm_output_stage.sv
 	@cmp -s rtl/rrm_output_stage.sv $(XPROP_BAD)/rtl/rrm_output_stage.sv && \
 	    { echo "check-xprop-bad: FAILED, the edit found no reset of valid_q"; exit 1; } || true
-	$(call refuse,check-xprop-bad,$(SIMULATE) $(SRAM_MODELS) $(addprefix $(XPROP_BAD)/rtl/,$(notdir $(SOURCES))) \
+	$(call refuse,check-xprop-bad,$(SIMULATE) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(addprefix $(XPROP_BAD)/rtl/,$(notdir $(SOURCES))) \
 	    tests/xcheck/rrm_xcheck_tb.sv --top rrm_xcheck_tb,$(CHECK_LOGS)/check_xprop_bad.log,xcheck: axi_rvalid is)
 
 # Scan shift
