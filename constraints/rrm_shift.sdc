@@ -46,7 +46,8 @@ set_output_delay {*}$outside -min 0 $held_outputs
 # checks asked for 2,473 hold buffers at FF in release 1.1. A clocked input keeps its hold check
 # as long as it keeps a setup path, so both are cut together, and only on the paths from these
 # inputs to the D pins of scan flops that they reach with test_mode and scan_en held. SI pins,
-# gate enables and the reset synchronisers' first stages keep their checks.
+# gate enables and the reset synchronisers' first stages keep their checks. The scan shift
+# simulation toggles every functional input at every edge and proves the chains regardless.
 set scan_data [dict create]
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "direction == input && name == D"] {
     dict set scan_data [get_full_name $pin] 1
