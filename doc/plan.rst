@@ -622,6 +622,65 @@ in functional mode and 6.2 ps in shift mode. Runs 16 to 20 record how the
 shift-mode insertion came down from 425 ps. SLVT buffers in the tree saved
 25 ps (run 04) and were not kept, since LVT is the main flavour.
 
+Clock gates
+~~~~~~~~~~~
+
+Release 2.0 gates the clocks of the register banks that load rarely. Its
+243 gates are all on ``aclk`` and drive 10,861 of the 12,911 flops, one
+bank slice of 12 to 64 flops each. Each gate is the leaf driver of its
+slice, and no buffer stands below it. The flow builds this as follows:
+
+- Global placement weights each gated clock net by 16
+  (``GATE_NET_WEIGHT``), which pulls a slice's flops together. A weight
+  of 32 cost the placement its setup slack (run 25).
+- Before detailed placement each gate moves to the centroid of its flops.
+- Before the tree each gate takes the smallest size whose rise transition
+  at TT stays under 45 ps at its load, read with propagated clocks. The
+  15 ps left of the 60 ps clock pin limit at TT covers the wire to the
+  farthest flop.
+- The tree builder builds ``aclk`` down to the gate clock pins and the
+  ungated flops. The flow then balances each slice against the tree's
+  ungated registers within 8 ps (``CTS_GATE_TOLERANCE``): a late gate
+  takes the next size, or moves up a level where that brings it closer,
+  and an early one is padded at its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Largest load at TT
+     - Limit in Liberty
+   * - ``ICGx1``
+     - 5 fF
+     - 46 fF
+   * - ``ICGx2``
+     - 11 fF
+     - 92 fF
+   * - ``ICGx3``
+     - 16 fF
+     - 92 fF
+   * - ``ICGx4``
+     - 21.5 fF
+     - 92 fF
+   * - ``ICGx5``
+     - 26 fF
+     - 92 fF
+   * - ``ICGx8DC``
+     - 92 fF
+     - 92 fF
+
+A slice of 57 to 64 flops brings about 40 fF once routed, where ``ICGx5``
+passes 60 ps at TT (at 36 fF). Such slices therefore take ``ICGx8DC``,
+which has the same pins and function at twice the area. With ``ICGx5`` as
+the largest gate, 156 slices saw up to 80.8 ps at TT (run 26).
+
+The ``SE`` pin of every gate is tied to ``scan_en``, so every gate is open
+in shift mode. A timer may pass no rising edge through a gate whose
+``SE`` is held at 1, so the flow holds ``scan_en`` at 1 on the scan flops'
+``SE`` pins alone in shift mode and leaves the gates' free. The enables
+come from registers, and the resets reach them only through their
+synchronisers' stages, so no input port reaches a gate enable.
+
 Hold
 ----
 
@@ -1021,6 +1080,38 @@ of 1,982). The two savings are partly spent elsewhere, since at the run 13
 insertion this layout would need about 440 buffers more than run 13 did. A
 hold buffer now gives 13.2 ps at FF against about 15 ps, and the channel 0
 offset has doubled.
+
+Release 2.0 removes these checks. In shift mode ``scan_en`` selects the
+scan input of every scan flop, so what a functional input brings to a D
+pin is never captured. The shift constraints cut setup and hold together
+on the paths from the functional inputs to the D pins of scan flops that
+they reach with ``test_mode`` and ``scan_en`` held. The resets reach
+theirs through the test bypass of their synchronisers. The synchronisers'
+first stages, every SI pin and every gate enable keep their checks, and
+the constraint check counts the cut and fails on any other (run 25). The
+scan shift test toggles every functional input at every edge while the
+chains shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - D pins of scan flops cut
+   * - ``ch0_*``
+     - 278
+   * - ``ch1_*``
+     - 278
+   * - ``desc_valid``, ``desc_id``, ``desc_beats``, ``desc_map``
+     - 80
+   * - ``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``
+     - 42
+   * - ``axi_rready``
+     - 310
+   * - ``aresetn``, ``dfi_rst0_n``, ``dfi_rst1_n``, ``reg_rst_n``
+     - 1,017
+
+The channel inputs then hold no hold buffer, and the port class fell from
+2,599 buffers to 60 (run 26).
 
 ECO stage
 ---------

@@ -231,6 +231,30 @@ has its own page.
      -
      - 0
      - 9,448
+   * - `25 <25_gated_trees.rst>`_
+     - Release 2.0: repair after the tree, gated RTL
+     - 15.1
+     - 0
+     - 5.3
+     -
+     -
+     - 9,932
+   * - `26 <26_gated_route.rst>`_
+     - GDS, sign-off of slack and limits
+     - 57.7 (sign-off)
+     - 0
+     - 4.1 (sign-off)
+     - 4
+     - 0
+     - 9,943
+   * - `27 <27_gate_sizes.rst>`_
+     - GDS, sign-off of slack and limits
+     - 27.1 (sign-off)
+     - 0
+     - 3.8 (sign-off)
+     - 4
+     - 0
+     - 10,047
 
 Sign-off
 --------
