@@ -43,7 +43,7 @@ endef
 .PHONY: synth floorplan pdn scan_swap global_place place image cts route final gds signoff signoff-run signoff-quick handoff \
         rebuilt-views \
         check-views check-views-bad \
-        ci-flow check-constraints check-floorplan check-constraints-bad check-placed check-floorplan-bad \
+        ci-flow check-constraints check-floorplan check-constraints-bad check-shift-cuts-bad check-placed check-floorplan-bad check-gate-places-bad \
         check-markers-bad versions clean
 
 synth:
@@ -65,11 +65,11 @@ scan_swap: pdn
 	    $(LAYOUT) flow/scan_swap.tcl,$(BUILD)/4_scan_swap.odb)
 
 global_place: scan_swap
-	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/scan_stitch.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
+	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/scan_stitch.tcl flow/clock_trees.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/global_place.tcl,$(BUILD)/5_gpl.odb)
 
 place: global_place
-	$(call stage,detail_place,$(BUILD)/5_gpl.def flow/detail_place.tcl flow/report_timing.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
+	$(call stage,detail_place,$(BUILD)/5_gpl.def flow/detail_place.tcl flow/clock_trees.tcl flow/report_timing.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/detail_place.tcl,$(BUILD)/6_dpl.odb)
 
 image: place
@@ -242,16 +242,25 @@ check-constraints: global_place
 	$(call stage,check_shift,$(CHECK_CONSTRAINTS),\
 	    SDC_FILE=constraints/rrm_shift.sdc STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT),)
 
+# Run the constraint check on a bad input
+# It must fail, and for the expected reason. Arguments: target, constraints, what the input
+# holds, expected reason.
+define refuse_constraints
+	@mkdir -p $(LOGS)
+	@echo "$(1): $(2) must be refused"
+	@if SDC_FILE=$(2) STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT) > $(LOGS)/$(subst -,_,$(1)).log 2>&1; then \
+	    echo "$(1): FAILED, the check passed $(3)"; exit 1; fi
+	@grep -q "$(4)" $(LOGS)/$(subst -,_,$(1)).log || { echo "$(1): FAILED, the check stopped for another reason"; exit 1; }
+	@echo "$(1): refused as expected"
+endef
+
 # A constraint that matches nothing must stop the constraint check.
 check-constraints-bad: global_place
-	@mkdir -p $(LOGS)
-	@echo "check-constraints-bad: tests/cases/unmatched.sdc must be refused"
-	@if SDC_FILE=tests/cases/unmatched.sdc STRICT_SCRIPT=flow/check_constraints.tcl $(LAYOUT_STRICT) \
-	        > $(LOGS)/check_constraints_bad.log 2>&1; then \
-	    echo "check-constraints-bad: FAILED, the check passed a constraint that matches nothing"; exit 1; fi
-	@grep -q "no_such_register" $(LOGS)/check_constraints_bad.log || \
-	    { echo "check-constraints-bad: FAILED, the check stopped for another reason"; exit 1; }
-	@echo "check-constraints-bad: refused as expected"
+	$(call refuse_constraints,check-constraints-bad,tests/cases/unmatched.sdc,a constraint that matches nothing,no_such_register)
+
+# The shift constraints may cut only the paths from functional inputs to D pins of scan flops.
+check-shift-cuts-bad: global_place
+	$(call refuse_constraints,check-shift-cuts-bad,tests/cases/shift_si_cut.sdc,a cut of scan inputs,scan inputs lost their checks)
 
 check-floorplan: global_place
 	$(call stage,check_floorplan,$(BUILD)/3_pdn.def scripts/check_floorplan.tcl $(LAYOUT_COMMON),\
@@ -276,6 +285,18 @@ check-floorplan-bad:
 	    { echo "check-floorplan-bad: FAILED, the expected misses were not reported"; exit 1; }
 	@echo "check-floorplan-bad: refused as expected"
 
+# A placed layout with a clock gate far from its flops must be refused.
+check-gate-places-bad: place
+	@mkdir -p $(LOGS)
+	@echo "check-gate-places-bad: $(BUILD)/6_dpl.def edited by tests/cases/gate_far.sed must be refused"
+	@sed -f tests/cases/gate_far.sed $(BUILD)/6_dpl.def > $(BUILD)/gate_far.def
+	@if CHECK_STAGE=placed CHECK_LAYOUT=$(BUILD)/gate_far.def \
+	        $(LAYOUT) scripts/check_floorplan.tcl > $(LOGS)/check_gate_places_bad.log 2>&1; then \
+	    echo "check-gate-places-bad: FAILED, the check passed a gate far from its flops"; exit 1; fi
+	@grep -q 'MISS gate places: 1 gates stand over 3 um' $(LOGS)/check_gate_places_bad.log || \
+	    { echo "check-gate-places-bad: FAILED, the check stopped for another reason"; exit 1; }
+	@echo "check-gate-places-bad: refused as expected"
+
 # A router report with a marker in it must stop the layout checks.
 check-markers-bad:
 	@mkdir -p $(LOGS)
@@ -287,7 +308,7 @@ check-markers-bad:
 	    { echo "check-markers-bad: FAILED, the check stopped for another reason"; exit 1; }
 	@echo "check-markers-bad: refused as expected"
 
-ci-flow: check-constraints check-constraints-bad check-floorplan check-floorplan-bad check-markers-bad
+ci-flow: check-constraints check-constraints-bad check-shift-cuts-bad check-floorplan check-floorplan-bad check-markers-bad
 	@echo "ci-flow: passed"
 
 versions:

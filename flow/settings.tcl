@@ -41,6 +41,8 @@ set SCAN_EXCLUDE {u_*_reset_sync*}
 # Placement
 set PLACE_DENSITY 0.62
 set PORT_BUFFER BUFx2_ASAP7_75t_L
+# Weight of each gated clock net in global placement, which pulls a gate's flops together
+set GATE_NET_WEIGHT 16
 
 # Clock trees
 set CTS_ROOT_BUFFER BUFx12f_ASAP7_75t_L
@@ -58,6 +60,16 @@ set CTS_SCAN_BUFFER BUFx12f_ASAP7_75t_L
 set CTS_SCAN_SPACING 100
 # Slice write clocks lead their capture registers by this much at SS, in ps
 set CTS_WRITE_TAP 30
+# Clock gate sizes, each with the largest load in fF that keeps its rise transition at TT
+# under 45 ps, which leaves 15 ps of the 60 ps clock pin limit to the wire. ICGx5 reaches 60 ps
+# at 36 fF, under the 40 fF that a cluster of 62 flops brings (run 28), so larger loads take
+# ICGx8DC, up to its capacitance limit.
+set CTS_GATE_SIZES {ICGx1_ASAP7_75t_L 5 ICGx2_ASAP7_75t_L 11 ICGx3_ASAP7_75t_L 16 ICGx4_ASAP7_75t_L 21.5
+                    ICGx5_ASAP7_75t_L 26 ICGx8DC_ASAP7_75t_L 92}
+# Gated flops are balanced to the tree's ungated registers within this many ps, in at most
+# this many passes over the gates
+set CTS_GATE_TOLERANCE 8
+set CTS_GATE_PASSES 3
 
 # Timing modes
 set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}

@@ -58,11 +58,11 @@ define refuse
 	@echo "$(1): refused as expected"
 endef
 
-.PHONY: checks checks-bad check-clocks check-clocks-bad check-hold-buffers check-hold-buffers-bad \
+.PHONY: checks checks-bad check-clocks check-clocks-bad check-clocks-gates-bad check-hold-buffers check-hold-buffers-bad \
         check-vt check-vt-bad check-xprop check-xprop-bad check-scan check-scan-bad
 
 checks: check-clocks check-hold-buffers check-vt check-xprop check-scan check-idle-power
-checks-bad: check-clocks-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad check-idle-power-bad
+checks-bad: check-clocks-bad check-clocks-gates-bad check-hold-buffers-bad check-vt-bad check-xprop-bad check-scan-bad check-idle-power-bad
 
 # Clock trees
 # Each mode and corner is timed in a session of its own.
@@ -86,6 +86,18 @@ check-clocks-bad:
 	$(call refuse,check-clocks-bad,\
 	    CHECK_LAYOUT=$(CLOCKS_BAD_LAYOUT) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
 	    $(CHECK_LOGS)/check_clocks_bad.log,MISS insertion delay of aclk)
+
+# The same layout as DEF, with the gated clock of one tracker row cut off its gate
+GATE_OPEN := $(CHECKS)/gate_open.def
+
+check-clocks-gates-bad:
+	@echo "check-clocks-gates-bad: $(basename $(CHECK_LAYOUT)).def edited by tests/cases/gate_open.sed must be refused"
+	@mkdir -p $(CHECKS)
+	@sed -f tests/cases/gate_open.sed $(basename $(CHECK_LAYOUT)).def > $(GATE_OPEN)
+	@cmp -s $(basename $(CHECK_LAYOUT)).def $(GATE_OPEN) && { echo "check-clocks-gates-bad: FAILED, the edit found no gate"; exit 1; } || true
+	$(call refuse,check-clocks-gates-bad,\
+	    CHECK_LAYOUT=$(GATE_OPEN) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
+	    $(CHECK_LOGS)/check_clocks_gates_bad.log,MISS registers on trees)
 
 # Hold buffers
 check-hold-buffers:
@@ -121,15 +133,16 @@ check-xprop: $(CELL_MODELS)/models.f
 	@grep -q '^xcheck: PASS' $(CHECK_LOGS)/check_xprop.log || { echo "check-xprop: FAIL, the test did not finish"; exit 1; }
 
 # The RTL, with the reset taken off the R channel valid register
+# The RTL instantiates the kit's clock gate, so the cell models are read as well.
 XPROP_BAD := $(CHECKS)/xprop_bad
-check-xprop-bad:
+check-xprop-bad: $(CELL_MODELS)/models.f
 	@echo "check-xprop-bad: the RTL edited by tests/cases/rvalid_no_reset.sed must be refused"
 	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/rtl
 	@cp $(SOURCES) $(XPROP_BAD)/rtl/
 	@sed -f tests/cases/rvalid_no_reset.sed rtl/rrm_output_stage.sv > $(XPROP_BAD)/rtl/rrm_output_stage.sv
 	@cmp -s rtl/rrm_output_stage.sv $(XPROP_BAD)/rtl/rrm_output_stage.sv && \
 	    { echo "check-xprop-bad: FAILED, the edit found no reset of valid_q"; exit 1; } || true
-	$(call refuse,check-xprop-bad,$(SIMULATE) $(SRAM_MODELS) $(addprefix $(XPROP_BAD)/rtl/,$(notdir $(SOURCES))) \
+	$(call refuse,check-xprop-bad,$(SIMULATE) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(addprefix $(XPROP_BAD)/rtl/,$(notdir $(SOURCES))) \
 	    tests/xcheck/rrm_xcheck_tb.sv --top rrm_xcheck_tb,$(CHECK_LOGS)/check_xprop_bad.log,xcheck: axi_rvalid is)
 
 # Scan shift
