@@ -21,25 +21,3 @@ rrm,setup_slack_ns,0.032811
 rrm,synth_cells,51826
 rrm,timed_endpoints,53138
 rrm,wire_length_um,505116
-rrm_eco,bench_single_id_throughput_pct,100
-rrm_eco,bench_sixteen_ids_lost_context,0
-rrm_eco,bench_sixteen_ids_lost_pipeline,0
-rrm_eco,bench_sixteen_ids_lost_ring_room,0
-rrm_eco,bench_sixteen_ids_throughput_pct,100
-rrm_eco,bench_throughput_pct,100
-rrm_eco,bench_window_end_ns,7402.3
-rrm_eco,bench_window_start_ns,1780.3
-rrm_eco,cell_area_um2,9447.81
-rrm_eco,core_area_um2,21176.6
-rrm_eco,die_area_um2,22478.5
-rrm_eco,excepted_endpoints,1202
-rrm_eco,exceptions,15
-rrm_eco,hold_slack_ns,0.004176
-rrm_eco,max_delays_ns,12.811
-rrm_eco,multicycles,1
-rrm_eco,period_ns,0.937
-rrm_eco,power_mw,49.2741
-rrm_eco,setup_slack_ns,0.032177
-rrm_eco,synth_cells,51867
-rrm_eco,timed_endpoints,53150
-rrm_eco,wire_length_um,505282
