@@ -288,9 +288,14 @@ Test mode and scan chains
 
 The block has two modes. In ``func`` mode hold ``test_mode``, ``scan_en``,
 ``scan_clk`` and every ``scan_in`` bit low. In ``shift`` mode drive
-``test_mode`` and ``scan_en`` high, hold the functional clocks and every
-functional input steady, and shift from ``scan_clk`` at up to 100 MHz.
-``test_mode`` is static. It switches every root mux to ``scan_clk`` and
+``test_mode`` and ``scan_en`` high, hold the functional clocks low, and
+shift from ``scan_clk`` at up to 100 MHz. Since release 2.0 the functional
+inputs, the resets included, may change while you shift: ``scan_en``
+selects the scan input of every scan flop and opens every clock gate, so
+nothing they bring is captured, and the shift constraints no longer time
+them against ``scan_clk``. Change ``test_mode`` and ``scan_en`` only while
+the functional clocks are stopped, and start functional operation with all
+four resets asserted. ``test_mode`` is static. It switches every root mux to ``scan_clk`` and
 bypasses the reset synchronisers, so each reset port then acts directly and
 its synchroniser flops stay off the chains. No other test mode is
 constrained.

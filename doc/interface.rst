@@ -543,7 +543,8 @@ Scan and test
    * - ``scan_en``
      - in
      - 1
-     - Selects the scan input of every scan flip-flop
+     - Selects the scan input of every scan flip-flop and opens every
+       clock gate
    * - ``scan_in``
      - in
      - 16
@@ -553,8 +554,10 @@ Scan and test
      - 16
      - Chain outputs; 0 in the RTL, which holds no chains
 
-In functional mode ``test_mode`` and ``scan_en`` must be low. The chain
-order is delivered with the layout.
+In functional mode ``test_mode`` and ``scan_en`` must be low. Change
+either only while the functional clocks are stopped, and start functional
+operation with all four resets asserted. The chain order is delivered with
+the layout.
 
 Requests that meet
 ------------------

@@ -394,6 +394,43 @@ studied:
        the ingress assertion on the hand-off phase fails in that case
        too.
 
+Release 2.0 draws its own mutants from the gated RTL (run 26). The locked
+bench catches 14 of 20 in control logic, at the bar, and 25 of 30 over all
+modules, one short of the bar of 26. The testbench is locked for the
+release, so no test was added, and the miss is listed in
+``signoff/pending``. The sign-off's proofs tried every survivor and found
+each observable from some state of the registers, so none was replaced.
+These survivors are new. The reasons below were worked out from the RTL and
+were not checked by a tool:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run shows it
+   * - Test enable inverted at the pin ``SE`` of one queue entry gate
+     - The gate is then always open, which changes power and nothing else.
+   * - Bit 1 of ``beat_q`` inverted in the head enable of queue 4
+     - An empty head always holds beat 0, because the pop that empties it
+       has the queue's request and loads beat 0. The term differs only in
+       states that traffic does not reach.
+   * - ``alloc_burst.beats == 0`` stuck at 1 in the head enable of queue 2
+     - An empty head's last flag always equals that term for the word it
+       holds, and a new word opens the gate through the comparison.
+   * - ``!keep_head`` stuck at 1 in the next-entry select of queue 9
+     - A third entry is never valid while the next one is empty, so the
+       select differs only in unreached states.
+   * - Lost bit 0 of queue 4's next entry stuck at 0
+     - Seemingly no run resets DFI channel 0 while a burst of queue 4 waits
+       in its next entry for a channel 0 chunk. A gap of the bench, for the
+       release after 2.0, when the bench leaves the lock.
+   * - Bit 1 of ``beat_next_q`` stuck at 0 in queue 1's look-ahead
+     - Not analysed further. A gap of the bench, for the release after
+       2.0.
+
+``u_ingress0.reset_sample``, ``take_slice[0]`` and the ``answer_data``
+condition survive as in release 1.1, for the reasons above.
+
 The loader sweeps in ``reset_dfi`` and ``alloc_wait`` were each seen to
 fail on a copy of the order queues with one fault. Without the read-stage
 and the assemble-stage lost merge (case L1 of the loader review), the queue
