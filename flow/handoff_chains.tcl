@@ -26,12 +26,17 @@ proc scan_loads {net} {
 }
 
 # Find the root mux behind a flop's clock pin
+# The climb passes buffers, inverters and clock gates.
 proc clock_root {flop} {
     set net [[$flop findITerm CLK] getNet]
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return "" }
         set inst [$driver getInst]
+        if {[is_clock_gate $inst]} {
+            set net [[$inst findITerm CLK] getNet]
+            continue
+        }
         if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return [$inst getName] }
         set net [[$inst findITerm A] getNet]
     }
