@@ -185,7 +185,9 @@ equiv-rtl:
 	$(call equiv_rtl_synth,$(EQUIV_RTL_DIR)/candidate,the candidate)
 
 # Compare the netlists register by register
-	@cp $(EQUIV_RTL_DIR)/golden/1_synth.v $(EQUIV_RTL_DIR)/pair/in/golden.v
+# Give release 1.1's array registers the names of the packed arrays of the candidate
+	@python3 scripts/flatten_array_names.py $(EQUIV_RTL_DIR)/golden/1_synth.v $(EQUIV_RTL_DIR)/candidate/1_synth.v \
+	    $(EQUIV_RTL_DIR)/pair/in/golden.v | sed 's/^flatten_array_names: /equiv-rtl: /' | tail -1
 	@cp $(EQUIV_RTL_DIR)/candidate/1_synth.v $(EQUIV_RTL_DIR)/pair/in/candidate.v
 	@{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; echo "registers: paired"; echo "clock_gates: as_enables"; \
 	   echo "trace_vcd: difference.vcd"; echo "$$EQUIV_RTL_JOB"; } > $(EQUIV_RTL_DIR)/pair/job.yaml
