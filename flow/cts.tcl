@@ -109,11 +109,45 @@ clock_tree_synthesis -clk_nets [lmap mux [dict values $muxes] { [output_net $mux
     -root_buf $CTS_ROOT_BUFFER -buf_list $CTS_BUFFERS {*}$CTS_TOOL_ARGS
 estimate_parasitics -placement
 
+# Make a placed clock buffer
+proc clock_buffer {name master x y input output} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    return $buffer
+}
+
+# Split a clock buffer's loads in two along their longer spread
+# A copy of the buffer on the same input net takes the far half of the loads.
+proc split_buffer {buffer} {
+    set net [output_net $buffer]
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set xs [lmap iterm $loads { [[$iterm getInst] getBBox] xCenter }]
+    set ys [lmap iterm $loads { [[$iterm getInst] getBBox] yCenter }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis [lmap iterm $loads x $xs y $ys { list $x $y $iterm }]]
+    set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $far { lindex $entry 0 }]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $far { lindex $entry 1 }]] / double([llength $far]))}]
+    set name [$buffer getName]_split
+    set output [odb::dbNet_create [ord::get_db_block] clknet_$name]
+    clock_buffer $name [[$buffer getMaster] getName] $x $y [[$buffer findITerm A] getNet] $output
+    foreach entry $far {
+        set iterm [lindex $entry 2]
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
 # Balance the gated flops against the ungated registers of each tree
-# The builder hangs the gates on its upper levels and balances them coarsely. A gate whose flops
-# come late takes the next larger size, and at the largest moves up to the net that feeds its
-# driver where that brings them closer. A gate whose flops come early is padded at its clock
-# pin. Each change loads the nets above other gates, so the gates are passed over again.
+# The builder hangs the gates on its upper levels and balances them coarsely. Where several
+# gates on one clock buffer come late, the buffer is split, since moving them up one by one
+# loaded the net above them until the gates below it came late in turn. A lone late gate moves
+# up to the net that feeds its driver, and at the top of the tree takes the next larger size.
+# A gate whose flops come early is padded at its clock pin. Each change loads the nets above
+# other gates, so the gates are passed over again.
 proc gate_error {gate target} { expr {[mean_arrival [pin_names [gated_pins $gate]]] - $target} }
 
 set gate_cells [dict keys $CTS_GATE_SIZES]
@@ -124,24 +158,42 @@ dict for {tree mux} $muxes {
     set gated [dict create]
     foreach gate $gates { foreach pin [pin_names [gated_pins $gate]] { dict set gated $pin 1 } }
     set target [mean_arrival [lmap pin $pins { if {[dict exists $gated $pin] || ![string match */CLK $pin]} continue; set pin }]]
+    set split 0
     set moved 0
     set resized 0
     set padded 0
     for {set pass 1} {$pass <= $CTS_GATE_PASSES} {incr pass} {
-        set off [lmap gate $gates { if {abs([gate_error $gate $target]) <= $CTS_GATE_TOLERANCE} continue; set gate }]
+        set errors [dict create]
+        foreach gate $gates { dict set errors [$gate getName] [gate_error $gate $target] }
+        set off [lmap gate $gates { if {abs([dict get $errors [$gate getName]]) <= $CTS_GATE_TOLERANCE} continue; set gate }]
         puts "cts: $tree pass $pass, [llength $off] of [llength $gates] gates off by more than $CTS_GATE_TOLERANCE ps"
         if {![llength $off]} break
+
+        # Split the buffers under several late gates
+        set late_under [dict create]
+        foreach gate $off {
+            set driver [[[[$gate findITerm CLK] getNet] getFirstOutput] getInst]
+            if {[dict get $errors [$gate getName]] > 0 && [string match BUF* [[$driver getMaster] getName]]} {
+                dict lappend late_under [$driver getName] $gate
+            }
+        }
+        set waiting [dict create]
+        dict for {name late} $late_under {
+            if {[llength $late] < $CTS_GATE_SPLIT} continue
+            split_buffer [[ord::get_db_block] findInst $name]
+            foreach gate $late { dict set waiting [$gate getName] 1 }
+            incr split
+        }
+        estimate_parasitics -placement
+
+        # Move up or pad the other gates, and those behind split buffers once they are measured again
         foreach gate $off {
             set clock_pin [$gate findITerm CLK]
-            while {[set error [gate_error $gate $target]] > $CTS_GATE_TOLERANCE} {
-                set larger [lindex $gate_cells [expr {[lsearch $gate_cells [[$gate getMaster] getName]] + 1}]]
+            while {![dict exists $waiting [$gate getName]] && [gate_error $gate $target] > $CTS_GATE_TOLERANCE} {
                 set net [$clock_pin getNet]
                 set driver [[$net getFirstOutput] getInst]
-                if {$larger ne ""} {
-                    $gate swapMaster [[ord::get_db] findMaster $larger]
-                    incr resized
-                } elseif {[string match BUF* [[$driver getMaster] getName]] &&
-                          [clock_arrival [pin_names [list $clock_pin]]] - [clock_arrival [$driver getName]/A] < 2 * $error} {
+                set larger [lindex $gate_cells [expr {[lsearch $gate_cells [[$gate getMaster] getName]] + 1}]]
+                if {[string match BUF* [[$driver getMaster] getName]]} {
                     $clock_pin disconnect
                     $clock_pin connect [[$driver findITerm A] getNet]
                     if {![llength [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]]} {
@@ -149,6 +201,9 @@ dict for {tree mux} $muxes {
                         odb::dbNet_destroy $net
                     }
                     incr moved
+                } elseif {![string match BUF* [[$driver getMaster] getName]] && $larger ne ""} {
+                    $gate swapMaster [[ord::get_db] findMaster $larger]
+                    incr resized
                 } else {
                     break
                 }
@@ -161,8 +216,9 @@ dict for {tree mux} $muxes {
         }
     }
     set errors [lmap gate $gates { gate_error $gate $target }]
-    puts [format "cts: %s gates balanced to %.1f ps, %d moves up, %d larger gates, %d pads, gated means %.1f to %.1f ps off" \
-              $tree $target $moved $resized $padded [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+    puts [format "cts: %s gates balanced to %.1f ps, %d buffers split, %d moves up, %d larger gates, %d pads, gated means\
+                  %.1f to %.1f ps off" $tree $target $split $moved $resized $padded [tcl::mathfunc::min {*}$errors] \
+              [tcl::mathfunc::max {*}$errors]]
 }
 
 # Find the nearest leaf buffer
@@ -181,16 +237,6 @@ proc nearest_leaf {net x y} {
         }
     }
     return $best
-}
-
-# Make a placed clock buffer
-proc clock_buffer {name master x y input output} {
-    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    return $buffer
 }
 
 # Climb the tree until some pins are early enough

@@ -70,6 +70,8 @@ set CTS_GATE_SIZES {ICGx1_ASAP7_75t_L 5 ICGx2_ASAP7_75t_L 11 ICGx3_ASAP7_75t_L 1
 # this many passes over the gates
 set CTS_GATE_TOLERANCE 8
 set CTS_GATE_PASSES 3
+# A clock buffer under at least this many late gates is split in two
+set CTS_GATE_SPLIT 4
 
 # Timing modes
 set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}
