@@ -37,9 +37,15 @@ The 13 gated flops that are not timed in functional mode head scan chains,
 whose SI is held by ``scan_in``. Routing left 4 gcell edges over the
 reduced capacity, each with free tracks, and the router no marker. The
 project's checks passed on the final layout, and each refused its bad
-input. Sign-off of slack and electrical limits passed, with 27.1 ps of
-setup slack at SS and 3.8 ps of hold slack at FF in both modes, and the
-early sign-off of the placed layout passed its constraint checks.
+input. Sign-off of slack, electrical limits and clocks passed, with 27.1
+ps of setup slack at SS and 3.8 ps of hold slack at FF in both modes, and
+the early sign-off of the placed layout passed its constraint checks.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 806 s
+   PASS  slack        36 of 36 items passed, 808 s
+   PASS  clocks       19 of 19 items passed, 3932 s
 
 .. list-table::
    :header-rows: 1

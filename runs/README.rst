@@ -266,13 +266,21 @@ has its own page.
      - 0
      - 9,943
    * - `29 <29_gate_sizes.rst>`_
-     - GDS, sign-off of slack and limits
+     - GDS, sign-off of slack, limits and clocks
      - 27.1 (sign-off)
      - 0
      - 3.8 (sign-off)
      - 4
      - 0
      - 10,047
+   * - `30 <30_split_leaves.rst>`_
+     - GDS on the RTL of ``3c2fab3``, split leaf buffers
+     - 45.2
+     - 0
+     - 5.2
+     - 17
+     - 0
+     - 9,979
 
 Sign-off
 --------
