@@ -811,9 +811,10 @@ slice, and no buffer stands below it. The flow builds this as follows:
   farthest flop.
 - The tree builder builds ``aclk`` down to the gate clock pins and the
   ungated flops. The flow then balances each slice against the tree's
-  ungated registers within 8 ps (``CTS_GATE_TOLERANCE``): a late gate
-  takes the next size, or moves up a level where that brings it closer,
-  and an early one is padded at its clock pin.
+  ungated registers within 8 ps (``CTS_GATE_TOLERANCE``), in up to three
+  passes. A clock buffer under four or more late gates is split in two,
+  a lone late gate moves up a level, and an early one is padded at its
+  clock pin (run 30).
 
 .. list-table::
    :header-rows: 1
