@@ -104,5 +104,6 @@ reason = "register-port handshake between reg_clk and aclk; the address and read
 
 # Standard-cell power on the workload, at least 20% below release 1.1's 27.612 mW (run 25)
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 22.089
