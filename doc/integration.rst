@@ -8,11 +8,12 @@ surrounding logic and the SoC must do so that the block's guarantees hold,
 and what you receive to place it. The port behaviour itself is given in
 the document Kranj-RRM interface.
 
-The layout figures on this page come from run 21, the final layout, unless
-a figure names another run. Run 21 is what the committed sources give: the
-RTL of run 14, with three loaded entries per order queue, and the flow of
-runs 15 to 20. Run 23 rebuilt the same layout byte for byte from a clean
-checkout and carried it through the whole sign-off.
+Release 2.0 is what the committed sources give, and section `Release
+2.0`_ gives how it differs from release 1.1 for you. The other layout
+figures on this page come from run 21, the final layout of release 1.0,
+unless a figure names another run. Run 23 rebuilt that layout byte for
+byte from a clean checkout and carried it through the whole sign-off, and
+commit ``c3db75d`` still builds it.
 
 Address splitter
 ----------------
@@ -762,6 +763,37 @@ On run 21's views it ended as follows::
 
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
+
+Release 2.0
+-----------
+
+Release 2.0 has the function, ports, pins, outline, clocks and register
+map of release 1.1 (``IDENT`` stays 0x524D023F), on a new layout with 243
+clock gates inside the block. For you the differences are these:
+
+- The gates are all on ``aclk`` and sit at the leaves of its tree. No gated
+  clock leaves the block, and the timing model times every register behind
+  a gate as it did before.
+- ``scan_en`` also opens every clock gate. Hold it low in functional mode,
+  as before.
+- In shift mode the functional inputs, the resets included, may change
+  while you shift (section `Test mode and scan chains`_). Change
+  ``test_mode`` and ``scan_en`` only while the functional clocks are
+  stopped, and start functional operation with all four resets asserted.
+- The scan chains keep their number, trees and ends. Chains 0 to 11 hold
+  941 flops, chain 12 holds 940, chains 13 and 14 hold 279 and chain 15
+  holds 109. ``scan_chains.txt`` in the hand-off gives the order and
+  polarity of every flop.
+- Take the timing model, netlist, SPEF and scan chain file of release 2.0
+  together. The model has the same 3,868 arcs as release 1.1's. Nearly every arc moved with the new layout. At the table point where each arc changed most, the clock-to-output of ``csr_rdata`` grew by up to 303.9 ps at SS against its 4 ns budget, that of ``axi_rdata`` by up to 215.6 ps at the largest load, and the setup of ``dfi_rst1_n`` fell by 219.2 ps. The block meets its port budgets at every corner.
+  ``make model-changes`` lists every arc at each corner (run 32).
+- Power of the standard cells at TT, with the macro estimates left out:
+  @WL@ mW on the workload (27.612 mW in release 1.1) and 5.134 mW at idle
+  (22.989 mW), both at TT (runs 25 and 32).
+
+The figures elsewhere on this page come from the layouts of releases 1.0
+and 1.1 where they name runs 21 to 24. The plan gives release 2.0's clock
+trees (section Clock trees) and the run records its figures.
 
 Release 1.1
 -----------

@@ -757,11 +757,13 @@ so that the trees meet again at the crossing registers.
 After routing, the ECO stage measures the trees on the extracted wires and
 pads what came out early (section ECO stage).
 
-The figures below are the project's clock check on the final layout (run
-21): the latest late arrival at a register clock pin without derates, and
-the spread of those arrivals. The DFI trees count the slice write clock
-pins too, whose lead of about 30 ps is part of their spread. The skew is
-the same in both modes within 0.1 ps.
+The figures below are the project's clock check on the final layout of
+release 2.0 (run 32): the latest late arrival at a register clock pin
+without derates, and the spread of those arrivals. The DFI trees count the
+slice write clock pins too, whose lead of about 30 ps is part of their
+spread. The skew is the same in both modes within 0.1 ps. Release 1.0 had
+20.0 ps of skew on ``aclk`` and a latest arrival of 331.3 ps in shift mode
+at SS (run 21).
 
 .. list-table::
    :header-rows: 1
@@ -771,25 +773,24 @@ the same in both modes within 0.1 ps.
      - Shift, SS / TT / FF
      - Skew, SS / TT / FF
    * - ``aclk``
-     - 289.1 / 217.1 / 177.5 ps
-     - 327.3 / 243.7 / 197.7 ps
-     - 20.0 / 21.8 / 23.2 ps
+     - 307.7 / 228.2 / 185.2 ps
+     - 331.6 / 244.4 / 197.3 ps
+     - 32.7 / 23.9 / 20.7 ps
    * - ``dfi_clk0``
-     - 295.4 / 222.5 / 180.7 ps
-     - 331.3 / 250.3 / 204.2 ps
-     - 39.9 / 37.8 / 36.6 ps
+     - 295.5 / 216.6 / 171.6 ps
+     - 310.9 / 229.0 / 182.8 ps
+     - 30.6 / 24.8 / 22.0 ps
    * - ``dfi_clk1``
-     - 287.5 / 210.7 / 167.1 ps
-     - 319.8 / 237.3 / 190.7 ps
-     - 34.9 / 27.9 / 24.2 ps
+     - 294.7 / 215.6 / 170.8 ps
+     - 319.7 / 236.9 / 190.4 ps
+     - 43.5 / 33.6 / 28.4 ps
    * - ``reg_clk``
-     - 276.6 / 202.7 / 159.7 ps
-     - 320.2 / 236.3 / 188.3 ps
-     - 1.6 / 1.4 / 1.2 ps
+     - 292.2 / 218.3 / 175.3 ps
+     - 319.6 / 239.6 / 194.3 ps
+     - 1.4 / 1.6 / 1.6 ps
 
-Every tree meets the 350 ps target in both modes at every corner. The
-crossing registers of each tree meet ``aclk``'s mean arrival within 7.4 ps
-in functional mode and 6.2 ps in shift mode. Runs 16 to 20 record how the
+Every tree meets the 350 ps target in both modes at every corner, the
+latest with 18.4 ps to spare. Runs 16 to 20 record how the
 shift-mode insertion came down from 425 ps. SLVT buffers in the tree saved
 25 ps (run 04) and were not kept, since LVT is the main flavour.
 
@@ -1713,3 +1714,11 @@ an epoch change is pending"). The outline is fixed with it.
 
 From now on an RTL change needs a reason from a report, a review or a
 failing test, written in its commit.
+
+Release 2.0 freezes its RTL at commit ``3c2fab3`` ("Declare the gated
+register arrays as packed arrays"), with the clock gates in. Its first
+routed layout, built by the record run of commit ``259d7fd`` (run 31),
+passed the bench at gate level on the synthesised and the final netlist,
+from three random starts and from all ones (sign-off ``gatesim``, 24 of 24).
+The outline stays as frozen above, and a later RTL change needs a reason
+from a report, a review or a failing test.

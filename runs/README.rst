@@ -281,7 +281,14 @@ has its own page.
      - 17
      - 0
      - 9,979
-
+   * - `31 <31_first_whole_signoff.rst>`_
+     - Whole sign-off, record and release runs, of the flow of run 29
+     - 69.4 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 9,990
 Sign-off
 --------
 
