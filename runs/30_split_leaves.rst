@@ -87,5 +87,19 @@ the extracted wires is 51.6 ps, behind ``u_output.g_skid[0].g_part[0]``
 over the reduced capacity, each with free tracks, against 4 in run 29, and
 the router left no marker.
 
+The project's checks passed on the final layout and refused their bad
+inputs, the placed netlist is equivalent to the RTL, and sign-off of
+slack, electrical limits and clocks passed, with 51.2 ps of setup slack
+at SS and 5.0 ps of hold slack at FF in both modes:
+
+.. code-block:: text
+
+   check-clocks: PASS in both modes at SS, TT and FF
+   check_hold_buffers: PASS, hold buffers take 0.23% of the standard-cell area, limit 1.00%
+   hold_analysis: 243 gate enables, 0 reached from a port, 0 hold buffers on the way
+   PASS  electrical   13 of 13 items passed, 840 s
+   PASS  slack        36 of 36 items passed, 841 s
+   PASS  clocks       19 of 19 items passed, 3147 s
+
 Not checked: the hand-off views, and whether a split buffer that lands far
 from its loads' centroid after legalisation costs more wire than it saves.

@@ -274,10 +274,11 @@ has its own page.
      - 0
      - 10,047
    * - `30 <30_split_leaves.rst>`_
-     - GDS on the RTL of ``3c2fab3``, split leaf buffers
-     - 45.2
+     - GDS on the RTL of ``3c2fab3``, split leaf buffers, sign-off of
+       slack, limits and clocks
+     - 51.2 (sign-off)
      - 0
-     - 5.2
+     - 5.0 (sign-off)
      - 17
      - 0
      - 9,979
