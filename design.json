@@ -85,10 +85,10 @@
             "+test=single_id",
             "+test=sixteen_ids",
             "+test=backpressure",
-            "+test=odd_wrap",
-            "+test=errors",
+            "+test=odd_wrap,errors",
             "+test=reset_aclk",
             "+test=reset_dfi",
+            "+test=reset_dfi +seed=2",
             "+test=alloc_wait",
             "+test=registers,back_to_back,freeze,freeze_edges",
             "+test=latency",
