@@ -1,0 +1,418 @@
+Runs
+====
+
+Each row is one run of the ``rrm`` flow, on the netlist of its day. Setup is
+the worst slack at SS in functional mode (WNS, with TNS the sum of the failing
+ends), and hold the worst slack over both modes at SS, TT and FF. Both come
+from the flow's own timing unless the row names sign-off. Overflow counts the
+gcell edges over the reduced capacity at the end of global routing (each of
+them still had free tracks), DRC the router's markers after fill, and area
+the standard cells without taps and fill. Runs ``p01`` and ``p02`` belong to
+the placement and end before the clock trees. A run that decided something
+has its own page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `p01 <p01_trial_128.rst>`_
+     - Placement, ideal clocks
+     - 8.3
+     - 0
+     - 25.7
+     -
+     -
+     - 8,462 synthesised
+   * - `p02 <p02_size_64.rst>`_
+     - Placement, ideal clocks
+     - 44.4
+     - 0
+     - 30.0
+     -
+     -
+     - 6,788 synthesised
+   * - `01 <01_tree_from_ports.rst>`_
+     - Clock trees
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - `02 <02_write_clock_taps.rst>`_
+     - Clock trees
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - `03 <03_scan_clock_branches.rst>`_
+     - Clock trees
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - `04 <04_slvt_trees.rst>`_
+     - Clock trees
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - `05 <05_first_route.rst>`_
+     - GDS, quick sign-off
+     - 8.0
+     - 0
+     - 9.1
+     - not kept
+     - 0
+     - 8,407 before routing
+   * - `06 <06_full_signoff.rst>`_
+     - GDS, whole sign-off
+     - 18.6 (sign-off)
+     - 0
+     - 11.8 (sign-off)
+     - 1
+     - 0
+     - 8,564
+   * - `07 <07_routed_balance.rst>`_
+     - Final report
+     - 23.2
+     - 0
+     - 11.6
+     - 2
+     - 0
+     - 8,445
+   * - `08 <08_power_grid.rst>`_
+     - GDS, sign-off of slack and drop
+     - 53.4
+     - 0
+     - 11.3
+     - 1
+     - 0
+     - 8,450
+   * - `09 <09_macro_stacks.rst>`_
+     - GDS
+     - 28.5
+     - 0
+     - 14.0
+     - 3
+     - 0
+     - 8,427
+   * - `10 <10_recheck.rst>`_
+     - GDS, sign-off of layout and netlist
+     - 40.1
+     - 0
+     - 12.9
+     - 0
+     - 0
+     - 8,445
+   * - `11 <11_stack_cuts.rst>`_
+     - GDS, sign-off stopped
+     - 36.1
+     - 0
+     - 11.8
+     - 0
+     - 0
+     - 8,432
+   * - `12 <12_held_nets.rst>`_
+     - GDS, sign-off stopped
+     - 18.9
+     - 0
+     - 14.9
+     - 0
+     - 0
+     - 8,426
+   * - `13 <13_final.rst>`_
+     - GDS, hand-off, sign-off of layout and netlist
+     - 28.2 (sign-off)
+     - 0
+     - 13.2 (sign-off)
+     - 0
+     - 0
+     - 8,427
+   * - `14 <14_three_entries.rst>`_
+     - GDS, three loaded entries
+     - 29.1
+     - 0
+     - 12.0
+     - 0
+     - 0
+     - 9,635
+   * - `15 <15_missed_ends.rst>`_
+     - GDS
+     - 39.1
+     - 0
+     - -1.2
+     - 0
+     - 0
+     - 9,548
+   * - `16 <16_pads_ahead.rst>`_
+     - Repair after the tree
+     - 11.4
+     - 0
+     -
+     -
+     -
+     -
+   * - `17 <17_dfi_muxes.rst>`_
+     - Repair after the tree
+     - 31.1
+     - 0
+     -
+     -
+     -
+     -
+   * - `18 <18_scan_port_buffer.rst>`_
+     - Clock trees
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `19 <19_paired_pads.rst>`_
+     - ECO (routed)
+     - 31.8 (after the tree)
+     - 0
+     - 10.2 (after the tree)
+     - 0
+     - 0
+     -
+   * - `20 <20_functional_eco.rst>`_
+     - GDS, sign-off of slack, limits and clocks
+     - 46.2 (sign-off)
+     - 0
+     - 12.4 (sign-off)
+     - 0
+     - 0
+     - 8,353
+   * - `21 <21_whole_signoff.rst>`_
+     - GDS, whole sign-off, hand-off
+     - 32.8 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     - 0
+     - 0
+     - 9,446
+   * - `22 <22_hold_analysis.rst>`_
+     - Hold analysis of run 21
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `23 <23_record_and_release.rst>`_
+     - GDS, whole sign-off with the record, release run
+     - 32.8 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     - 0
+     - 0
+     - 9,446
+   * - `24 <24_counter_freeze_eco.rst>`_
+     - Release 1.1: ECO on the layout of run 21, whole sign-off of both
+       releases with the record, release run
+     - 32.2 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     -
+     - 0
+     - 9,448
+   * - `25 <25_power_baseline.rst>`_
+     - Power of release 1.1: the layout of run 24 rebuilt, sign-off's
+       power and the idle check; enable duty of the gated RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `26 <26_gated_rtl.rst>`_
+     - Release 2.0 RTL: synthesis, equivalence with release 1.1, bench,
+       coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     - 13,020 synthesised, macros included
+   * - `27 <27_gated_trees.rst>`_
+     - Release 2.0: repair after the tree, gated RTL
+     - 15.1
+     - 0
+     - 5.3
+     -
+     -
+     - 9,932
+   * - `28 <28_gated_route.rst>`_
+     - GDS, sign-off of slack and limits
+     - 57.7 (sign-off)
+     - 0
+     - 4.1 (sign-off)
+     - 4
+     - 0
+     - 9,943
+   * - `29 <29_gate_sizes.rst>`_
+     - GDS, sign-off of slack, limits and clocks
+     - 27.1 (sign-off)
+     - 0
+     - 3.8 (sign-off)
+     - 4
+     - 0
+     - 10,047
+   * - `30 <30_split_leaves.rst>`_
+     - GDS on the RTL of ``3c2fab3``, split leaf buffers, sign-off of
+       slack, limits and clocks
+     - 51.2 (sign-off)
+     - 0
+     - 5.0 (sign-off)
+     - 17
+     - 0
+     - 9,979
+   * - `31 <31_first_whole_signoff.rst>`_
+     - Whole sign-off, record and release runs, of the flow of run 29
+     - 69.4 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 9,990
+Sign-off
+--------
+
+Run 24 made release 1.1 as an ECO on the layout of run 21 and went
+through the whole sign-off of both configurations, ``rrm`` and
+``rrm_eco``, with ``--record`` from a clean checkout of ``13f078f``. The
+release run from a clean checkout of ``efd7751`` rebuilt both layouts
+byte for byte and signed both off, with the project's own checks passing
+on both:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run 23 rebuilt the layout of run 21 byte for byte from a clean checkout
+of ``13628aa`` and went through the whole sign-off with ``make signoff
+SIGNOFF_FLAGS=--record`` in 101 minutes. The timing audit finished within
+its time-out, and the run wrote ``runs/signoff.csv`` with every figure. Its
+only failure was the pending row for the figures that run 21 had left out,
+which this run made stale; the row was removed. The release run, ``make
+signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``58132a0``
+with an empty build folder, then signed the block off, and the project's
+own checks passed in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Run 21, the first whole run of this layout (``b5bda01``), passed 25 checks;
+its timing audit at SS, which four checks read, ran past its 60-minute
+time-out (see its page):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
+
+A first release run from a clean checkout of ``9b5e8ad``, on the same
+layout with ``patience = 3``, judged the audit and passed 29 checks, and
+failed only the record, which then lacked the audit's five figures.
+
+The earlier runs below are kept for their history.
+
+Run 06 went through the whole sign-off, ``signoff run signoff/rrm.toml --out
+build/signoff/full -j 4``, in 89 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 23 passed; failed: mutants, structure, crossings, ir, drc, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 06
+     - Cause and state
+   * - ``ir``
+     - 4.06% on VDD (limit 3%)
+     - Thin M5 rail straps; mended in run 08
+   * - ``drc``
+     - ``M6.W.2`` 41, ``M7.W.2`` 27
+     - Wide cut arrays in the grid's stacks; mended in runs 08 and 09
+   * - ``structure``
+     - 30 unread inputs
+     - ``csr_wdata[31:2]``, now listed under ``[[allow]]``
+   * - ``crossings``
+     - 1,170 unlisted crossings
+     - The crossings and related clocks are now listed in the
+       configuration
+   * - ``mutants``
+     - 83.3% caught (at least 85%)
+     - A matter of the testbench, not of the layout
+   * - ``record``
+     - no row in ``runs/signoff.csv``
+     - Written by run 10 with ``--record``
+
+Its main figures were 18.6 ps of setup slack at SS, 11.8 ps of hold slack,
+49 ps of clock skew, 30 ps of clock slew at TT, 38 ps of port skew and
+46.6 mW.
+
+Run 13, the final layout, was checked again for the groups that the layout
+and the netlist decide, with ``--record --only slack,electrical,clocks,
+power,ir,drc,lvs,routing,placement,grid,macros,equiv,gatesim,structure,
+crossings``, in 71 minutes. Every group passed but ``drc``, whose only
+failure is the pending row of ``M5.W.3``: the deck finds no marker of that
+rule any more, so the row is now removed. The deck's other markers all lie
+in rules that stock blocks break too. The run wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm (not signed off): 14 passed; failed: drc; not applicable: record; not run: lock, design, bench, coverage, mutants, size, rtl, frozen, antenna, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults
+   fail pending/rule/M5.W.3: nothing fails under the pending row rrm:drc:rule/M5.W.3: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 06
+     - Run 13
+   * - Static drop, VDD
+     - 4.06%
+     - 0.89% (VSS 1.05%)
+   * - Deck rules beyond the stock ones
+     - 2 (68 markers)
+     - 0
+   * - Slew over its limit at SS
+     - 0 pins
+     - 0 pins
+   * - Setup slack at SS
+     - 18.6 ps
+     - 28.2 ps
+   * - Hold slack, worst scene
+     - 11.8 ps
+     - 13.2 ps
+   * - Clock skew, worst clock and scene
+     - 49 ps
+     - 22 ps
+   * - Clock pin slew at TT
+     - 30.2 ps
+     - 36.3 ps
+   * - Port registers off the mean arrival
+     - 38 ps
+     - 12 ps
+   * - Power
+     - 46.6 mW
+     - 46.3 mW
