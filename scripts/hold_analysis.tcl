@@ -700,8 +700,10 @@ foreach class [lsort [dict keys $by_class]] {
     set then [tcl::mathop::+ 0 {*}[lmap root $roots { buffers_for [dict get $shorter $root] [own_delay $root] }]]
     set row {}
     foreach scene {shift_SS shift_FF} {
-        lappend row [format "%7.1f to %7.1f" [tcl::mathfunc::min {*}[lmap root $roots { dict get $bare $root $scene }]] \
-                         [tcl::mathfunc::min {*}[lmap root $roots { dict get $shorter $root $scene }]]]
+        set before [tcl::mathfunc::min {*}[lmap root $roots { dict get $bare $root $scene }]]
+        set after [tcl::mathfunc::min {*}[lmap root $roots { dict get $shorter $root $scene }]]
+        # A group whose ends have no hold check in this scene is untimed, not met
+        lappend row [expr {$before >= 1e8 && $after >= 1e8 ? "untimed" : [format "%7.1f to %7.1f" $before $after]}]
     }
     say [format "%-9s %-30s %7d %6d %6d %17s %17s" {*}$class [tcl::mathop::+ 0 {*}[lmap root $roots { llength [dict get $groups $root] }]] \
              $now $then {*}$row]
@@ -727,24 +729,30 @@ foreach bterm [$block getBTerms] {
 set channel_roots [dict keys [dict filter $class_of script {root class} {
     expr {[lindex $class 0] eq "port" && [string match channel* [lindex $class 1]]}
 }]]
-set slower_bare [dict create]
-foreach root $channel_roots {
-    foreach scene $scenes { dict set slower_bare $root $scene [worst_hold [dict get $group_tails $root] $scene] }
+# With the shift-mode D checks of the channel inputs removed, no channel group may need a buffer
+if {[llength $channel_roots] == 0} {
+    foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
+    say "[llength $swapped] channel port buffers: no channel input group has a hold check that asks for buffers, so the RVT study is left out"
+} else {
+    set slower_bare [dict create]
+    foreach root $channel_roots {
+        foreach scene $scenes { dict set slower_bare $root $scene [worst_hold [dict get $group_tails $root] $scene] }
+    }
+    derate $hold_cells 0.95 1.05
+    set setup_before [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $setup_ss $root func_SS }]]
+    set setup_after [tcl::mathfunc::min {*}[lmap root $channel_roots {
+        tcl::mathfunc::min {*}[lmap tail [dict get $group_tails $root] { lindex [pin_slack $tail func_SS] 1 }]
+    }]]
+    foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
+    derate $hold_cells 0 0
+    set now [tcl::mathop::+ 0 {*}[lmap root $channel_roots { buffers_for [dict get $bare $root] [own_delay $root] }]]
+    set then [tcl::mathop::+ 0 {*}[lmap root $channel_roots { buffers_for [dict get $slower_bare $root] [own_delay $root] }]]
+    say "[llength $swapped] channel port buffers swapped to RVT: the channel groups need about $then buffers instead of $now"
+    say [format "worst shift_FF slack of the channel groups before buffering %.1f ps, with RVT port buffers %.1f ps" \
+             [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $bare $root shift_FF }]] \
+             [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $slower_bare $root shift_FF }]]]
+    say [format "worst func_SS setup slack of the channel groups as routed %.1f ps, with RVT port buffers %.1f ps" $setup_before $setup_after]
 }
-derate $hold_cells 0.95 1.05
-set setup_before [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $setup_ss $root func_SS }]]
-set setup_after [tcl::mathfunc::min {*}[lmap root $channel_roots {
-    tcl::mathfunc::min {*}[lmap tail [dict get $group_tails $root] { lindex [pin_slack $tail func_SS] 1 }]
-}]]
-foreach entry $swapped { [lindex $entry 0] swapMaster [lindex $entry 1] }
-derate $hold_cells 0 0
-set now [tcl::mathop::+ 0 {*}[lmap root $channel_roots { buffers_for [dict get $bare $root] [own_delay $root] }]]
-set then [tcl::mathop::+ 0 {*}[lmap root $channel_roots { buffers_for [dict get $slower_bare $root] [own_delay $root] }]]
-say "[llength $swapped] channel port buffers swapped to RVT: the channel groups need about $then buffers instead of $now"
-say [format "worst shift_FF slack of the channel groups before buffering %.1f ps, with RVT port buffers %.1f ps" \
-         [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $bare $root shift_FF }]] \
-         [tcl::mathfunc::min {*}[lmap root $channel_roots { dict get $slower_bare $root shift_FF }]]]
-say [format "worst func_SS setup slack of the channel groups as routed %.1f ps, with RVT port buffers %.1f ps" $setup_before $setup_after]
 
 # Time the hops that a chain order by place alone would add
 # The flops are cut into 16 stripes of equal count from west to east, each run north along its
