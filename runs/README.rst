@@ -290,8 +290,48 @@ has its own page.
      -
      - 0
      - 9,990
+   * - `32 <32_record_run.rst>`_
+     - Record run of the layout of run 30, whole sign-off
+     - 51.2 (sign-off)
+     - 0
+     - 5.0 (sign-off)
+     -
+     - 0
+     - 9,979
+   * - `33 <33_views_and_mutant_probe.rst>`_
+     - Hand-off views, hold analysis and mutant probe on the layout of
+       run 32; clock check of release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `34 <34_release_2_0.rst>`_
+     - Release 2.0: record and release runs, whole sign-off
+     - 51.2 (sign-off)
+     - 0
+     - 5.0 (sign-off)
+     -
+     - 0
+     - 9,979
+
 Sign-off
 --------
+
+Run 34 made release 2.0. The record run, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
+layout of run 32 byte for byte and wrote ``runs/signoff.csv`` with the
+same figures; the release run from a clean checkout of ``8f21d45`` rebuilt
+it again and signed it off, with the project's own checks and the
+equivalence with release 1.1 passing in the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The sections below are those of releases 1.0 and 1.1.
 
 Run 24 made release 1.1 as an ECO on the layout of run 21 and went
 through the whole sign-off of both configurations, ``rrm`` and
