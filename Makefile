@@ -321,6 +321,7 @@ clean:
 include tools/equiv.mk
 include tools/checks.mk
 -include model/model.mk
+-include eco/eco.mk
 
 # Test command
 # Sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its
