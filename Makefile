@@ -44,6 +44,7 @@ endef
         rebuilt-views \
         check-views check-views-bad \
         ci-flow check-constraints check-floorplan check-constraints-bad check-shift-cuts-bad check-placed check-floorplan-bad check-gate-places-bad \
+        check-spares check-spares-final check-spares-bad \
         check-markers-bad versions clean
 
 synth:
@@ -65,7 +66,7 @@ scan_swap: pdn
 	    $(LAYOUT) flow/scan_swap.tcl,$(BUILD)/4_scan_swap.odb)
 
 global_place: scan_swap
-	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/scan_stitch.tcl flow/clock_trees.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
+	$(call stage,global_place,$(BUILD)/4_scan_swap.def flow/global_place.tcl flow/spares.tcl flow/spare_grid.tcl flow/scan_stitch.tcl flow/clock_trees.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/global_place.tcl,$(BUILD)/5_gpl.odb)
 
 place: global_place
@@ -268,6 +269,35 @@ check-floorplan: global_place
 	$(call stage,check_global,$(BUILD)/5_gpl.def scripts/check_floorplan.tcl $(LAYOUT_COMMON),\
 	    CHECK_STAGE=global CHECK_LAYOUT=$(BUILD)/5_gpl.odb $(LAYOUT) scripts/check_floorplan.tcl,)
 
+# Spare islands
+# The used spares of an ECO are named in SPARE_USED, and are then only held to their places.
+SPARE_USED ?=
+SPARE_CHECK = CHECK_LAYOUT=$(1) SPARE_USED=$(2) $(LAYOUT) scripts/check_spares.tcl
+SPARE_CHECK_INPUTS := scripts/check_spares.tcl flow/spare_grid.tcl $(LAYOUT_COMMON)
+
+check-spares: global_place
+	$(call stage,check_spares,$(BUILD)/5_gpl.def $(SPARE_CHECK_INPUTS),$(call SPARE_CHECK,$(BUILD)/5_gpl.odb,),)
+
+check-spares-final: final
+	$(call stage,check_spares_final,$(BUILD)/6_final.def $(SPARE_USED) $(SPARE_CHECK_INPUTS),\
+	    $(call SPARE_CHECK,$(BUILD)/6_final.odb,$(SPARE_USED)),)
+
+# A layout with a spare removed and another wired into the logic must be refused for both,
+# and a third wired spare on the used list must pass.
+check-spares-bad: global_place
+	@mkdir -p $(LOGS)
+	@echo "check-spares-bad: $(BUILD)/5_gpl.odb damaged by tests/cases/spares_bad.tcl must be refused"
+	@SPARES_BAD_IN=$(BUILD)/5_gpl.odb SPARES_BAD_OUT=$(BUILD)/spares_bad.def $(LAYOUT) tests/cases/spares_bad.tcl \
+	    > $(LOGS)/spares_bad.log 2>&1 || { tail -5 $(LOGS)/spares_bad.log; exit 1; }
+	@if $(call SPARE_CHECK,$(BUILD)/spares_bad.def,tests/cases/spares_used.txt) > $(LOGS)/check_spares_bad.log 2>&1; then \
+	    echo "check-spares-bad: FAILED, the check passed damaged islands"; exit 1; fi
+	@grep -E '^check_spares: MISS' $(LOGS)/check_spares_bad.log
+	@grep -q 'MISS island spare_05: spare_05_NOR2x1_1 is missing' $(LOGS)/check_spares_bad.log && \
+	 grep -q 'MISS island spare_12: spare_12_NAND2x1_0 A is not tied in its island' $(LOGS)/check_spares_bad.log && \
+	 ! grep -E '^check_spares: MISS' $(LOGS)/check_spares_bad.log | grep -q spare_20 || \
+	    { echo "check-spares-bad: FAILED, the expected misses were not reported alone"; exit 1; }
+	@echo "check-spares-bad: refused as expected"
+
 check-placed: place
 	$(call stage,check_placed,$(BUILD)/6_dpl.def scripts/check_floorplan.tcl $(LAYOUT_COMMON),\
 	    CHECK_STAGE=placed CHECK_LAYOUT=$(BUILD)/6_dpl.odb $(LAYOUT) scripts/check_floorplan.tcl,)
@@ -308,7 +338,8 @@ check-markers-bad:
 	    { echo "check-markers-bad: FAILED, the check stopped for another reason"; exit 1; }
 	@echo "check-markers-bad: refused as expected"
 
-ci-flow: check-constraints check-constraints-bad check-shift-cuts-bad check-floorplan check-floorplan-bad check-markers-bad
+ci-flow: check-constraints check-constraints-bad check-shift-cuts-bad check-floorplan check-floorplan-bad check-spares check-spares-bad \
+    check-markers-bad
 	@echo "ci-flow: passed"
 
 versions:

@@ -13,6 +13,7 @@ foreach gate [clock_gates] { [output_net $gate] setWeight $GATE_NET_WEIGHT }
 
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 
 write_db $::env(RESULTS_DIR)/5_gpl.odb

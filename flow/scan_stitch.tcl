@@ -140,7 +140,7 @@ foreach chain $chains {
     $output connect $previous
     remove_dead_driver $tied
     puts $listing "$index $clock [join $flops { }]"
-    puts "scan_stitch: chain $index on $clock, [llength $flops] flops"
+    puts "scan_stitch: chain $index on $clock, [llength $flops] flops, [llength [lsearch -all $flops spare_*]] of them spare"
     incr index
 }
 close $listing

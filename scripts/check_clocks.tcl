@@ -71,6 +71,14 @@ foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
             if {$times ne ""} { lappend gated [lindex $times 1] }
         }
     }
+    # Check that the spare flops hang on ungated leaves
+    # An ECO that takes a spare flop rewires only its D and Q, so its clock must be free.
+    set spares [lmap iterm $sinks { if {![string match spare_* [[$iterm getInst] getName]]} continue; set iterm }]
+    if {[llength $spares]} {
+        set behind_gates [lmap iterm [concat {*}[dict values $gates]] { if {![string match spare_* [[$iterm getInst] getName]]} continue; set iterm }]
+        expect {![llength $behind_gates]} "spare flops of $tree on ungated leaves" \
+            "[llength $behind_gates] of [llength $spares] behind a clock gate, such as [[[lindex $behind_gates 0] getInst] getName]"
+    }
     if {[llength $gated]} {
         puts [format "%s: tree %s has %d gated flops behind %d gates, late arrival %.1f to %.1f ps, mean %.1f ps" \
                   $prefix $tree [llength $gated] [dict size $gates] [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] \
