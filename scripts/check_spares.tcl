@@ -66,6 +66,28 @@ proc other_loads {net own} {
     return $loads
 }
 
+# Find what a scan output reaches beyond the next scan input
+# Hold buffers on the hop to the next flop are part of the chain.
+proc chain_reach {net} {
+    set beyond {}
+    foreach load [other_loads $net {}] {
+        if {[regexp {^scan_out\[} $load]} continue
+        set load_inst [$::block findInst [regsub {/[^/]+$} $load {}]]
+        if {$load_inst eq "NULL"} {
+            lappend beyond $load
+            continue
+        }
+        set master [[$load_inst getMaster] getName]
+        if {[string match SDFH* $master] && [string match */SI $load]} continue
+        if {[regexp {^(BUF|HB|INV)} $master] && ![string match spare_* [$load_inst getName]]} {
+            lappend beyond {*}[chain_reach [output_net $load_inst]]
+            continue
+        }
+        lappend beyond $load
+    }
+    return $beyond
+}
+
 # Check each island
 # Its cells are all there, under their names and masters, and close to the island's centre
 # after legalisation. An unused gate has every input on a tie of its island and drives nothing.
@@ -126,13 +148,7 @@ foreach island [spare_islands $block] {
             } else {
                 lappend trees [dict get $tree_of $cell_name]
             }
-            set reach {}
-            foreach load [other_loads [[$inst findITerm QN] getNet] {}] {
-                if {[regexp {^scan_out\[} $load]} continue
-                set load_inst [$block findInst [regsub {/[^/]+$} $load {}]]
-                if {$load_inst ne "NULL" && [string match SDFH* [[$load_inst getMaster] getName]] && [string match */SI $load]} continue
-                lappend reach $load
-            }
+            set reach [chain_reach [[$inst findITerm QN] getNet]]
             if {[llength $reach]} { lappend wired "$cell_name reaches [lindex $reach 0] beyond its chain" }
         } else {
             foreach iterm [$inst getITerms] {
