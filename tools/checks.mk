@@ -217,6 +217,8 @@ IDLE_FIGURES := total clock sequential combinational leakage
 IDLE_SEED := 1
 IDLE_START = --two-state=random:$(IDLE_SEED) --two-state-module rrm
 
+# poppy held a continuous assignment of the concatenation of the bench's eight control outputs at 0
+# while desc_ready was 1, so the bench reads the outputs one by one (run 25).
 IDLE_SIM = $(SIMULATE) $(IDLE_START) -f $(CELL_MODELS)/models.f $(SRAM_MODELS) $(1) tests/idle/rrm_idle_tb.sv --top rrm_idle_tb \
     +idle_from_ps=$(IDLE_FROM_PS) +idle_ps=$(IDLE_PS) \
     --activity $(2) --activity-scope $(subst /,.,$(IDLE_SCOPE)) --activity-from $(IDLE_FROM_PS)
@@ -233,6 +235,8 @@ IDLE_READ = for figure in $(IDLE_FIGURES); do \
 .PHONY: idle-power idle-power-bad
 
 # OpenROAD's extractor, which sign-off uses; about a minute
+# The layout's own 6_final.spef is not read, because laypnr's extractor puts about 9% more
+# capacitance on the nets, and 0.19 mW more on the idle total (run 25).
 $(IDLE)/rrm_TT.spef: $(IDLE_DEF) scripts/idle_extract.tcl
 	@mkdir -p $(IDLE)
 	@echo "idle-power: extracting $<"
