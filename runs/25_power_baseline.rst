@@ -91,27 +91,28 @@ cells at idle; ``idle-power-bad`` shows it refusing bad inputs. Both are in
 ``tools/checks.mk``, with their results in ``build/checks/idle/NAME``.
 
 - ``tests/idle/rrm_idle_tb.sv`` runs ``6_final.v`` with the kit's cell
-  models in poppy, as the scan test does. All four functional clocks run
-  at their periods, the four resets are held for 8 ``reg_clk`` cycles and
-  released at 80 ns, and every functional input stays at 0 but the two
-  ``chN_drained``, which are 1: with no read outstanding a channel is
-  drained. ``scan_en``, ``test_mode`` and ``scan_clk`` are 0. poppy
-  writes the activity of the window from 300 ns to 1,300 ns as SAIF:
-  1,067 ``aclk``, 533 DFI and 100 ``reg_clk`` cycles, starting 22
+  models in the simulator, as the scan test does. All four functional
+  clocks run at their periods, the four resets are held for 8 ``reg_clk``
+  cycles and released at 80 ns, and every functional input stays at 0 but
+  the two ``chN_drained``, which are 1: with no read outstanding a channel
+  is drained. ``scan_en``, ``test_mode`` and ``scan_clk`` are 0. The
+  simulator writes the activity of the window from 300 ns to 1,300 ns as
+  SAIF: 1,067 ``aclk``, 533 DFI and 100 ``reg_clk`` cycles, starting 22
   ``reg_clk`` cycles after the release. The bench checks that the control
   outputs are known and idle then and do not move in the window. The
-  block starts from random values in two states (poppy's
-  ``--two-state=random:1`` on ``rrm``), as sign-off's Verilator runs do,
-  so that no flop that the resets miss stays unknown (see below).
+  block starts from random values in two states (seed 1, on ``rrm``
+  alone, as ``IDLE_START`` in ``tools/checks.mk`` sets), as sign-off's
+  Verilator runs do, so that no flop that the resets miss stays unknown
+  (see below).
 - ``scripts/idle_extract.tcl`` extracts ``6_final.def`` in OpenROAD as
   sign-off does. For release 1.1 its SPEF equals sign-off's ``TT.spef``
   line for line beyond the header. The flow's own ``6_final.spef`` comes
-  from laypnr's extractor, with 92.5 pF on its nets against 84.5 pF; with
-  it the idle total is 0.19 mW higher, all of it on clock nets.
+  from the router's extractor, with 92.5 pF on its nets against 84.5 pF;
+  with it the idle total is 0.19 mW higher, all of it on clock nets.
 - ``scripts/idle_power.tcl`` reads ``6_final.odb`` with the TT Liberty,
   the extraction and the SAIF, gives each net's activity to every pin on
-  it (poppy writes nets, not the kit cells' pins), deletes the clocks
-  after grouping the cells as sign-off does, and sums
+  it (the simulator writes nets, not the kit cells' pins), deletes the
+  clocks after grouping the cells as sign-off does, and sums
   ``sta::instance_power`` over the standard cells. It fails on a missing
   or empty file, a SAIF whose window is not the given one, fewer than 95%
   of the pins annotated (none, where the scope matches nothing) and a
@@ -208,9 +209,10 @@ The misplaced file is the idle SAIF filed under ``rrm_tb``
 (``tests/cases/idle_wrong_scope.sed``), the cut report the log without its
 clock line (``tests/cases/idle_report_cut.sed``).
 
-poppy left a continuous assignment of the concatenation of all eight
-control outputs in the bench at 0 while ``desc_ready`` was 1 (shorter
-concatenations were right), so the bench reads the outputs one by one.
+The simulator left a continuous assignment of the concatenation of all
+eight control outputs in the bench at 0 while ``desc_ready`` was 1
+(shorter concatenations were right), so the bench reads the outputs one by
+one.
 
 Enable duty of the gated RTL
 ----------------------------

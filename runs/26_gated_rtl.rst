@@ -32,12 +32,12 @@ entries, about 4,700 gates, and the decodes of the tracker row enables.
 
 ``make equiv-rtl`` synthesises both releases with every register kept,
 proves the two netlists equal register by register with the gates taken as
-enables, and proves each netlist equal to its own RTL. It passed in 82 s:
+enables, and proves each netlist equal to its own RTL. It passed in 82 s,
+with ``scan_en`` and ``test_mode`` held at 0. The equivalence checker's
+own verdict is kept in ``tools/excerpts.rst``, and the target ended with:
 
 .. code-block:: text
 
-   equiv-rtl: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register,
-     assuming inputs held at constants: scan_en=0, test_mode=0; ... clock_gates: as_enables ...
    equiv-rtl: passed, the RTL equals release 1.1 register by register
 
 ``make equiv-rtl-bad`` takes ``retire_valid`` out of the enable of the free

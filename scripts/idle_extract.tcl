@@ -2,7 +2,7 @@
 #
 # Sign-off times and measures power on an extraction of its own, made by OpenROAD's extractor from
 # the DEF with the kit's rules and via resistances, one file for every corner. This script makes
-# the same from IDLE_DEF into IDLE_SPEF_OUT. The flow's own 6_final.spef comes from laypnr's
+# the same from IDLE_DEF into IDLE_SPEF_OUT. The flow's own 6_final.spef comes from the router's
 # extractor and holds about 9% more capacitance (run 25).
 
 source flow/platform.tcl

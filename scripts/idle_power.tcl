@@ -65,9 +65,9 @@ unset_timing_derate
 if {[llength [all_clocks]]} { fail "clocks are left after delete_clock" }
 
 # Read the activity
-# poppy writes the activity of the nets of each module instance, and none of the kit's cells,
-# so every net found directly under the scope gives its activity to all the pins on it: its
-# transitions over the window, and its share of the window at 1. Time at X counts as neither.
+# The simulator writes the activity of the nets of each module instance, and none of the kit's
+# cells, so every net found directly under the scope gives its activity to all the pins on it:
+# its transitions over the window, and its share of the window at 1. Time at X counts as neither.
 proc saif_nets {file scope} {
     set nets [dict create]
     set path {}
@@ -96,7 +96,7 @@ foreach {name values} $nets {
     if {$net eq "NULL"} continue
     incr matched
     lassign $values count high
-    set pins [lmap iterm [$net getITerms] { sta::db_to_sta_pin $iterm }]
+    set pins [lmap iterm [$net getITerms] { sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     if {![llength $pins]} continue
     set_power_activity -pins $pins -density [expr {$count / ($window_ps / 1000.0)}] -duty [expr {double($high) / $duration}]
 }

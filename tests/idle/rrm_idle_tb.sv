@@ -3,9 +3,9 @@
 `timescale 1ps / 1ps
 
 // The four functional clocks run at their periods, every reset is asserted and released, and no
-// traffic follows. The simulator writes the activity of the window that tools/checks.mk gives it
-// (--activity-from); the bench checks that the window starts after the block has settled, that
-// nothing moves on the outputs in it, and ends the run at its end.
+// traffic follows. The simulator writes the activity of the window that tools/checks.mk gives it,
+// and the bench checks that the window starts after the block has settled, that nothing moves on
+// the outputs in it, and ends the run at its end.
 module rrm_idle_tb;
 
   localparam int REG_PERIOD = 10000;
@@ -87,7 +87,7 @@ module rrm_idle_tb;
   );
 
   // The control outputs, which must neither be unknown nor move in the window
-  // They are read one by one: poppy left a continuous concatenation of all eight at 0.
+  // They are read one by one: the simulator left a continuous concatenation of all eight at 0.
   function automatic string control();
     return $sformatf("desc_ready %b desc_alloc_valid %b desc_epoch %b axi_rvalid %b axi_rresp %b axi_rlast %b csr_ack %b scan_out %b",
                      desc_ready, desc_alloc_valid, desc_epoch, axi_rvalid, axi_rresp, axi_rlast, csr_ack, scan_out);
