@@ -44,7 +44,7 @@ endef
         rebuilt-views \
         check-views check-views-bad \
         ci-flow check-constraints check-floorplan check-constraints-bad check-shift-cuts-bad check-placed check-floorplan-bad check-gate-places-bad \
-        check-spares check-spares-final check-spares-bad \
+        check-spares check-spares-final check-spares-bad check-clocks-spare-bad \
         check-markers-bad versions clean
 
 synth:
@@ -297,6 +297,17 @@ check-spares-bad: global_place
 	 ! grep -E '^check_spares: MISS' $(LOGS)/check_spares_bad.log | grep -q spare_20 || \
 	    { echo "check-spares-bad: FAILED, the expected misses were not reported alone"; exit 1; }
 	@echo "check-spares-bad: refused as expected"
+
+# A final layout with a spare flop hung behind a clock gate must fail the clock check.
+SPARE_GATED := $(BUILD)/spare_gated.def
+
+check-clocks-spare-bad:
+	@echo "check-clocks-spare-bad: $(BUILD)/6_final.def edited by tests/cases/spare_gated.sed must be refused"
+	@sed -f tests/cases/spare_gated.sed $(BUILD)/6_final.def > $(SPARE_GATED)
+	@cmp -s $(BUILD)/6_final.def $(SPARE_GATED) && { echo "check-clocks-spare-bad: FAILED, the edit found no spare flop"; exit 1; } || true
+	$(call refuse,check-clocks-spare-bad,\
+	    CHECK_LAYOUT=$(SPARE_GATED) CHECK_MODE=func CHECK_CORNER=SS $(CHECK_RUN) scripts/check_clocks.tcl,\
+	    $(CHECK_LOGS)/check_clocks_spare_bad.log,MISS spare flops of aclk on ungated leaves)
 
 check-placed: place
 	$(call stage,check_placed,$(BUILD)/6_dpl.def scripts/check_floorplan.tcl $(LAYOUT_COMMON),\

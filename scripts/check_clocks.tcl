@@ -76,8 +76,9 @@ foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
     set spares [lmap iterm $sinks { if {![string match spare_* [[$iterm getInst] getName]]} continue; set iterm }]
     if {[llength $spares]} {
         set behind_gates [lmap iterm [concat {*}[dict values $gates]] { if {![string match spare_* [[$iterm getInst] getName]]} continue; set iterm }]
+        set first [expr {[llength $behind_gates] ? [[[lindex $behind_gates 0] getInst] getName] : ""}]
         expect {![llength $behind_gates]} "spare flops of $tree on ungated leaves" \
-            "[llength $behind_gates] of [llength $spares] behind a clock gate, such as [[[lindex $behind_gates 0] getInst] getName]"
+            "[llength $behind_gates] of [llength $spares] behind a clock gate, such as $first"
     }
     if {[llength $gated]} {
         puts [format "%s: tree %s has %d gated flops behind %d gates, late arrival %.1f to %.1f ps, mean %.1f ps" \
