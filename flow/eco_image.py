@@ -1,12 +1,14 @@
 # Picture of the register map ECO
 
 import os
+import re
 import struct
 import zlib
 
 import pya
 
-gds_file, lyp_file, spares_file, out_file = (os.environ[key] for key in ("IMAGE_GDS", "IMAGE_LYP", "IMAGE_SPARES", "IMAGE_OUT"))
+gds_file, lyp_file, spares_file, def_file, nets_file, out_file = (
+    os.environ[key] for key in ("IMAGE_GDS", "IMAGE_LYP", "IMAGE_SPARES", "IMAGE_DEF", "IMAGE_NETS", "IMAGE_OUT"))
 
 # Read the outlines of the used spares
 boxes = []
@@ -19,32 +21,63 @@ if not boxes:
     raise SystemExit(f"eco_image: no spares listed in {spares_file}")
 print(f"eco_image: {len(boxes)} used spares")
 
-# Mark the spares on a layer of their own
+# Read the wires of the ECO nets
+# Each segment becomes a thin box along its centre line.
+with open(nets_file) as listing:
+    names = {line.split()[0] for line in listing if line.strip() and not line.startswith("#")}
+wires = []
+units = 1000.0
+with open(def_file) as layout:
+    net = None
+    for line in layout:
+        words = line.split()
+        if words[:2] == ["UNITS", "DISTANCE"]:
+            units = float(words[3])
+        elif words and words[0] == "-":
+            net = words[1] if words[1] in names else None
+        if net is None or not re.search(r"\b(ROUTED|NEW)\b", line):
+            continue
+        points = re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", line)
+        for (x0, y0), (x1, y1) in zip(points, points[1:]):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            wires.append(pya.DBox(float(x0) / units, float(y0) / units, float(x1) / units, float(y1) / units).enlarged(0.02, 0.02))
+print(f"eco_image: {len(names)} ECO nets, {len(wires)} wire segments")
+
+# Mark the spares and the ECO wires on layers of their own
 view = pya.LayoutView()
+view.set_config("background-color", "#000000")
+view.set_config("cell-box-visible", "false")
 view.load_layout(gds_file, True)
 view.load_layer_props(lyp_file)
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
-marks = layout.layer(pya.LayerInfo(1000, 0, "eco"))
-for box in boxes:
-    top.shapes(marks).insert(box)
-mark_style = pya.LayerPropertiesNode()
-mark_style.source = "1000/0@1"
-mark_style.frame_color = 0xFFFF00
-mark_style.fill_color = 0xFFFF00
-mark_style.dither_pattern = 1
-mark_style.width = 3
-view.insert_layer(view.end_layers(), mark_style)
+for number, shapes, colour, width in ((1001, wires, 0x00FFFF, 1), (1000, boxes, 0xFFFF00, 3)):
+    layer = layout.layer(pya.LayerInfo(number, 0))
+    for shape in shapes:
+        top.shapes(layer).insert(shape)
+    style = pya.LayerPropertiesNode()
+    style.source = f"{number}/0@1"
+    style.frame_color = colour
+    style.fill_color = colour
+    style.dither_pattern = 0 if number == 1001 else 1
+    style.width = width
+    view.insert_layer(view.end_layers(), style)
 
-# Show the layers that the ECO routes on, M1 to M5 with their vias
-shown = {19, 20, 21, 25, 30, 35, 40, 45, 50, 1000}
+# Show the layers that the ECO routes on, M2 to M5 with their vias
+shown = {20, 21, 25, 30, 35, 40, 45, 50, 1000, 1001}
+# The other wires are drawn grey, so that the ECO stands out.
 for node in view.each_layer():
     node.visible = node.source_layer in shown and node.source_datatype == 0
+    if node.visible and node.source_layer < 1000:
+        node.frame_color = 0x505050
+        node.fill_color = 0x303030
+        node.dither_pattern = 1
 view.max_hier()
 
-# Frame the used spares with their changed flops nearby
+# Frame the used spares and the ECO wires
 frame = pya.DBox()
-for box in boxes:
+for box in boxes + wires:
     frame += box
 frame = frame.enlarged(6.0, 6.0)
 view.zoom_box(frame)
