@@ -272,7 +272,7 @@ check-floorplan: global_place
 # Spare islands
 # The used spares of an ECO are named in SPARE_USED, and are then only held to their places.
 SPARE_USED ?=
-SPARE_CHECK = CHECK_LAYOUT=$(1) SPARE_USED=$(2) $(LAYOUT) scripts/check_spares.tcl
+SPARE_CHECK = CHECK_LAYOUT=$(1) SPARE_USED=$(2) LIBERTY_CORNER=TT $(LAYOUT) scripts/check_spares.tcl
 SPARE_CHECK_INPUTS := scripts/check_spares.tcl flow/spare_grid.tcl $(LAYOUT_COMMON)
 
 check-spares: global_place

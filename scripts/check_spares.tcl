@@ -246,6 +246,25 @@ if {$share >= $SPARE_AREA_SHARE_MIN && $share <= $SPARE_AREA_SHARE_MAX} {
 } else {
     miss "$line, outside $SPARE_AREA_SHARE_MIN to $SPARE_AREA_SHARE_MAX%"
 }
+# Report the spare leakage
+# Sign-off gives power at TT, so the check reads that corner's Liberty. The unused gates hold
+# still, and only the spare flops switch, with their clock.
+sta::with_output_to_variable text { report_power -instances [get_cells spare_*] -digits 9 }
+set spare_leakage 0.0
+set spare_total 0.0
+foreach line [split $text \n] {
+    if {[regexp {^\s*([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+([-0-9.e+]+)\s+spare_} $line -> internal switching leakage total]} {
+        set spare_leakage [expr {$spare_leakage + $leakage}]
+        set spare_total [expr {$spare_total + $total}]
+    }
+}
+sta::with_output_to_variable text { report_power -digits 9 }
+if {![regexp {\nTotal\s+[-0-9.e+]+\s+[-0-9.e+]+\s+([-0-9.e+]+)} $text -> design_leakage]} {
+    miss "leakage: no total in the power report"
+} else {
+    puts [format "check_spares: spare leakage %.2f uW of %.2f uW for all cells at %s, spare power %.2f uW with no activity set" \
+              [expr {$spare_leakage * 1e6}] [expr {$design_leakage * 1e6}] $liberty_corner [expr {$spare_total * 1e6}]]
+}
 puts "check_spares: unused spares by cell: [join [lmap {cell count} [lsort -stride 2 $left] { format "%s %d" $cell $count }] {, }]"
 
 # Report the verdict
