@@ -1306,6 +1306,188 @@ synchronisers, which are not scan flops, keep theirs.
 The channel inputs then hold no hold buffer, and the port class fell from
 2,599 buffers to 60 (run 28).
 
+Spare cells
+-----------
+
+Release 2.1 is a new base layout of exactly the function of release 2.0,
+with islands of spare cells placed in it, so that a later fix can be made
+by changing metal alone. The RTL is that of release 2.0 and ``IDENT`` stays
+0x524D023F. The spares are added by ``flow/spares.tcl``, which the global
+placement stage runs after the placer and before the scan stitch, while
+the layout has no clock tree yet. Every spare instance is named
+``spare_NN_CELL_K``, where ``spare_NN`` is its island, ``CELL`` the kit cell
+without its suffix and ``K`` a count from 0.
+
+Island grid
+~~~~~~~~~~~
+
+The islands stand on a grid that spans the core in equal steps of at most
+20 um: 9 columns 19.81 um apart and 6 rows 19.80 um apart. A centre whose
+island would overlap a macro keep-out moves to the nearest free place, and
+is dropped where that lies more than half a step away, since a neighbour
+then covers the same cells. The macro rows therefore keep islands only in
+the strips beside them. The grid and its snap are in
+``flow/spare_grid.tcl``, which the spare check reads as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Centre y (um)
+     - Islands
+     - Centres x (um)
+   * - Strip east of the slice 0 row
+     - 12.06
+     - ``spare_00`` to ``spare_02``
+     - 133.51 (moved 2.6 um east, off the keep-out of bank 3), 150.71, 170.51
+   * - Band, four rows
+     - 31.86, 51.66, 71.46, 91.26
+     - ``spare_03`` to ``spare_38``, nine a row
+     - 12.06 + 19.81 k, k = 0 to 8
+   * - Strip east of the context store
+     - 111.06
+     - ``spare_39``
+     - 170.51
+
+That gives 40 islands. A point of the band lies at most 14.0 um from an
+island centre (half the diagonal of a grid cell), and the strips are
+covered by their own islands, so every standard cell is within 20 um of
+one. On the layout of run 36 the farthest cell is 14.0 um from its nearest
+island, and neighbouring islands are at most 19.9 um apart.
+
+Island contents
+~~~~~~~~~~~~~~~
+
+The mix is sized from the one functional ECO that this block has had. The
+counter freeze of release 1.1 took 3 scan flip-flops, 17 gates (mostly
+two-input NAND and NOR, AND-OR and OR-AND terms, and inverters for the
+polarity of the QN outputs) and 2 hold buffers. One island holds 17 gates,
+so any change of that size finds its gates in one island and its flops in
+two neighbouring ones. All cells are LVT, the main flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+     - Use in an ECO
+   * - ``SDFHx1``
+     - 2
+     - 0.729
+     - New register or pipeline stage
+   * - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``
+     - 2, 1, 2, 1
+     - 0.641
+     - Two-input terms, in two drive strengths
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1, 1
+     - 0.321
+     - Address and state decodes
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 0.525
+     - Mux and enable terms
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1, 1
+     - 0.350
+     - Comparisons and parity
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - 0.160
+     - Polarity, and a stronger driver
+   * - ``BUFx2``, ``HB1xp67``
+     - 2, 1
+     - 0.219
+     - Hold and long-wire buffers, and a delay cell
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - 0.087
+     - The island's own constants
+   * - Island
+     - 24
+     - 3.017
+
+The 40 islands hold 960 cells, 120.7 um2 or 1.19% of the 10,106 um2 of
+standard cells in run 36, within the 1 to 2% that was aimed for. Their
+leakage at TT is 1.04 uW, against 29.76 uW for all cells (3.5%). The 80
+spare flops sit on ungated leaves and are clocked every cycle, which costs
+about 20 uW at TT, 0.14% of the workload power of release 2.0. There is no
+spare clock gate: a gate would add a stage under a leaf and take the shift
+insertion of 331.6 ps past 350 ps (release 2.0), and an ECO that needs a
+gated bank can use a spare flop's enable logic instead.
+
+Ties, outputs and protection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare gate, buffer and delay cell is tied to its island's
+``spare_NN_tie_lo`` net, and every output is left open, so no spare
+switches or loads a functional net. ``spare_NN_tie_hi`` has no load and is
+there for an ECO that needs a constant 1. The gates, buffers, delay cells,
+ties and both tie nets are dont_touch, so that repair neither sizes,
+buffers nor removes them. Each tie-low net has 44 loads, which repair
+would otherwise split.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop (``SDFHx1``) has D on the island's tie-low net and SE on
+``scan_en``, and is clocked from the output of its tree's root mux before
+the tree is built. The tree builder then hangs it on an ungated leaf of
+that tree, as it does every ungated register. It can never land behind a
+clock gate, whose output nets the builder leaves alone, nor on a slice
+write-clock spine, which is laid after the builder has run. The flops are
+not dont_touch, since the builder must wire their clock pins.
+
+The first flop of an island takes the tree that clocks most flops within
+20 um of its centre. Beside the ingress units, where another tree clocks
+at least 15% of them, the second flop takes that tree. In run 36 the
+flops split 76 ``aclk``, 2 ``dfi_clk0`` (``spare_03`` and ``spare_12``) and 2
+``dfi_clk1`` (``spare_21`` and ``spare_30``). No island is next to enough
+``reg_clk`` flops, so a change in the register port's ``reg_clk`` logic must
+take its flops from the register block's own rewiring or pay a new
+crossing.
+
+The stitch finds the spare flops as it finds every scan flop, by walking
+each tree from its mux, and puts each into a chain of its own tree by
+location. The chains keep their trees and number: 13 on ``aclk`` of 947 or
+948 flops, 281 on each DFI tree and 109 on ``reg_clk``. A spare flop's scan
+hop is timed like any other, and 45 of them got hold buffers in run 36.
+
+Reaching an island
+~~~~~~~~~~~~~~~~~~
+
+An ECO takes the spares of the islands nearest to the cones it changes.
+It rewires only spare pins and the inputs of the registers whose next
+state changes: a spare input leaves the tie net for a functional net, a
+spare output gets a new net, and no cell is added, removed, moved or
+resized. A spare flop is taken by rewiring its D and QN, so its clock leaf
+and chain stay, and the clock trees stay frozen. A spare flop taken into a
+crossing needs that crossing's constraints in the ECO's own SDC, because
+the functional SDC's synchroniser exceptions match only the register
+block's synchronisers by name.
+
+Checks of the spares
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_spares.tcl`` rebuilds the expected islands from the grid,
+lists each with its centre, cell count and the trees of its free flops,
+and fails on a missing or wrongly sized cell, a cell more than 8 um from
+its island's centre, a spare gate whose input leaves its tie net or whose
+output drives, a spare flop whose D is not tied, whose clock is not an
+ungated leaf or whose output reaches more than the next scan input (hold
+buffers on that hop included), a spare that belongs to no island, a
+standard cell more than 20 um from every island, and a spare area outside
+1 to 2%. An ECO's list of used spares exempts those from the wiring
+checks. CI runs it on the globally placed layout with the floorplan check,
+and ``make signoff`` on the final layouts of releases 2.1 and 2.2.
+
+The rest of the flow needs no exception for the spares. The gate placement
+and sizing, and the floorplan check of gate loads, look only at clock gate
+cells, and there is no spare gate among them. The clock check holds every
+spare flop to an ungated leaf of its tree in both modes, beside the skew
+and insertion limits.
+
 ECO stage
 ---------
 
