@@ -205,31 +205,31 @@ check-views-bad: check-views
 	    { echo "check-views-bad: FAILED, the check stopped for another reason"; exit 1; }
 	@echo "check-views-bad: refused as expected"
 
-# What changed in the timing model since release 1.1, corner by corner
-# Release 1.1's views are built from its commit in a folder of their own, as its own make
+# What changed in the timing model since release 2.0, corner by corner
+# Release 2.0's views are built from its commit in a folder of their own, as its own make
 # builds them. The report judges nothing, and a model cut off in the middle must stop it.
-RELEASE_1_1 := c3db75d
-RELEASE_1_1_DIR := build/release_1_1
-RELEASE_1_1_VIEWS ?= $(RELEASE_1_1_DIR)/build/rrm_eco/handoff
+RELEASE_2_0 := a578d3b
+RELEASE_2_0_DIR := build/release_2_0
+RELEASE_2_0_VIEWS ?= $(RELEASE_2_0_DIR)/build/rrm/handoff
 MODEL_CHANGES := $(BUILD)/model_changes
 
-$(RELEASE_1_1_VIEWS)/rrm_SS.lib:
-	@git cat-file -e $(RELEASE_1_1)^{commit} 2>/dev/null || { echo "model-changes: commit $(RELEASE_1_1) is not in this checkout"; exit 1; }
-	@rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR) $(LOGS)
-	@git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)
-	@echo "model-changes: building the views of release 1.1 from $(RELEASE_1_1) in $(RELEASE_1_1_DIR)"
-	$(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR) eco-handoff > $(LOGS)/release_1_1_views.log 2>&1 || \
-	    { tail -20 $(LOGS)/release_1_1_views.log; exit 1; }
+$(RELEASE_2_0_VIEWS)/rrm_SS.lib:
+	@git cat-file -e $(RELEASE_2_0)^{commit} 2>/dev/null || { echo "model-changes: commit $(RELEASE_2_0) is not in this checkout"; exit 1; }
+	@rm -rf $(RELEASE_2_0_DIR) && mkdir -p $(RELEASE_2_0_DIR) $(LOGS)
+	@git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)
+	@echo "model-changes: building the views of release 2.0 from $(RELEASE_2_0) in $(RELEASE_2_0_DIR)"
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0_DIR) handoff > $(LOGS)/release_2_0_views.log 2>&1 || \
+	    { tail -20 $(LOGS)/release_2_0_views.log; exit 1; }
 
 .PHONY: model-changes
-model-changes: handoff $(RELEASE_1_1_VIEWS)/rrm_SS.lib
+model-changes: handoff $(RELEASE_2_0_VIEWS)/rrm_SS.lib
 	@mkdir -p $(MODEL_CHANGES)
 	@for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $(RELEASE_1_1_VIEWS)/rrm_$$corner.lib $(HANDOFF)/rrm_$$corner.lib \
+	    python3 scripts/compare_models.py $(RELEASE_2_0_VIEWS)/rrm_$$corner.lib $(HANDOFF)/rrm_$$corner.lib \
 	        > $(MODEL_CHANGES)/$$corner.txt || { cat $(MODEL_CHANGES)/$$corner.txt; exit 1; }; \
 	    echo "model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(MODEL_CHANGES)/$$corner.txt | tr '\n' ' ')"; \
 	done
-	@head -c 300000 $(RELEASE_1_1_VIEWS)/rrm_SS.lib > $(MODEL_CHANGES)/cut_SS.lib
+	@head -c 300000 $(RELEASE_2_0_VIEWS)/rrm_SS.lib > $(MODEL_CHANGES)/cut_SS.lib
 	@if python3 scripts/compare_models.py $(MODEL_CHANGES)/cut_SS.lib $(HANDOFF)/rrm_SS.lib > $(MODEL_CHANGES)/cut_SS.txt; then \
 	    echo "model-changes: a model cut off at 300 kB was read as whole"; exit 1; fi
 	@echo "model-changes: a model cut off at 300 kB was refused: $$(cat $(MODEL_CHANGES)/cut_SS.txt)"
