@@ -88,7 +88,7 @@
             "+test=odd_wrap,errors",
             "+test=reset_aclk",
             "+test=reset_dfi",
-            "+test=reset_dfi +seed=2",
+            "+test=entry_resets",
             "+test=alloc_wait",
             "+test=registers,back_to_back,freeze,freeze_edges",
             "+test=latency",

@@ -1729,6 +1729,7 @@ module rrm_tb;
       wait_cycles(600);
 
       quiesce_descriptors("reset_dfi");
+      hold_reads(ch);
       report($sformatf("reset_dfi: dfi_rst%0d_n with %0d reads in the splitter and %0d in the controller",
                        ch, chan[ch].splitter.size(), chan[ch].pool.size() + (chan[ch].current != null)));
       if (chan[ch].splitter.size() == 0 || chan[ch].pool.size() == 0)
@@ -1749,6 +1750,41 @@ module rrm_tb;
     end
     double_channel_reset();
     stream_resets();
+  endtask
+
+  // Count the parked reads that a controller holds
+  function automatic int parked_reads(int ch);
+    int count;
+    count = 0;
+    foreach (chan[ch].pool[i])
+      if (chan[ch].pool[i].parked) count++;
+    return count;
+  endfunction
+
+  // Leave reads of a channel in the controller and in the splitter for its reset, where the
+  // random traffic left none. A parked burst keeps its two reads in the controller, and a burst
+  // that is issued only long after the reset keeps its reads in the splitter.
+  task automatic hold_reads(input int ch);
+    rrm_desc d;
+    longint  bursts;
+    int      waited;
+    if (chan[ch].pool.size() == 0) begin
+      report($sformatf("reset_dfi: a parked burst for controller %0d", ch));
+      send(parked(8'h4E, 4, ch == 1 ? '1 : '0));
+      waited = 0;
+      while (parked_reads(ch) < 2 && waited < 2000) begin
+        @(negedge aclk);
+        waited++;
+      end
+    end
+    if (chan[ch].splitter.size() == 0) begin
+      report($sformatf("reset_dfi: a burst held in the splitter of channel %0d", ch));
+      bursts = model.count[CNT_BURSTS];
+      d = directed(8'h5E, 4, ch == 1 ? '1 : '0, ORDER_FORWARD);
+      d.issue_delay = 4000;
+      send(d);
+      wait_allocated(bursts + 1, 400, waited);
+    end
   endtask
 
   // Pulse a channel reset of one dfi cycle into a one-ID stream of 2-beat
@@ -1823,6 +1859,69 @@ module rrm_tb;
                      model.count[CNT_BURSTS] - bursts, model.count[CNT_ERRORS] - error_beats));
     if (pause > 0 && model.count[CNT_ERRORS] == error_beats)
       fail($sformatf("%s: no beat left with SLVERR", when));
+  endtask
+
+  // Reset a channel while a queue's head and the bursts behind it wait for their chunks on it,
+  // in every queue and on both channels. The head has chunk 0 on the channel and chunk 1 on the
+  // other one, and its three followers take the next and third entries and the list.
+  task automatic test_entry_resets();
+    set_channels(4, 4, 1, 0);
+    gen_delay_max   = 0;
+    rready_permille = 1000;
+    report("entry_resets: channel resets with bursts waiting in every entry of a queue");
+    for (int queue = 0; queue < QUEUES; queue++)
+      for (int ch = 0; ch < 2; ch++) entry_reset(queue, ch);
+    check_counters("entry_resets");
+  endtask
+
+  task automatic entry_reset(input int queue, input int ch);
+    string     when;
+    rrm_burst  head;
+    bit [31:0] map;
+    longint    bursts;
+    longint    error_beats;
+    int        waited;
+    when        = $sformatf("entry_resets, queue %0d, dfi_rst%0d_n", queue, ch);
+    map         = ch == 1 ? '1 : '0;
+    bursts      = model.count[CNT_BURSTS];
+    error_beats = model.count[CNT_ERRORS];
+
+    // Park all four bursts, so that every read waits in a controller
+    send(parked(8'(queue), 4, ch == 1 ? 32'h1 : 32'h2));
+    send(parked(8'(16 + queue), 2, map));
+    send(parked(8'(32 + queue), 4, map));
+    send(parked(8'(48 + queue), 2, map));
+    wait_allocated(bursts + 4, 400, waited);
+    head = model.order[queue][0];
+    waited = 0;
+    while (parked_reads(ch) < 5 && waited < 200) begin
+      @(negedge aclk);
+      waited++;
+    end
+    if (model.order[queue].size() != 4 || parked_reads(ch) != 5)
+      fail($sformatf("%s: %0d bursts in the queue and %0d reads parked, expected 4 and 5", when,
+                     model.order[queue].size(), parked_reads(ch)));
+
+    // Reset the channel. The head's first two beats leave with SLVERR, and its third waits.
+    accept_count = 0;
+    pulse_channel_reset(ch, 4);
+    while (dfi_cycle < dfi_rise[ch] + 3) @(negedge aclk);
+    waited = 0;
+    while (accept_count < 2 && waited < 100) begin
+      @(negedge aclk);
+      waited++;
+    end
+    wait_cycles(20);
+    if (accept_count != 2)
+      fail($sformatf("%s: %0d beats left before chunk 1 of the head was returned, expected 2", when, accept_count));
+
+    // Return chunk 1 of the head, and let every burst drain
+    unpark(head.ctx);
+    wait_idle(400, when);
+    wait_pending_end(ch, 400, when);
+    if (accept_count != 12 || model.count[CNT_ERRORS] - error_beats != 10)
+      fail($sformatf("%s: %0d beats left with %0d SLVERR, expected 12 with 10", when, accept_count,
+                     model.count[CNT_ERRORS] - error_beats));
   endtask
 
   // Two resets of channel 1 while the splitter holds a read of a live burst.
@@ -3009,6 +3108,7 @@ module rrm_tb;
       "reset_aclk":   test_reset_aclk();
       "reset_dfi":    test_reset_dfi();
       "reset_stream": stream_resets();
+      "entry_resets": test_entry_resets();
       "append":       append_sweep();
       "reset_reg":    test_reset_reg();
       "alloc_wait":   test_alloc_wait();
