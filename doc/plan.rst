@@ -1450,8 +1450,8 @@ crossing.
 
 The stitch finds the spare flops as it finds every scan flop, by walking
 each tree from its mux, and puts each into a chain of its own tree by
-location. The chains keep their trees and number: 13 on ``aclk`` of 947 or
-948 flops, 281 on each DFI tree and 109 on ``reg_clk``. A spare flop's scan
+location. The chains keep their trees and number: 13 on ``aclk`` of 946 or
+947 flops, 281 on each DFI tree and 109 on ``reg_clk``. A spare flop's scan
 hop is timed like any other, and 45 of them got hold buffers in run 36.
 
 Reaching an island
