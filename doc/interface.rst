@@ -428,9 +428,10 @@ registers are read in the ``aclk`` domain.
    * - 0x00
      - ``IDENT``
      - RO
-     - 0x524D02nn
-     - 0x524D, version 0x02 in bits 15:8, and ``OUTSTANDING`` - 1 in bits
-       7:0
+     - 0x524D02nn, 0x524D03nn in release 2.2
+     - 0x524D, the version in bits 15:8, and ``OUTSTANDING`` - 1 in bits
+       7:0. Releases 2.0 and 2.1 read 0x524D023F as built, and release
+       2.2 reads 0x524D033F
    * - 0x01
      - ``CONTROL``
      - RW
@@ -442,7 +443,9 @@ registers are read in the ``aclk`` domain.
      - RO
      - 0
      - Bits 7:0 live bursts; bits 9:8 epoch bits; bits 11:10 epoch change
-       pending on channel 1 and channel 0
+       pending on channel 1 and channel 0; bit 12 counter freeze in force
+       (release 2.2, see below). Other bits read 0, and so does bit 12 in
+       releases 2.0 and 2.1
    * - 0x04
      - ``BEATS``
      - RO
@@ -479,6 +482,7 @@ reads of unused addresses return 0. Counters are 32 bits wide, wrap, and
 are cleared by ``aresetn``. A counter read while it counts returns its
 value at some ``aclk`` cycle between the rise of ``csr_req`` and the rise
 of ``csr_ack``, so an event in that window may or may not be included.
+``STATUS`` is read in the ``aclk`` domain in the same way.
 ``CONTROL`` lives in the ``reg_clk`` domain and reaches the ``aclk`` domain
 through synchronisers. A change takes effect within four ``aclk`` cycles
 after ``csr_ack`` rises, and a burst in progress is not affected.
@@ -503,6 +507,16 @@ software must write 0 to bits 31:3 of ``CONTROL``, and to bit 2 unless it
 wants a freeze. A driver for version 0x01 that writes ones into unused
 bits freezes the counters of version 0x02.
 
+In release 2.2 (version 0x03) bit 12 of ``STATUS`` shows the freeze that
+stops the counters, that is, bit 2 of ``CONTROL`` after its synchroniser
+into the ``aclk`` domain. It changes with the freeze, within four ``aclk``
+cycles after ``csr_ack`` rises for the write. A ``STATUS`` read whose word
+is taken at the last ``aclk`` edge before that rise or at one of the four
+after it may show either value. Any later read shows the new value, so a
+read that follows the write on the register port always does. Software can
+read bit 12 to learn that the snapshot has begun or ended. In versions
+0x01 and 0x02 bit 12 reads 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -510,17 +524,20 @@ bits freezes the counters of version 0x02.
      - Effect
    * - ``aresetn`` alone
      - The counters are cleared, and stay at 0 while the freeze lasts.
-       ``CONTROL`` keeps bit 2, so the freeze goes on after the release.
+       ``CONTROL`` keeps bit 2, so the freeze goes on after the release,
+       and ``STATUS`` bit 12 (release 2.2) still reads 1.
    * - ``reg_rst_n`` alone
      - ``CONTROL`` returns to 0x00000001 from the third ``reg_clk`` edge
        after ``reg_rst_n`` falls (see `Clocks and resets`_), and the freeze
        ends within four ``aclk`` cycles after that edge. An event at the
        last ``aclk`` edge before it or at one of the four after it may or
        may not be counted. The counters keep their values
-       and count again from there.
+       and count again from there. ``STATUS`` bit 12 (release 2.2) reads 0
+       in the first access after the reset.
    * - ``dfi_rstN_n`` alone
      - No counter changes. The beats that leave with SLVERR and the
        returns that are dropped during the freeze are not counted.
+       ``STATUS`` bit 12 (release 2.2) reads 1 during and after the reset.
    * - A counter at 0xFFFFFFFF
      - It holds that value. An event after the freeze ends wraps it to 0,
        as without the freeze.
