@@ -23,11 +23,11 @@ Each run is one entry of the bench's plusargs. The sign-off allows at most
 twelve, so ``backpressure`` runs two tests in turn, and an entry may name
 several tests, separated by commas, that run one after the other in one
 simulation (``+test=registers,back_to_back``). Since release 2.0,
-``odd_wrap`` and ``errors`` share one entry, and ``reset_dfi`` runs twice,
-with seeds 1 and 2 (run 33).
-The twelve runs take about 4.5 s of simulation together in the cycle-based
-simulator, and ``latency``, the longest, about 1.3 s. They pass in the
-four-state simulator as well.
+``odd_wrap`` and ``errors`` share one entry. Run 35 gave the second seed of
+``reset_dfi`` to ``entry_resets``.
+The twelve runs took 9.9 s together in the sign-off's bench build in
+run 35, ``latency`` the longest at 2.3 s. The runs of release 2.0 also
+passed in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +109,11 @@ four-state simulator as well.
        descriptors after 120 cycles at full rate, so the loader is ahead of
        the returns and the reset cuts off the chunk of a burst in its read
        and assemble stages.
-       It runs with seed 1 and again with seed 2, which draw different
-       traffic ahead of the first two resets.
+       Where the traffic of the seed leaves no read of the channel in
+       the controller, a parked burst is added, and where it leaves none
+       in the splitter, a burst whose reads are issued only long after
+       the reset. Every seed therefore meets the test's check that both
+       hold reads at the reset.
      - S1, S2, R4, L1
      - SLVERR on the beats of cut-off chunks, strays ignored, exact
        ``DROPPED`` counts, epoch inverted, affected bursts drain. In the
@@ -118,6 +121,16 @@ four-state simulator as well.
        to the edge at which the logic enters the reset leave with SLVERR,
        and the stream runs at one beat per cycle with at least five bursts
        queued before the pause.
+   * - ``entry_resets``
+     - In each of the sixteen queues and for each channel, four parked
+       bursts of one queue: a head with chunk 0 on the channel and chunk 1
+       on the other, and three bursts on the channel in the next and
+       third entries and in the list. The channel is reset for four dfi
+       cycles, and chunk 1 of the head is returned only 20 cycles after
+       the head's first two beats have left.
+     - S1, R4
+     - Exactly two beats leave before chunk 1 is returned, then 12 beats
+       in all, 10 with SLVERR, and every burst drains within 400 cycles
    * - ``alloc_wait``
      - Ring 0 filled with ``desc_valid`` held high, one chunk freed with the
        R channel then stopped, every context made live, one context freed.
@@ -236,6 +249,42 @@ capture, one more than a beat, so a drop at the edge before ``csr_ack``
 rises can fall on either side of the freeze. ``freeze_edges`` found this
 on the first draft of the specification, which put the window after the
 rise alone. The specification now includes that edge.
+
+Release 2.2 runs
+----------------
+
+The testbench patch of release 2.2 (``eco/rrm_tb.patch``) gives the model
+``IDENT`` version 0x03 and ``STATUS`` bit 12, and adds the test
+``freeze_status`` to the ``registers`` entry
+(``+test=registers,back_to_back,freeze,freeze_edges,freeze_status``).
+Every other run is that of release 2.0, and every ``STATUS`` read in them
+now checks bit 12 as well. The bench takes bit 12 as the freeze that the
+model holds, and accepts either value for a read whose word may have been
+taken from the last ``aclk`` cycle before ``csr_ack`` rose for the change
+to the fourth cycle after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``freeze_status``
+     - Sets and clears the freeze eight times with the block idle and
+       reads ``STATUS`` after each write. Then, once with the freeze off
+       and once with it on, resets each channel alone for 40 dfi cycles,
+       then ``aresetn`` alone, then ``reg_rst_n`` alone. Ends with four
+       rounds of the freeze set and cleared under traffic.
+     - Bit 12 in a read started in the first ``reg_clk`` cycle after each
+       write, in a read during each channel reset, in a read that waits
+       through ``aresetn``, and in the first read after each reset: 1
+       while frozen after a channel reset or ``aresetn``, 0 after
+       ``reg_rst_n``, and the rest of ``STATUS`` against the model
+
+On the patched RTL all twelve runs pass (run 35). On the RTL of release
+2.0 every run fails on ``IDENT``, and ``freeze_status`` also fails on bit
+12 from its first write of the freeze (``STATUS bit 12 = 0, expected 1``).
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -401,49 +450,66 @@ studied:
 Release 2.0 draws its own mutants from the gated RTL (run 26). With the
 runs of release 1.1 the locked bench caught 16 of 20 in control logic and
 25 of 30 over all modules, one short of the bar of 26 (runs 26 and 32).
-The testbench is locked for the release, so no test could be written.
-Run 33 switched each survivor on in the sign-off's mutant bench and ran it
-with other tests and seeds of the locked bench. ``reset_dfi`` with seed 2,
-the first seed after 1 at which that test meets its own checks, resets
-channel 0 while a burst of queue 4 waits in its next entry for a channel 0
-chunk, and catches the lost bit of that entry. That run now stands in the
-list, and the bench catches 26 of 30 over all modules and 16 of 20 in
-control logic (run 34). The sign-off's proofs tried every survivor and
-found each observable from some state of the registers, so none was
-replaced. The surviving mutants below are new. The reasons were worked out
-from the RTL and were not checked by a tool:
+Run 33 found that ``reset_dfi`` with seed 2 caught one more survivor, and
+with that run in the list the locked bench caught 26 of 30 and 16 of 20
+(run 34).
+
+The testbench is not locked for releases 2.1 and 2.2, so run 35 answered
+the survivors with tests. ``entry_resets`` took the place of the second
+``reset_dfi`` seed and catches mutant 29 (bit 0 of queue 4's next entry,
+its lost flag of channel 0, stuck at 0) and mutant 95 (bit 1 of
+``beat_next_q`` stuck at 0 in the channel that queue 1's look-ahead takes
+from the map). Both were seen to fail with their mutant switched on
+(``+signoff_mutant=N``) in a build of the sign-off's mutant sources, and to
+pass with none. With the runs of run 35 the bench catches 26 of 30 over
+all modules and 17 of 20 in control logic on the RTL of release 2.0
+(run 35), where the bars are 26 and 14. The ECO configuration of release
+2.2, with the patched RTL and bench, draws the same 50 mutants and gives
+26 of 30 and 17 of 20 (run 35).
+
+No legal stimulus shows the seven survivors below, and the sign-off's
+proofs replaced none of them. The reasons were worked out from the RTL and
+were not checked by a tool. Mutants 8, 18, 24 and 94 change what the order
+queues hold only in states that no input sequence reaches from reset. An
+assertion on the internal invariant would need the bench to reach inside
+``dut``, which the sign-off does not allow and the netlist runs could not
+follow.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no run shows it
-   * - Test enable inverted at the pin ``SE`` of one queue entry gate
-     - The gate is then always open, which changes power and nothing else.
-   * - Bit 1 of ``beat_q`` inverted in the head enable of queue 4
+   * - 5, ``u_ingress0.reset_sample`` inverted
+     - As in release 1.1 (table above)
+   * - 8, test enable inverted at the pin ``SE`` of the gate of the lower
+       half of queue 9's next entry
+     - The gate is then always open. In functional mode a closed gate
+       always holds exactly the word that the entry would load, because
+       ``lost_set`` equals its synchronised copy while ``test_mode`` is
+       low. The extra loads change power and nothing else. Only with
+       ``test_mode`` high, where ``lost_set`` runs ahead of its copy, could
+       the gate miss a word, and the specification allows no traffic then.
+   * - 18, bit 1 of ``beat_q`` inverted in the head enable of queue 4
      - An empty head always holds beat 0, because the pop that empties it
-       has the queue's request and loads beat 0. The term differs only in
-       states that traffic does not reach.
-   * - ``alloc_burst.beats == 0`` stuck at 1 in the head enable of queue 2
-     - An empty head's last flag always equals that term for the word it
-       holds, and a new word opens the gate through the comparison.
-   * - ``!keep_head`` stuck at 1 in the next-entry select of queue 9
-     - A third entry is never valid while the next one is empty, so the
-       select differs only in unreached states.
-   * - Bit 1 of ``beat_next_q`` stuck at 0 in queue 1's look-ahead
-     - Not analysed further. ``random`` with seed 8 and ``reset_dfi`` with
-       seed 4 catch it (run 33), and neither run is in the list, which is
-       full. A gap of the bench, for the release after 2.0.
-
-No other test or seed of the locked bench caught the others in run 33's
-probe (``random`` and ``reset_dfi`` at seeds 1 to 24, thirteen more tests
-at seeds 1 to 4). The test enable inverted at one gate is a survivor that
-the sign-off sets aside only when it shows while a gate's test pin rises
-under an ``[[inserted]]`` hold of that input; this one shows with
-``scan_en`` low, so it stays.
-
-``u_ingress0.reset_sample``, ``take_slice[0]`` and the ``answer_data``
-condition survive as in release 1.1, for the reasons above.
+       loads beat 0. The term differs only when an empty head holds beat
+       2, which no input sequence reaches.
+   * - 24, ``!keep_head`` stuck at 1 in the next-entry select of queue 9
+     - The select then differs only when the third entry is valid and the
+       next one is not. The valid flags keep the third entry empty
+       whenever the next one is, from reset on.
+   * - 94, ``alloc_burst.beats == 0`` stuck at 1 in the head enable of
+       queue 2
+     - The term then differs only when an empty head holds the new burst's
+       word with its last flag set for a burst of more than one beat.
+       Every load of an empty head sets the last flag from the same word,
+       and a new burst changes the word and opens the gate anyway.
+   * - 101, ``u_selector.take_slice[0]`` stuck at 1
+     - As in release 1.1
+   * - 102, ``u_csr.answer_data`` load condition inverted
+     - As in release 1.1. The bench can't require the word of the cycle
+       in which the request is seen, because the specification allows any
+       cycle of the access.
 
 The loader sweeps in ``reset_dfi`` and ``alloc_wait`` were each seen to
 fail on a copy of the order queues with one fault. Without the read-stage
@@ -479,11 +545,12 @@ Known gaps
   chunks completed within 4 cycles of the reset, and for marked beats that
   leave within 16 cycles of it.
 - The random run uses one seed in the committed list.
-- ``reset_dfi`` checks that each of its first two resets meets reads both
-  in the splitter and in the controller, and the traffic before them comes
-  from the seed. At seeds 6, 7, 12 and 18 that check fails with no fault in
-  the block (run 33), so those seeds are not usable until the test makes
-  its own state.
+- Release 2.2: no ``STATUS`` read can take its word within four ``aclk``
+  cycles of a ``CONTROL`` write at a ``reg_clk`` of 10 ns, so the bench
+  cannot tell bit 12 taken after the synchroniser from bit 2 of
+  ``CONTROL`` itself. No mutant of run 35's ECO draw falls on the new bit.
+- The seven surviving mutants of section `Mutants`_ can't be shown at the
+  ports.
 - Counter reads outside the freeze tests allow eight cycles before
   ``csr_req`` rises, which is looser than the specification's window.
 - With ``reg_clk`` at 10 ns, the block's wait for the previous answer to

@@ -315,6 +315,14 @@ has its own page.
      -
      - 0
      - 9,979
+   * - `35 <35_mutant_tests.rst>`_
+     - Bench and mutants, RTL of release 2.0
+     -
+     -
+     -
+     -
+     -
+     -
 
 Sign-off
 --------
