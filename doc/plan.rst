@@ -1626,6 +1626,112 @@ the nets routed again. The testbench patch adds a run that freezes the
 counters in mid-traffic, and every 1.0 run goes on passing on the patched
 copy.
 
+Metal-only ECO
+--------------
+
+Release 2.2 changes the register map of release 2.1 and nothing else, as a
+metal-only ECO on its routed layout. ``STATUS`` bit 12 reads the counter
+freeze as the ``aclk`` side applies it, that is ``control_synced[2]``
+after the synchroniser, the bit that stops the counters. ``IDENT`` reads
+0x524D033F, version 0x03, so software can tell that the bit exists. The
+RTL of release 2.1 stays as it is. The change is the patch
+``eco/rrm_csr.patch``, and the testbench's is ``eco/rrm_tb.patch``; ``make``
+applies both to copies under ``build/rrm_eco``. The patched RTL passes the
+patched bench, and the bench fails on the unpatched RTL at its first
+``IDENT`` read.
+
+Cones
+~~~~~
+
+Two next states change, and no flip-flop or crossing is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flip-flop
+     - Clock
+     - New term of the next state
+     - Spares
+   * - ``u_csr.answer_data[12]``
+     - ``aclk``
+     - Loaded in ``SERVE_IDLE`` with ``request_synced`` high, an address
+       outside 4 to 9 (``STATUS``), and ``control_synced[2]`` set
+     - ``spare_30``: ``NOR3x1``, ``NOR2x1``, two ``INVx1``
+   * - ``u_csr.csr_rdata[8]``
+     - ``reg_clk``
+     - The ``IDENT`` term of bit 9: an idle, local read of address 0
+     - ``spare_31``: ``OAI21x1``, ``INVx1``
+
+Each term is a NOR of nets that the netlist of release 2.1 already has
+(the inverted load condition, the decode of addresses 4 to 9 and the
+freeze for bit 12, the inverted local-load condition and the ``IDENT``
+decode for bit 8), and it is ORed into the flip-flop's old next state.
+The old cone therefore keeps its cells and its function outside the new
+term. ``flow/eco_map.py`` finds those nets by truth table over the
+registers and ports of each cone, takes the nearest island that holds the
+cells of the recipe, checks the edited cones by truth table again, and
+writes the list of used spares that the spare check reads. The freeze is
+taken from the inverter behind ``control_synced[2]`` that already gates
+the counters, and inverted again in a spare, because the flip-flop's own
+QN net reaches a scan input over M6, which must not change.
+
+Layers
+~~~~~~
+
+The script ``flow/eco_status.tcl`` rewires the spare pins and the two D
+pins on the routed database of release 2.1 and writes it as DEF. The
+router's incremental mode on a routed database moves neighbouring wires
+and clock trunks, M6 and M7 among them, whatever their wire type, and a
+lower top layer on such a database stops at the old guides. The changed
+nets are therefore routed in a scratch session (``flow/eco_route.tcl``),
+read from that DEF, in which every other net is made special with its
+wires as special shapes, and the top routing layer is M5. Their wiring
+is then spliced into the edited DEF (``flow/eco_splice.py``), which must
+equal the DEF of release 2.1 byte for byte in every section and every net
+but the changed ones. The changed nets are the new nets, the existing nets
+that gained a spare input, and the two tie nets that lost one, about 15 in
+all, against the goal of 2% of the 66,221 nets.
+
+M6 to M9 and the vias V6 to V8 keep the wires of release 2.1, and so do
+the cells, the fill and the base layers. Fill is not run again, since no
+cell moved.
+
+Hold and timing
+~~~~~~~~~~~~~~~
+
+The changed nets are timed on extracted wires in both modes at SS, TT and
+FF. A hold miss at a changed flip-flop would be padded with the island's
+``BUFx2`` and ``HB1xp67`` cells alone, never with a new cell, so the
+stage stops on any setup or hold miss there. Both flip-flops meet setup
+and hold with margin, because the new gates add a stage or two to paths
+that had slack of at least 49 ps for hold and 243 ps for setup.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rrm_eco.toml`` has the limits of release 2.1 and compares the
+ECO netlist with the patched RTL, resynthesised. Its ``[frozen]`` table
+starts from the final DEF of release 2.1 and keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Held to release 2.1
+   * - ``ports``, ``pins``, ``pin_order``, ``outline``
+     - Every port, pin shape, pin order and the die and core
+   * - ``base_layers``
+     - The same cells in the same places, fill included
+   * - ``clock_tree``
+     - The tree cells, their places and sinks
+   * - ``layers``
+     - M6, V6, M7, V7, M8, V8 and M9, wires and vias
+
+Its goals are 0 cells added, 0 cells removed and at most 1,324 nets routed
+again, 2% of release 2.1's nets. The spare check runs on the ECO layout
+with the list of used spares, so every other spare is still held to its
+ties and chain.
+
 Port budgets
 ------------
 
