@@ -94,14 +94,17 @@ eco-check-views: eco-handoff
 	$(ECO_MAKE) -o gds -o handoff SIGNOFF_REPORT=build/signoff/eco/report.json check-views check-views-bad
 
 # What changed in the timing model, corner by corner
-# The report judges nothing. A model cut off in the middle must stop it.
+# The report judges nothing. A model cut off in the middle must stop it. The views of release
+# 2.1 may come from another folder, for example one built with BUILD set to a copy of its layout.
+ECO_BASE_VIEWS ?= $(BUILD)/handoff
+
 eco-model-changes: handoff eco-handoff
 	@for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $(BUILD)/handoff/rrm_$$corner.lib $(ECO_BUILD)/handoff/rrm_$$corner.lib \
+	    python3 scripts/compare_models.py $(ECO_BASE_VIEWS)/rrm_$$corner.lib $(ECO_BUILD)/handoff/rrm_$$corner.lib \
 	        > $(ECO_BUILD)/model_changes_$$corner.txt || { cat $(ECO_BUILD)/model_changes_$$corner.txt; exit 1; }; \
 	    echo "eco-model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(ECO_BUILD)/model_changes_$$corner.txt | tr '\n' ' ')"; \
 	done
-	@head -c 300000 $(BUILD)/handoff/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.lib
+	@head -c 300000 $(ECO_BASE_VIEWS)/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.lib
 	@if python3 scripts/compare_models.py $(ECO_BUILD)/model_cut_SS.lib $(ECO_BUILD)/handoff/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.txt; then \
 	    echo "eco-model-changes: a model cut off at 300 kB was read as whole"; exit 1; fi
 	@echo "eco-model-changes: a model cut off at 300 kB was refused: $$(cat $(ECO_BUILD)/model_cut_SS.txt)"

@@ -21,6 +21,10 @@ FREEZE_SYNCED = r"u_csr.u_control_sync.stage2\[2\]$_DFF_P_"
 # Spare gates that the two recipes take
 OR_TWO = ["INVx1", "OAI21x1"]
 OR_THREE = ["NOR3x1", "NOR2x1", "INVx1"]
+
+# Limits of the search
+# A cone is evaluated over at most MAX_SUPPORT registers and ports. Wires on HELD_LAYERS must not
+# move, and INVERTER_COST, in database units, is the distance that a spare inverter is worth.
 MAX_SUPPORT = 18
 HELD_LAYERS = {"M6", "M7", "M8", "M9"}
 INVERTER_COST = 20000
