@@ -123,9 +123,11 @@ eco-signoff-run: eco-gds eco-synth rebuilt-views
 	$(SIGNOFF_ECO) $(SIGNOFF_FLAGS) --out build/signoff/eco > $(LOGS)/signoff_eco.log 2>&1; status=$$?; \
 	    tail -3 $(LOGS)/signoff_eco.log; exit $$status
 
+# The spare check holds the used spares to their places alone, and every other spare to its ties.
 eco-checks: eco-gds eco-synth
+	$(ECO_MAKE) -o final SPARE_USED=$(ECO_BUILD)/eco_spares.txt check-spares-final
 	$(ECO_MAKE) CHECKS=$(ECO_BUILD)/checks CHECK_LAYOUT=$(ECO_BUILD)/6_final.odb CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
-	    CLOCKS_BAD_LAYOUT=$(BUILD)/6_dpl.odb SPARE_USED=$(ECO_BUILD)/eco_spares.txt checks checks-bad
+	    CLOCKS_BAD_LAYOUT=$(BUILD)/6_dpl.odb checks checks-bad
 
 # The map and the splice on bad inputs
 # The map must find no IDENT term in bit 10, which reads 0 in IDENT, and the splice must refuse
