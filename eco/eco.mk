@@ -4,11 +4,11 @@ ECO_BUILD := build/rrm_eco
 ECO_PATCHES := eco/rrm_csr.patch $(wildcard eco/rrm_tb.patch)
 
 .PHONY: eco-sources eco-synth eco-route eco-final eco-gds eco-handoff eco-check-views eco-model-changes eco-equiv \
-        eco-signoff-run eco-checks eco-map-bad eco-splice-bad
+        eco-signoff-run eco-checks eco-map-bad eco-splice-bad eco-timing-bad
 
 # Stamps, logs and reports of the ECO stages stay in the ECO folder
 # They are private, so the stages of release 2.1 behind them keep their own.
-ECO_TARGETS := eco-synth eco-route eco-final eco-gds eco-model-changes eco-signoff-run eco-map-bad eco-splice-bad
+ECO_TARGETS := eco-synth eco-route eco-final eco-gds eco-model-changes eco-signoff-run eco-map-bad eco-splice-bad eco-timing-bad
 $(ECO_TARGETS): private LOGS := $(ECO_BUILD)/logs
 $(ECO_TARGETS): private STAMPS := $(ECO_BUILD)/stamps
 $(ECO_TARGETS): private REPORTS_DIR := $(ECO_BUILD)/reports
@@ -129,9 +129,10 @@ eco-checks: eco-gds eco-synth
 	$(ECO_MAKE) CHECKS=$(ECO_BUILD)/checks CHECK_LAYOUT=$(ECO_BUILD)/6_final.odb CHECK_CHAINS=$(ECO_BUILD)/scan_chains.txt \
 	    CLOCKS_BAD_LAYOUT=$(BUILD)/6_dpl.odb checks checks-bad
 
-# The map and the splice on bad inputs
-# The map must find no IDENT term in bit 10, which reads 0 in IDENT, and the splice must refuse
-# an edited DEF in which one held net lost a wire.
+# The map, the splice and the timing of the changed flops on bad inputs
+# The map must find no IDENT term in bit 10, which reads 0 in IDENT, the splice must refuse an
+# edited DEF in which one held net lost a wire, and the timing must refuse the spliced layout
+# against a floor of 1 ns of slack.
 ECO_BAD := $(ECO_BUILD)/bad
 
 eco-map-bad: eco-route
@@ -155,3 +156,14 @@ eco-splice-bad: eco-route
 	    { tail -5 $(LOGS)/eco_splice_bad.log; echo "eco-splice-bad: FAILED, the splice stopped for another reason"; exit 1; }
 	@grep 'eco_splice: FAIL' $(LOGS)/eco_splice_bad.log
 	@echo "eco-splice-bad: refused as expected"
+
+eco-timing-bad: eco-route
+	@mkdir -p $(ECO_BAD)/reports $(LOGS)
+	@echo "eco-timing-bad: the changed flops must be refused under a floor of 1000 ps"
+	@cp $(ECO_BUILD)/eco_spliced.def $(ECO_BUILD)/eco_map.txt $(ECO_BAD)/
+	@if ECO_SLACK_FLOOR=1000 RESULTS_DIR=$(ECO_BAD) REPORTS_DIR=$(ECO_BAD)/reports $(LAYOUT) flow/eco_assemble.tcl \
+	        > $(LOGS)/eco_timing_bad.log 2>&1; then \
+	    echo "eco-timing-bad: FAILED, the timing passed slacks under the floor"; exit 1; fi
+	@grep -E 'eco_assemble: [0-9]+ setup or hold slacks under 1000 ps' $(LOGS)/eco_timing_bad.log || \
+	    { tail -5 $(LOGS)/eco_timing_bad.log; echo "eco-timing-bad: FAILED, the timing stopped for another reason"; exit 1; }
+	@echo "eco-timing-bad: refused as expected"

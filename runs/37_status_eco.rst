@@ -233,10 +233,13 @@ Bad inputs
    eco-map-bad: refused as expected
    eco_splice: FAIL, net _000001_ is not among the ECO nets but differs from the start
    eco-splice-bad: refused as expected
+   eco_assemble: 15 setup or hold slacks under 1000 ps at the changed flops; pad hold with spare HB1 or BUF cells
+   eco-timing-bad: refused as expected
 
 The map refuses ``csr_rdata[10]`` as the model of an ``IDENT`` bit, which
-reads 0 in ``IDENT``, and the splice refuses an edited DEF in which one held
-net lost a wire.
+reads 0 in ``IDENT``. The splice refuses an edited DEF in which one held net
+lost a wire, and the timing of the changed flops refuses the spliced layout
+against a floor of 1 ns of slack (``make -o final eco-timing-bad``).
 
 Hand-off views and the timing model
 -----------------------------------
