@@ -325,6 +325,11 @@ Both layouts
    * - Release 2.2 ``build/rrm_eco/6_final.v``
      - ``a1c1f75f913e33152c6a79e8fffc7de5c1f2be706219737b45eb1d332628037f``
 
+The spliced DEF, the ECO stage's DEF and the final DEF of the ECO are the
+same file byte for byte. The ECO stages run again in an empty folder
+(``make -o final ECO_BUILD=build/eco_dev/repeat eco-route``, 1.8 minutes)
+gave the same spliced DEF.
+
 Not run
 -------
 
