@@ -13,3 +13,9 @@ set HOLD_BUFFER_NAMES {^hold[0-9]+$}
 # Have wire estimates foretell extraction
 # Clock wires came out of extraction 20 ps faster or slower than the plain estimates.
 proc use_extraction_rules {rules} { set_extraction_rules_file $rules }
+
+# Keep nets on a range of routing layers
+# The routers and the repairs keep to it, and nets behind new buffers take it over.
+proc keep_nets_on_layers {nets layers} {
+    if {[llength $nets]} { set_net_routing -layers $layers [get_nets $nets] }
+}
