@@ -89,7 +89,7 @@ cts: place
 	    $(LAYOUT) flow/cts_repair.tcl,$(BUILD)/6_2_repaired.odb)
 
 route: cts
-	$(call stage,global_route,$(BUILD)/6_2_repaired.def flow/global_route.tcl $(TIMED),\
+	$(call stage,global_route,$(BUILD)/6_2_repaired.def flow/global_route.tcl flow/spare_grid.tcl $(TIMED),\
 	    $(LAYOUT) flow/global_route.tcl,$(BUILD)/6_3_grt.odb)
 	$(call stage,detail_route,$(BUILD)/6_3_grt.def flow/detail_route.tcl $(TIMED),\
 	    $(LAYOUT) flow/detail_route.tcl,$(BUILD)/6_4_route.odb $(BUILD)/6_4_route.spef)

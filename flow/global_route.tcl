@@ -8,6 +8,12 @@ source flow/reports.tcl
 read_db $::env(RESULTS_DIR)/6_2_repaired.odb
 source flow/scenes.tcl
 
+# Keep the spare flops' scan outputs below M6
+# An ECO that takes a spare flop routes its output net again below M6, where the ECO's wires
+# stay, so the net must already lie there.
+source flow/spare_grid.tcl
+keep_nets_on_layers [spare_scan_nets [ord::get_db_block]] $MIN_ROUTING_LAYER-M5
+
 # Route on a grid
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 global_route -congestion_iterations $ROUTING_ITERATIONS -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose

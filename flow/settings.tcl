@@ -46,15 +46,17 @@ set GATE_NET_WEIGHT 16
 
 # Spare cells
 # Islands on a grid of 20 um steps leave every standard cell within 14 um of one, inside the
-# 20 um reach, also in the strips beside the macro rows. Each island holds two scan flops,
-# seventeen gates, two buffers and a delay cell, enough for the counter freeze of release 1.1
-# (3 flops, 17 gates, 2 hold buffers) from any two neighbours.
+# 20 um reach, also in the strips beside the macro rows. Each island holds three scan flops,
+# seventeen gates, two buffers and a delay cell, so one island serves a change the size of the
+# counter freeze of release 1.1 (3 flops, 17 gates, 2 hold buffers). The flops take the tree
+# around their island, except in the SPARE_TREE_ISLANDS islands nearest each smaller tree's
+# flops, whose second and third flops take that tree.
 set SPARE_PITCH {20 20}
 set SPARE_REACH 20
 set SPARE_ROWS 3
-set SPARE_SECOND_SHARE 0.15
+set SPARE_TREE_ISLANDS 2
 set SPARE_CELLS {}
-foreach cell {SDFHx1 SDFHx1 NAND2x1 NAND2x1 NAND2x2 NOR2x1 NOR2x1 NOR2x2 NAND3x1 NOR3x1 AOI21x1 OAI21x1
+foreach cell {SDFHx1 SDFHx1 SDFHx1 NAND2x1 NAND2x1 NAND2x2 NOR2x1 NOR2x1 NOR2x2 NAND3x1 NOR3x1 AOI21x1 OAI21x1
               AOI22x1 OAI22x1 XOR2x1 XNOR2x1 INVx1 INVx1 INVx3 BUFx2 BUFx2 HB1xp67 TIEHIx1 TIELOx1} {
     lappend SPARE_CELLS ${cell}_ASAP7_75t_L
 }

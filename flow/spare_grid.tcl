@@ -1,4 +1,4 @@
-# Spare island grid
+# Spare island grid and scan hops
 
 # Find the island centres
 # The grid spans the core in equal steps no longer than SPARE_PITCH. A centre whose island would
@@ -76,4 +76,16 @@ proc free_place {x y half_x half_y blocked} {
         }
     }
     return $best
+}
+
+# Find the scan output nets of the spare flops
+# An ECO that takes a spare flop adds its loads to this net, and routes it again.
+proc spare_scan_nets {block} {
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm QN] getNet]
+        if {$net ne "NULL"} { lappend nets [$net getName] }
+    }
+    return $nets
 }

@@ -88,6 +88,21 @@ proc chain_reach {net} {
     return $beyond
 }
 
+# Collect the layers of a net's wires
+# A spare flop is taken by an ECO that routes its output net again below M6, so that net must
+# lie there already.
+proc wire_layers {net} {
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} { return {} }
+    set layers {}
+    set shape [odb::new_dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    odb::dbWireShapeItr_begin $walker [$net getWire]
+    while {[odb::dbWireShapeItr_next $walker $shape]} {
+        if {![$shape isVia]} { lappend layers [[$shape getTechLayer] getName] }
+    }
+    lsort -unique $layers
+}
+
 # Check each island
 # Its cells are all there, under their names and masters, and close to the island's centre
 # after legalisation. An unused gate has every input on a tie of its island and drives nothing.
@@ -150,6 +165,8 @@ foreach island [spare_islands $block] {
             }
             set reach [chain_reach [[$inst findITerm QN] getNet]]
             if {[llength $reach]} { lappend wired "$cell_name reaches [lindex $reach 0] beyond its chain" }
+            set high [lmap layer [wire_layers [[$inst findITerm QN] getNet]] { if {$layer in {M6 M7 M8 M9}} { set layer } else continue }]
+            if {[llength $high]} { lappend wired "$cell_name has its output net on [join $high { }], above M5" }
         } else {
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {POWER GROUND}} continue
