@@ -43,7 +43,19 @@ foreach line [split [string trim [read $channel]] \n] {
     if {[lindex $line 0] eq "connect" && [lindex $line 2] eq "D"} { lappend flops [lindex $line 1] }
 }
 close $channel
+# Time every end
+# The existing nets that gained a spare input slow their other loads, and the new terms make new
+# paths, so a miss anywhere stops the stage too.
 set misses 0
+foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    foreach {delay check} {max setup min hold} {
+        set worst [sta::worst_slack -$delay -scene $scene]
+        if {$worst < 0} {
+            puts [format "eco_assemble: %s %s slack %.1f ps" $scene $check $worst]
+            incr misses
+        }
+    }
+}
 foreach flop $flops {
     set pin [get_pins $flop/D]
     foreach scene [lmap scene [sta::scenes] { $scene name }] {
