@@ -134,11 +134,17 @@ signoff-run: gds rebuilt-views
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
-# The whole sign-off, then the project's own checks and their bad inputs
+# The whole sign-off of both releases, then the project's own checks and their bad inputs
+# Release 2.1 and its ECO, release 2.2, are built first and signed off side by side.
+SIGNOFF_CHECKS := checks checks-bad check-spares-final check-spares-bad check-clocks-spare-bad equiv-rtl equiv-rtl-bad
+SIGNOFF_ECO_CHECKS := eco-checks eco-equiv eco-map-bad eco-splice-bad eco-timing-bad
+
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k checks checks-bad equiv-rtl equiv-rtl-bad || status=1; \
+	$(MAKE) --no-print-directory -k gds eco-gds eco-synth rebuilt-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_ECO_CHECKS) || status=1; \
 	exit $$status
 
 signoff-quick: gds

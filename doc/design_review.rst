@@ -591,3 +591,235 @@ that they hold.
    * - The hand-off enable is launched at a DFI edge and used at the next
        (mid) ``aclk`` edge, one ``aclk`` period later.
      - Bench assertion ``a_handoff_phase``; sign-off ``slack``.
+
+Releases 2.1 and 2.2: spare cells and a metal-only ECO
+------------------------------------------------------
+
+The plan's approach to spare cells and a metal-only ECO was reviewed
+before the spare stage and the ECO were written, by a reviewer given the
+requirements, the approach and the figures and scripts of release 2.0.
+The reviewer worked the ECO, the spare flops and the held wiring through
+the clock plan of release 2.0, the flow and sign-off's frozen check, and
+found the ECO's logic itself sound. The ids S1 to S15 belong to this
+section and are not the plan cases S1 to S5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An ECO the size of the counter freeze takes two spare flops as a
+       new ``aclk`` synchroniser and hangs their clock pins on the nearest
+       ``aclk`` leaf net. 10,861 of the 12,911 flops sit behind 243 gates,
+       so that net is most often a gate output, and the synchroniser then
+       samples only while that bank's enable is high. Equivalence takes
+       the gate as an enable and fails, and the crossing check refuses a
+       gated synchroniser. An ungated leaf at its gate's 92 fF limit, a
+       20 um stub or a nearby write spine fail too, and a spare clock gate
+       adds a stage past 350 ps in shift mode.
+     - serious
+     - Spare flops are clocked from their tree's root before the tree is
+       built, so the tree builder hangs each on an ungated leaf. They join
+       that tree's chains with D tied, an ECO rewires only D and Q, and
+       there is no spare clock gate.
+     - The clock check in both modes at SS, TT and FF (``spare flops of
+       TREE on ungated leaves``) on releases 2.1 and 2.2 and its bad input
+       ``check-clocks-spare-bad`` (runs 36 and 38); sign-off ``frozen``
+       (``clock_tree``) on release 2.2; the scan shift simulation on
+       release 2.1.
+   * - S2
+     - The ECO removes the wires of about ten changed nets and routes
+       them incrementally, as release 1.1 did. The router also moves the
+       wires around them and the clock trunks, M6 and M7 included,
+       whatever their wire type, and a top layer of M5 on the routed
+       database stops at the old guides. The M6 and M7 masks change,
+       arrivals move where hold at FF had 5 ps, and a frozen table
+       without layers still passes.
+     - serious
+     - The changed nets are routed in a scratch session from the DEF of
+       release 2.1 in which every other net is special and held, with M5
+       on top, and their wires are spliced into the edited DEF. The frozen
+       table holds M6 to M9 and their vias.
+     - Sign-off ``frozen`` on release 2.2 (``base_layers``,
+       ``clock_tree``, ``layers``) and its figure ``nets_rerouted``; hold
+       at FF in both modes; ``eco-splice-bad`` (runs 37 and 38).
+   * - S3
+     - The gate placement of release 2.0 moves each gate to its flops'
+       centroid and stops on an open output, the gate sizing stops with no
+       load, the floorplan check reports a gate that drives no flop, the
+       stitch stops on a scan flop on no tree, and the clock check reports
+       registers on no tree.
+     - serious
+     - There is no spare clock gate, and the spare flops are on a tree
+       from the moment they are made, so the gate steps never meet a spare
+       and the stitch and the clock check find the spare flops on their
+       trees. The spare check finds the spares by name.
+     - CI's flow through global placement with the floorplan and spare
+       checks; the whole flow of release 2.1 (run 36).
+   * - S4
+     - The spare check fails on a spare that is driven or drives. Every
+       spare that release 2.2 uses is both, so the check fails on release
+       2.2.
+     - minor
+     - The check reads the ECO's list of used spares and holds those only
+       to their places.
+     - ``check-spares-bad``, where a wired spare on the list passes and
+       one off it fails; the spare check on both final layouts (run 38).
+   * - S5
+     - The strip east of the slice 0 row, about 49 by 20 um, holds the
+       ``aclk`` and scan port buffers and the ``aclk`` root mux. Its bottom
+       row lies more than 20 um from any island of the band.
+     - minor
+     - The grid covers every standard-cell region. The strips beside the
+       macro rows keep their own islands (``spare_00`` to ``spare_02`` and
+       ``spare_39``).
+     - The spare check's reach, 14.0 um at most (runs 36 and 38).
+   * - S6
+     - The functional SDC's maximum-delay and hold exceptions match only
+       the register block's synchroniser stages by name. A spare flop
+       taken as a new synchroniser stage would be timed as an ordinary
+       path between the 10 ns and 0.937 ns clocks and fail.
+     - minor
+     - An ECO that takes a spare flop into a crossing adds that crossing's
+       constraints to its own SDC and its crossing to its own sign-off
+       configuration. Release 2.2 takes no flop.
+     - No run, since release 2.2 takes no flop. The plan's section Spare
+       cells states the rule.
+
+The plan's sections Spare cells and Metal-only ECO, as written from these
+fixes, were then read by a second reviewer, who was given only the
+requirements and the two sections. These faults were found and fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S7
+     - The second flop of an island took another tree only where that tree
+       clocked 15% of the flops around, which gave each DFI tree two spare
+       flops, both in one island column. A change of three ``dfi_clk0``
+       flops in channel 0's ingress found two.
+     - serious
+     - Each island has three flops. Each smaller tree takes the second and
+       third flops of the two islands nearest the centroid of its own
+       flops, so each DFI tree has four, in two neighbouring islands.
+     - The spare listing of run 38: ``dfi_clk0`` in ``spare_03`` and
+       ``spare_12``, ``dfi_clk1`` in ``spare_21`` and ``spare_30``.
+   * - S8
+     - No island had a ``reg_clk`` flop, yet both functional changes of the
+       block so far were in the register block. A change that needs one
+       ``reg_clk`` flop, such as a new ``CONTROL`` bit, found none.
+     - serious
+     - By the rule of S7, ``reg_clk`` takes four flops in ``spare_31`` and
+       ``spare_32`` beside the register block. The reviewer also proposed
+       a placed spare synchroniser. It was not added, because two spare
+       flops with the crossing's constraints in the ECO's own SDC and
+       configuration serve (S6), and a synchroniser that synchronises
+       nothing would need exceptions of its own in the base constraints.
+     - The spare listing of run 38.
+   * - S9
+     - An existing net that gains a spare input is routed again below M6.
+       If it had wires on M6 or M7 (a long net such as the freeze
+       inverter's, or a spare flop's scan hop), those wires vanish, and
+       the frozen layers fail.
+     - serious
+     - The map never takes a net with wires on M6 or above. Each spare
+       flop's output net is given the layers M2 to M5 before global
+       routing, and the spare check holds it there.
+     - ``flow/eco_map.py`` (run 37, where the freeze flop's own QN net was
+       refused for its M6 wire); the spare check on release 2.1; sign-off
+       ``frozen`` (``layers``) on release 2.2.
+   * - S10
+     - CI runs the spare check on the globally placed layout, where each
+       spare flop is still clocked from its root mux, which is no leaf.
+     - minor
+     - No change to the check, which already takes the root mux's output
+       as an ungated net before the tree is built. The plan now says so.
+     - The spare check in CI (run 36).
+   * - S11
+     - A change of 17 gates with a 3-bit comparison needs three XOR cells,
+       or three load muxes three AOI22 cells, and an island has two of
+       each, against the plan's claim that one island holds the gates.
+     - minor
+     - The plan says one or two islands. The map takes the nearest island
+       that holds a recipe's cells.
+     - Plan text.
+   * - S12
+     - Recomputed figures disagreed: the area column summed to 3.032 um2
+       where the total said 3.017 um2 (the buffer row was wrong), the
+       farthest neighbouring islands are 19.97 um apart, not 19.9, and the
+       leakage share of the spares (3.5%) was three times their area share.
+     - minor
+     - The table is corrected and the figures are restated from the
+       spare check. The spares are LVT while 89% of the block's cells are
+       RVT, which leaks less, so their leakage share is higher than their
+       area share.
+     - The spare check's report (run 38).
+   * - S13
+     - The splice was to keep every DEF section byte for byte, but the net
+       count of ``NETS`` grows by the new nets.
+     - minor
+     - Every section but ``NETS`` must be equal, and in ``NETS`` every net
+       that the ECO does not list.
+     - ``eco-splice-bad`` (run 37).
+   * - S14
+     - Only the two changed flops were to be timed, yet the existing nets
+       that gain a spare input slow their other loads, and the new terms
+       make new paths.
+     - minor
+     - The stage times every end in both modes at SS, TT and FF and stops
+       on any miss.
+     - The ECO stage (run 37); sign-off ``slack`` on release 2.2 (run 38).
+   * - S15
+     - The ECO's test was defined only by its ``IDENT`` read, while the
+       requirements ask for each reset alone and an access right after it.
+     - minor
+     - The plan gives the patched bench's checks: bit 12 on every
+       ``STATUS`` read, and the run ``freeze_status``, which resets each
+       domain alone with the freeze set and clear and reads during and
+       right after the reset.
+     - Bench runs on ``rrm_eco`` (runs 35 and 38).
+
+These cases were worked through the two sections and hold:
+
+- The grid: 9 steps of 19.81 um and 6 of 19.80 um span the core of
+  178.254 by 118.800 um, and of 54 centres 14 fall on the macro rows,
+  which leaves 40.
+- The reach: half the diagonal of a grid cell is 14.0 um, the band's
+  corners at the core edge are as close, and the strips' cells lie 10 to
+  16 um from their own islands.
+- An island's counts: 25 cells, 17 of them gates, 44 loads on the tie-low
+  net, and two buffers and a delay cell for the two hold buffers of a
+  change the size of the counter freeze.
+- An ``aclk`` change of three flops anywhere finds them in one island.
+- A spare flop never lands behind a gate or on a write spine, its chain
+  stays on its tree so that shift never crosses trees, and taking it
+  leaves its hop's hold the same or better, since its QN net gains load.
+- Leaving out a spare clock gate keeps the shift insertion under 350 ps.
+- ``IDENT`` 0x524D023F to 0x524D033F changes bit 8 alone, and the ``IDENT``
+  term of bit 9 gives bit 8 the new value, with ``OAI21`` and an inverter
+  for ``(load and IDENT) or old``.
+- The ``STATUS`` recipe (``NOR3`` of the inverted load, the decode of 4 to
+  9 and the inverted freeze, then ``NOR2`` with the old next state and an
+  inverter) fits one island and adds no crossing, since its inputs are
+  all on ``aclk``. Equivalence with the patched RTL would catch another
+  address in the default arm.
+- About 15 nets change, far under the goal of 1,324 (2% of 66,221).
+- Bit 12 after a change of the freeze or a ``reg_rst_n`` reset settles
+  within about three ``aclk`` cycles, and any ``STATUS`` read takes at
+  least one 10 ns ``reg_clk`` cycle and the request synchroniser, so the
+  first access after a reset reads the right value. ``IDENT`` is read on
+  ``reg_clk`` alone and an ``aresetn`` reset leaves it alone.
+- The ECO keeps the frozen RTL and scripts, and its patches, sign-off
+  configuration, frozen table and goals are those that the requirements
+  ask of an ECO.

@@ -1353,7 +1353,8 @@ That gives 40 islands. A point of the band lies at most 14.0 um from an
 island centre (half the diagonal of a grid cell), and the strips are
 covered by their own islands, so every standard cell is within 20 um of
 one. On the layout of run 36 the farthest cell is 14.0 um from its nearest
-island, and neighbouring islands are at most 19.9 um apart.
+island, and every island has a neighbour within 20.0 um (``spare_00`` and
+``spare_09`` are the farthest pair).
 
 Island contents
 ~~~~~~~~~~~~~~~
@@ -1361,9 +1362,11 @@ Island contents
 The mix is sized from the one functional ECO that this block has had. The
 counter freeze of release 1.1 took 3 scan flip-flops, 17 gates (mostly
 two-input NAND and NOR, AND-OR and OR-AND terms, and inverters for the
-polarity of the QN outputs) and 2 hold buffers. One island holds 17 gates,
-so any change of that size finds its gates in one island and its flops in
-two neighbouring ones. All cells are LVT, the main flavour.
+polarity of the QN outputs) and 2 hold buffers. One island holds 3 flops,
+17 gates, 2 buffers and a delay cell, so a change of that size finds its
+flops in one island and its gates in one or two, depending on their kinds
+(an island has two XOR-type cells and two of each AOI and OAI, for
+example). All cells are LVT, the main flavour.
 
 .. list-table::
    :header-rows: 1
@@ -1373,8 +1376,8 @@ two neighbouring ones. All cells are LVT, the main flavour.
      - Area (um2)
      - Use in an ECO
    * - ``SDFHx1``
-     - 2
-     - 0.729
+     - 3
+     - 1.094
      - New register or pipeline stage
    * - ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``
      - 2, 1, 2, 1
@@ -1398,15 +1401,16 @@ two neighbouring ones. All cells are LVT, the main flavour.
      - Polarity, and a stronger driver
    * - ``BUFx2``, ``HB1xp67``
      - 2, 1
-     - 0.219
+     - 0.204
      - Hold and long-wire buffers, and a delay cell
    * - ``TIEHIx1``, ``TIELOx1``
      - 1, 1
      - 0.087
      - The island's own constants
    * - Island
-     - 24
-     - 3.017
+     - 25
+     - 3.382
+     -
 
 The 40 islands hold 960 cells, 120.7 um2 or 1.19% of the 10,106 um2 of
 standard cells in run 36, within the 1 to 2% that was aimed for. Their
@@ -1439,20 +1443,27 @@ clock gate, whose output nets the builder leaves alone, nor on a slice
 write-clock spine, which is laid after the builder has run. The flops are
 not dont_touch, since the builder must wire their clock pins.
 
-The first flop of an island takes the tree that clocks most flops within
-20 um of its centre. Beside the ingress units, where another tree clocks
-at least 15% of them, the second flop takes that tree. In run 36 the
-flops split 76 ``aclk``, 2 ``dfi_clk0`` (``spare_03`` and ``spare_12``) and 2
-``dfi_clk1`` (``spare_21`` and ``spare_30``). No island is next to enough
-``reg_clk`` flops, so a change in the register port's ``reg_clk`` logic must
-take its flops from the register block's own rewiring or pay a new
-crossing.
+Every flop of an island takes the tree that clocks most flops within
+20 um of its centre, which is ``aclk`` everywhere, since even in the west
+band the hand-off registers outnumber the capture registers. Each smaller
+tree then takes the second and third flops of the two islands nearest the
+centroid of its own flops, among those that no larger tree has taken. So
+``dfi_clk0`` has four spare flops in ``spare_03`` and ``spare_12``,
+``dfi_clk1`` four in ``spare_21`` and ``spare_30``, ``reg_clk`` four in
+``spare_31`` and ``spare_32`` beside the register block, and ``aclk`` the
+other 108. A change of three flops on any tree finds them in two
+neighbouring islands. No spare flop can be on a slice write-clock spine,
+so a change of the macros' write-side timing must use the DFI tree's
+leaves.
 
 The stitch finds the spare flops as it finds every scan flop, by walking
 each tree from its mux, and puts each into a chain of its own tree by
-location. The chains keep their trees and number: 13 on ``aclk`` of 946 or
-947 flops, 281 on each DFI tree and 109 on ``reg_clk``. A spare flop's scan
-hop is timed like any other, and 45 of them got hold buffers in run 36.
+location. The chains keep their trees and number: 13 on ``aclk`` of 949 or
+950 flops, 283 on each DFI tree and 113 on ``reg_clk``. A spare flop's scan
+hop is timed like any other and may get hold buffers. Its output net is
+given the layers M2 to M5 before global routing, so that an ECO which
+takes the flop and routes that net again below M6 leaves the upper layers
+as they are, and the spare check holds it there.
 
 Reaching an island
 ~~~~~~~~~~~~~~~~~~
@@ -1461,8 +1472,11 @@ An ECO takes the spares of the islands nearest to the cones it changes.
 It rewires only spare pins and the inputs of the registers whose next
 state changes: a spare input leaves the tie net for a functional net, a
 spare output gets a new net, and no cell is added, removed, moved or
-resized. A spare flop is taken by rewiring its D and QN, so its clock leaf
-and chain stay, and the clock trees stay frozen. A spare flop taken into a
+resized. A spare flop is taken by rewiring its D and adding loads to its
+QN net, which keeps its next scan input, so its clock leaf and chain
+stay, and the clock trees stay frozen. An existing net that gains a spare
+input is routed again below M6, so the map refuses a net with wires on M6
+or above. A spare flop taken into a
 crossing needs that crossing's constraints in the ECO's own SDC, because
 the functional SDC's synchroniser exceptions match only the register
 block's synchronisers by name.
@@ -1474,9 +1488,11 @@ Checks of the spares
 lists each with its centre, cell count and the trees of its free flops,
 and fails on a missing or wrongly sized cell, a cell more than 8 um from
 its island's centre, a spare gate whose input leaves its tie net or whose
-output drives, a spare flop whose D is not tied, whose clock is not an
-ungated leaf or whose output reaches more than the next scan input (hold
-buffers on that hop included), a spare that belongs to no island, a
+output drives, a spare flop whose D is not tied, whose clock is not on an
+ungated net of its tree (the root mux's output before the tree is built,
+a leaf after) or whose output reaches more than the next scan input (hold
+buffers on that hop included) or whose output net runs above M5, a spare
+that belongs to no island, a
 standard cell more than 20 um from every island, and a spare area outside
 1 to 2%. An ECO's list of used spares exempts those from the wiring
 checks. CI runs it on the globally placed layout with the floorplan check,
@@ -1636,9 +1652,16 @@ after the synchroniser, the bit that stops the counters. ``IDENT`` reads
 0x524D033F, version 0x03, so software can tell that the bit exists. The
 RTL of release 2.1 stays as it is. The change is the patch
 ``eco/rrm_csr.patch``, and the testbench's is ``eco/rrm_tb.patch``; ``make``
-applies both to copies under ``build/rrm_eco``. The patched RTL passes the
-patched bench, and the bench fails on the unpatched RTL at its first
-``IDENT`` read.
+applies both to copies under ``build/rrm_eco``. The patched bench reads
+``IDENT`` version 0x03, and checks bit 12 on every ``STATUS`` read, which
+may show either value from one ``aclk`` cycle before ``csr_ack`` rises to
+four after a change of the freeze. Its run ``freeze_status`` sets and
+clears the freeze and reads ``STATUS`` at once, and resets each domain
+alone with the freeze set and clear, with a read during and right after
+the reset. ``aresetn`` and each channel reset leave bit 12 at the freeze,
+since neither touches ``CONTROL`` or its synchroniser, and ``reg_rst_n``
+clears it with ``CONTROL``. The patched RTL passes the patched bench, and
+the unpatched RTL fails it at its first ``IDENT`` read.
 
 Cones
 ~~~~~
@@ -1670,10 +1693,12 @@ The old cone therefore keeps its cells and its function outside the new
 term. ``flow/eco_map.py`` finds those nets by truth table over the
 registers and ports of each cone, takes the nearest island that holds the
 cells of the recipe, checks the edited cones by truth table again, and
-writes the list of used spares that the spare check reads. The freeze is
-taken from the inverter behind ``control_synced[2]`` that already gates
-the counters, and inverted again in a spare, because the flip-flop's own
-QN net reaches a scan input over M6, which must not change.
+writes the list of used spares that the spare check reads. A net with
+wires on M6 or above is never taken, because the changed nets are routed
+again below M6. The freeze is therefore taken from the inverter behind
+``control_synced[2]`` that already gates the counters, and inverted again
+in a spare, because the flip-flop's own QN net reaches a scan input over
+M6.
 
 Layers
 ~~~~~~
@@ -1686,9 +1711,10 @@ lower top layer on such a database stops at the old guides. The changed
 nets are therefore routed in a scratch session (``flow/eco_route.tcl``),
 read from that DEF, in which every other net is made special with its
 wires as special shapes, and the top routing layer is M5. Their wiring
-is then spliced into the edited DEF (``flow/eco_splice.py``), which must
-equal the DEF of release 2.1 byte for byte in every section and every net
-but the changed ones. The changed nets are the new nets, the existing nets
+is then spliced into the edited DEF (``flow/eco_splice.py``). The result
+must equal the DEF of release 2.1 byte for byte in every section but
+``NETS``, and there in every net but the changed ones, whose count grows
+by the new nets. The changed nets are the new nets, the existing nets
 that gained a spare input, and the two tie nets that lost one, about 15 in
 all, against the goal of 2% of the 66,221 nets.
 
@@ -1699,12 +1725,14 @@ cell moved.
 Hold and timing
 ~~~~~~~~~~~~~~~
 
-The changed nets are timed on extracted wires in both modes at SS, TT and
-FF. A hold miss at a changed flip-flop would be padded with the island's
-``BUFx2`` and ``HB1xp67`` cells alone, never with a new cell, so the
-stage stops on any setup or hold miss there. Both flip-flops meet setup
-and hold with margin, because the new gates add a stage or two to paths
-that had slack of at least 49 ps for hold and 243 ps for setup.
+The spliced layout is timed on extracted wires in both modes at SS, TT
+and FF, every end included, since the existing nets that gained a spare
+input slow their other loads too and the new terms make new paths. A hold
+miss would be padded with the islands' ``BUFx2`` and ``HB1xp67`` cells
+alone, never with a new cell, so the stage stops on any setup or hold
+miss and reports the slack at the two changed flip-flops. Both meet setup
+and hold with margin, and the worst slack of every scene stays that of
+release 2.1 (run 37).
 
 Sign-off
 ~~~~~~~~
