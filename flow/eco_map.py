@@ -330,9 +330,9 @@ def main():
         fail(f"{model_next} has no IDENT term")
     old_rdata = pin_net(RDATA_8, "D")
     rdata_place = place(netlist, RDATA_8)
-    rdata_sources = cover(netlist, ident_term, ident_order, rdata_place, {old_rdata, model_next}, largest=2)
+    rdata_sources = cover(netlist, ident_term, ident_order, rdata_place, {old_rdata, model_next})
     if not rdata_sources:
-        fail("no two existing nets give the IDENT term of bit 9 as a NOR")
+        fail("no existing nets give the IDENT term of bit 9 as a NOR of at most three")
     log(f"csr_rdata[8]: IDENT term of {model} is NOR of {named(rdata_sources)}")
 
     # Choose the islands nearest the cones
