@@ -7,18 +7,41 @@ rrm,bench_sixteen_ids_throughput_pct,100
 rrm,bench_throughput_pct,100
 rrm,bench_window_end_ns,7402.3
 rrm,bench_window_start_ns,1780.3
-rrm,cell_area_um2,9979.37
+rrm,cell_area_um2,10159.4
 rrm,core_area_um2,21176.6
 rrm,die_area_um2,22478.5
 rrm,excepted_endpoints,3217
 rrm,exceptions,18
-rrm,hold_slack_ns,0.005007
+rrm,hold_slack_ns,0.003929
 rrm,max_delays_ns,12.811
 rrm,multicycles,1
 rrm,period_ns,0.937
-rrm,power_mw,36.5265
-rrm,setup_slack_ns,0.051163
-rrm,standard_cell_power_mw,14.7326
+rrm,power_mw,37.0478
+rrm,setup_slack_ns,0.066331
+rrm,standard_cell_power_mw,15.2538
 rrm,synth_cells,58369
-rrm,timed_endpoints,53082
-rrm,wire_length_um,609810
+rrm,timed_endpoints,53322
+rrm,wire_length_um,611818
+rrm_eco,bench_single_id_throughput_pct,100
+rrm_eco,bench_sixteen_ids_lost_context,0
+rrm_eco,bench_sixteen_ids_lost_pipeline,0
+rrm_eco,bench_sixteen_ids_lost_ring_room,0
+rrm_eco,bench_sixteen_ids_throughput_pct,100
+rrm_eco,bench_throughput_pct,100
+rrm_eco,bench_window_end_ns,7402.3
+rrm_eco,bench_window_start_ns,1780.3
+rrm_eco,cell_area_um2,10159.4
+rrm_eco,core_area_um2,21176.6
+rrm_eco,die_area_um2,22478.5
+rrm_eco,excepted_endpoints,3217
+rrm_eco,exceptions,18
+rrm_eco,hold_slack_ns,0.003929
+rrm_eco,max_delays_ns,12.811
+rrm_eco,multicycles,1
+rrm_eco,period_ns,0.937
+rrm_eco,power_mw,37.0485
+rrm_eco,setup_slack_ns,0.066277
+rrm_eco,standard_cell_power_mw,15.2545
+rrm_eco,synth_cells,57681
+rrm_eco,timed_endpoints,53322
+rrm_eco,wire_length_um,611969
