@@ -595,10 +595,10 @@ that they hold.
 Releases 2.1 and 2.2: spare cells and a metal-only ECO
 ------------------------------------------------------
 
-The plan's approach to spare cells and a metal-only ECO was reviewed
-before the spare stage and the ECO were written, by a reviewer given the
-requirements, the approach and the figures and scripts of release 2.0.
-The reviewer worked the ECO, the spare flops and the held wiring through
+The plan's approach to spare cells and a metal-only ECO had a review
+before the spare stage and the ECO were written, with the requirements,
+the approach and the figures and scripts of release 2.0 as its only
+inputs. It worked the ECO, the spare flops and the held wiring through
 the clock plan of release 2.0, the flow and sign-off's frozen check, and
 found the ECO's logic itself sound. The ids S1 to S15 belong to this
 section and are not the plan cases S1 to S5 above.
@@ -736,8 +736,9 @@ requirements and the two sections. These faults were found and fixed.
      - The map never takes a net with wires on M6 or above. Each spare
        flop's output net is given the layers M2 to M5 before global
        routing, and the spare check holds it there.
-     - ``flow/eco_map.py`` (run 37, where the freeze flop's own QN net was
-       refused for its M6 wire); the spare check on release 2.1; sign-off
+     - ``flow/eco_map.py`` (run 37; on the first layout of that run the
+       freeze flop's own QN net was refused for its M6 wire); the spare
+       check on release 2.1; sign-off
        ``frozen`` (``layers``) on release 2.2.
    * - S10
      - CI runs the spare check on the globally placed layout, where each
@@ -807,14 +808,15 @@ These cases were worked through the two sections and hold:
   leaves its hop's hold the same or better, since its QN net gains load.
 - Leaving out a spare clock gate keeps the shift insertion under 350 ps.
 - ``IDENT`` 0x524D023F to 0x524D033F changes bit 8 alone, and the ``IDENT``
-  term of bit 9 gives bit 8 the new value, with ``OAI21`` and an inverter
-  for ``(load and IDENT) or old``.
+  term of bit 9 gives bit 8 the new value, ORed into the old next state.
+  On the final layout it is the ``NOR3`` of three existing nets, then
+  ``NOR2`` with the old next state and an inverter (run 37).
 - The ``STATUS`` recipe (``NOR3`` of the inverted load, the decode of 4 to
   9 and the inverted freeze, then ``NOR2`` with the old next state and an
   inverter) fits one island and adds no crossing, since its inputs are
   all on ``aclk``. Equivalence with the patched RTL would catch another
   address in the default arm.
-- About 15 nets change, far under the goal of 1,324 (2% of 66,221).
+- 16 nets change, far under the goal of 1,333 (2% of 66,669; run 37).
 - Bit 12 after a change of the freeze or a ``reg_rst_n`` reset settles
   within about three ``aclk`` cycles, and any ``STATUS`` read takes at
   least one 10 ns ``reg_clk`` cycle and the request synchroniser, so the

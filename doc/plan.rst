@@ -1679,26 +1679,31 @@ Two next states change, and no flip-flop or crossing is added:
      - ``aclk``
      - Loaded in ``SERVE_IDLE`` with ``request_synced`` high, an address
        outside 4 to 9 (``STATUS``), and ``control_synced[2]`` set
-     - ``spare_30``: ``NOR3x1``, ``NOR2x1``, two ``INVx1``
+     - ``spare_30``: ``NOR3x1``, ``NOR2x1``, ``INVx1``
    * - ``u_csr.csr_rdata[8]``
      - ``reg_clk``
      - The ``IDENT`` term of bit 9: an idle, local read of address 0
-     - ``spare_31``: ``OAI21x1``, ``INVx1``
+     - ``spare_32``: ``NOR3x1``, ``NOR2x1``, ``INVx1``
 
-Each term is a NOR of nets that the netlist of release 2.1 already has
-(the inverted load condition, the decode of addresses 4 to 9 and the
-freeze for bit 12, the inverted local-load condition and the ``IDENT``
-decode for bit 8), and it is ORed into the flip-flop's old next state.
-The old cone therefore keeps its cells and its function outside the new
-term. ``flow/eco_map.py`` finds those nets by truth table over the
-registers and ports of each cone, takes the nearest island that holds the
-cells of the recipe, checks the edited cones by truth table again, and
+Each term is a NOR of nets that the netlist of release 2.1 already has,
+and it is ORed into the flip-flop's old next state, so the old cone keeps
+its cells and its function outside the new term. ``flow/eco_map.py`` finds
+those nets by truth table over the registers and ports of each cone: it
+takes the cheapest set of at most three existing nets, either polarity,
+whose NOR is the term, weighing each by its distance from the flip-flop
+and an inverted one by the cost of a spare inverter. Two nets take the
+recipe ``OAI21x1`` and ``INVx1`` (the OR of the old next state and the
+inverted term), three take ``NOR3x1`` for the term and ``NOR2x1`` and
+``INVx1`` for the OR. The map then takes the nearest island that holds
+the recipe's cells, checks the edited cones by truth table again, and
 writes the list of used spares that the spare check reads. A net with
 wires on M6 or above is never taken, because the changed nets are routed
-again below M6. The freeze is therefore taken from the inverter behind
-``control_synced[2]`` that already gates the counters, and inverted again
-in a spare, because the flip-flop's own QN net reaches a scan input over
-M6.
+again below M6. On the final layout of release 2.1 both terms need three
+nets, none of them inverted: the freeze and the address decode reach
+``answer_data[12]`` through nets below M6, and the ``IDENT`` term of bit 9
+is the NOR of three nets of its cone (runs 36 and 37). An earlier layout
+of the same RTL, whose cones synthesis and placement had split otherwise,
+took the two-net recipe for bit 8.
 
 Layers
 ~~~~~~
@@ -1715,8 +1720,9 @@ is then spliced into the edited DEF (``flow/eco_splice.py``). The result
 must equal the DEF of release 2.1 byte for byte in every section but
 ``NETS``, and there in every net but the changed ones, whose count grows
 by the new nets. The changed nets are the new nets, the existing nets
-that gained a spare input, and the two tie nets that lost one, about 15 in
-all, against the goal of 2% of the 66,221 nets.
+that gained a spare input, and the two tie nets that lost one: 16 in
+all, 6 of them new, against the goal of at most 1,333, 2% of release
+2.1's 66,669 nets (run 37).
 
 M6 to M9 and the vias V6 to V8 keep the wires of release 2.1, and so do
 the cells, the fill and the base layers. Fill is not run again, since no
@@ -1755,8 +1761,8 @@ starts from the final DEF of release 2.1 and keeps:
    * - ``layers``
      - M6, V6, M7, V7, M8, V8 and M9, wires and vias
 
-Its goals are 0 cells added, 0 cells removed and at most 1,324 nets routed
-again, 2% of release 2.1's nets. The spare check runs on the ECO layout
+Its goals are 0 cells added, 0 cells removed and at most 1,333 nets routed
+again, 2% of release 2.1's 66,669 nets. The spare check runs on the ECO layout
 with the list of used spares, so every other spare is still held to its
 ties and chain.
 

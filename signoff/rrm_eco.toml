@@ -113,7 +113,7 @@ layers = ["M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: spare gates already placed in release 2.1 are wired into the next states of answer_data[12] and csr_rdata[8], and only their nets are routed again, below M6"
 
 # Goals of the ECO
-# The limit on rerouted nets is 2% of the 66,221 nets of release 2.1.
+# The limit on rerouted nets is 2% of the 66,669 nets of release 2.1, rounded down.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -124,7 +124,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1324
+max = 1333
 
 # Standard-cell power on the workload, at least 20% below release 1.1's 27.612 mW (run 25)
 [[goal]]
