@@ -5,12 +5,52 @@ The flow of release 2.0 ran with the spare stage of commit ``e5e4f6a``
 (``flow/spares.tcl`` after the placer in the global placement stage), from
 synthesis to GDS in ``build/rrm``, on eight threads. The RTL is release
 2.0's, and synthesis gave the same netlist. A clean checkout of
-``a801989`` rebuilt the same layout byte for byte in the record run of run
-38:
+``a801989`` rebuilt the same layout byte for byte in an earlier record run
+of that layout:
 
 .. code-block:: text
 
    46ec79ca90cf26c62b74e75df165b0fe858482778ccad8a54175d73e2505dbe7  build/rrm/6_final.def
+
+Final layout
+------------
+
+The sections after this one describe the first layout of release 2.1,
+with two spare flops an island. Review cases S7 and S8 (design review, section
+Releases 2.1 and 2.2) asked for three flops of each tree within reach of two
+islands, and ``902a96a`` gives each island three spare flops: every flop
+takes the majority tree, ``aclk``, and each smaller tree takes the second
+and third flops of the two free islands nearest its flops' centroid. The
+output nets of the spare flops are kept on M2 to M5. The final layout,
+built again in the record run (run 38):
+
+.. code-block:: text
+
+   spares: 40 islands on a 20 x 20 um grid
+   spares: spare flops by tree: aclk 108, dfi_clk0 4, dfi_clk1 4, reg_clk 4
+   spares: 1000 cells, 135.3 um2
+   scan_stitch: chain 13 on dfi_clk0, 283 flops, 4 of them spare
+   scan_stitch: chain 14 on dfi_clk1, 283 flops, 4 of them spare
+   scan_stitch: chain 15 on reg_clk, 113 flops, 4 of them spare
+   detail_route: 0 markers from the router
+   final: func_SS   setup     57.2 ps  hold     12.6 ps
+   final: func_FF   setup    199.2 ps  hold      5.2 ps
+   final: shift_SS  setup   5459.6 ps  hold     12.6 ps
+   final: shift_FF  setup   5734.9 ps  hold      5.2 ps
+   final: 497 hold buffers, 40.0 um2, 0.39% of 10155.5 um2 of standard cells
+   final: 66015 cells, 10155.5 um2, LVT 4913, SLVT 1553 (2.4%), RVT 59549
+   check_spares: PASS reach: every standard cell within 14.0 um of an island, limit 20 um
+   check_spares: largest distance from an island to its nearest neighbour 19.9 um
+   check_spares: PASS spare area 135.3 um2, 1.33% of 10155.5 um2 of standard cells, within 1.0 to 2.0%
+   check_spares: spare leakage 1.14 uW of 29.61 uW for all cells at TT, spare power 30.22 uW with no activity set
+
+The 13 ``aclk`` chains hold 949 or 950 flops. ``dfi_clk0`` has its spare
+flops in ``spare_03`` and ``spare_12``, ``dfi_clk1`` in ``spare_21`` and
+``spare_30``, ``reg_clk`` in ``spare_31`` and ``spare_32``. Run 38 gives
+the sign-off of this layout and its comparison with release 2.0.
+
+First layout
+------------
 
 Spare stage
 -----------

@@ -9,6 +9,42 @@ RTL. The layout is a metal-only ECO on the routed layout of release 2.1: two
 flops take new next states from spare gates of its islands, and no cell is
 added, removed, moved or resized.
 
+On the final layout
+-------------------
+
+The sections after this one describe the first try, on the first layout
+of release 2.1 (two spare flops an island, 134,761 components and 66,221
+nets). The final layout of release 2.1 (run 36, three spare flops an
+island) has 136,625 components and 66,669 nets, and there the same stages,
+with the map of ``e31ab9e`` that covers a term with up to three nets, gave
+(record run, run 38):
+
+.. code-block:: text
+
+   eco_map: answer_data[12]: term is NOR of _026845_ _037080_ _011333_
+   eco_map: csr_rdata[8]: IDENT term of u_csr.csr_rdata\[9\]$_DFFE_PP_ is NOR of _037404_ _037623_ _026835_
+   eco_map: u_csr.answer_data\[12\]$_DFFE_PP_: spare_30_NOR3x1_0 spare_30_NOR2x1_0 spare_30_INVx1_0 in spare_30, 10.5 um from the cone
+   eco_map: u_csr.csr_rdata\[8\]$_DFFE_PP_: spare_32_NOR3x1_0 spare_32_NOR2x1_0 spare_32_INVx1_0 in spare_32, 13.0 um from the cone
+   eco_status: 16 nets to route again, 6 of them new
+   eco_route: 0 markers from the router
+   eco_splice: 66659 nets held byte for byte, every section but NETS equal to the start
+   eco_splice: 16 nets spliced, 281.0 um of wire on M1 M2 M3 M4 M5
+   eco_assemble: func_SS   setup     57.1 ps  hold     12.6 ps
+   eco_assemble: func_FF   setup    199.2 ps  hold      5.2 ps
+   eco-final: COMPONENTS 136625 ; as in release 2.1
+
+No net needed an inverted input. The map before ``e31ab9e`` covered the
+``IDENT`` term with two nets at most and stopped on this layout, since
+synthesis and placement split that cone into three nets here. The
+changed flip-flops meet setup and hold with margin at every corner (hold
+at FF 69.3 ps for ``answer_data[12]`` and 78.2 ps for ``csr_rdata[8]``).
+Sign-off gave ``SIGNOFF PASS rrm_eco: 30 passed``, with ``frozen`` clean
+and 16 nets routed again (run 38). The picture ``doc/images/eco_status.png``
+is of this layout.
+
+The first try
+-------------
+
 This run started from the layout of release 2.1 of run 36 in
 ``build/rrm`` with ``make -o final eco-synth eco-gds``, then ``make -o
 final eco-map-bad eco-splice-bad`` and ``make -o final eco-equiv``. ``-o

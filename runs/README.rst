@@ -323,9 +323,44 @@ has its own page.
      -
      -
      -
+   * - `36 <36_spare_base.rst>`_
+     - Release 2.1: GDS with spare-cell islands, own checks
+     - 57.2
+     - 0
+     - 5.2
+     -
+     - 0
+     - 10,156
+   * - `37 <37_status_eco.rst>`_
+     - Release 2.2: metal-only ECO on the layout of run 36
+     - 57.1
+     - 0
+     - 5.2
+     -
+     - 0
+     - 10,156
+   * - `38 <38_record_run_2_1_2_2.rst>`_
+     - Releases 2.1 and 2.2: record run, whole sign-off of both levels
+     - 66.3 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 10,159 (sign-off)
 
 Sign-off
 --------
+
+Run 38 is the record run of releases 2.1 and 2.2, ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``e31ab9e``, which built
+and signed both levels and wrote their rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS rrm_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+No release run of releases 2.1 and 2.2 has been made yet.
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
