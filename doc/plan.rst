@@ -1412,11 +1412,11 @@ example). All cells are LVT, the main flavour.
      - 3.382
      -
 
-The 40 islands hold 960 cells, 120.7 um2 or 1.19% of the 10,106 um2 of
-standard cells in run 36, within the 1 to 2% that was aimed for. Their
-leakage at TT is 1.04 uW, against 29.76 uW for all cells (3.5%). The 80
+The 40 islands hold 1,000 cells, 135.3 um2 or 1.33% of the 10,155.5 um2 of
+standard cells in run 38, within the 1 to 2% that was aimed for. Their
+leakage at TT is 1.14 uW, against 29.61 uW for all cells (3.9%). The 120
 spare flops sit on ungated leaves and are clocked every cycle, which costs
-about 20 uW at TT, 0.14% of the workload power of release 2.0. There is no
+about 30 uW at TT, 0.2% of the workload power of release 2.0. There is no
 spare clock gate: a gate would add a stage under a leaf and take the shift
 insertion of 331.6 ps past 350 ps (release 2.0), and an ECO that needs a
 gated bank can use a spare flop's enable logic instead.
@@ -2044,3 +2044,9 @@ passed the bench at gate level on the synthesised and the final netlist,
 from three random starts and from all ones (sign-off ``gatesim``, 24 of 24).
 The outline stays as frozen above, and a later RTL change needs a reason
 from a report, a review or a failing test.
+
+Release 2.1 keeps the RTL of release 2.0 (``a578d3b``) unchanged. The RTL
+of release 2.2 is release 2.0's with ``eco/rrm_csr.patch``, frozen at
+commit ``0730f40``. The patched bench (``eco/rrm_tb.patch``) passes on it:
+sign-off ran that bench on the ECO configuration in run 38. A later change of the patch needs a reason from a report, a review
+or a failing test.
