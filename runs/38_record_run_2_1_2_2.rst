@@ -198,4 +198,22 @@ Not run in this run
 
 The release run (``--release``) of the final commit was not run in this
 session, so releases 2.1 and 2.2 have a record run with SIGNOFF PASS and
-no release run. The hand-off views and their read-back are in run 39.
+no release run.
+
+Hand-off
+--------
+
+In the same checkout after the sign-off, ``make check-views``, ``make
+model-changes``, ``make eco-check-views`` and ``make eco-model-changes``
+ran and passed; each view check and each model comparison refused its bad
+input (a shifted arc, a model cut off at 300 kB). The scan chain file of
+release 2.1 lists the spare flops in their chains. Largest change of a
+table value in the timing model, with 3,868 arcs in both models each time:
+
+.. code-block:: text
+
+   model-changes: SS 160.40  TT 98.74  FF 70.14     (2.1 against 2.0)
+   eco-model-changes: SS 137.84  TT 86.25  FF 59.07 (2.2 against 2.1)
+
+Which arc gives the change of release 2.2, large for 16 rerouted nets, was
+not read in this run.
