@@ -764,6 +764,54 @@ On run 21's views it ended as follows::
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
 
+Release 2.2
+-----------
+
+Release 2.2 has the ports, pins, outline, clocks and timing of release 2.1
+and changes the register map alone (interface description, section on
+``STATUS`` and ``IDENT``):
+
+- ``IDENT`` reads 0x524D033F, version 0x03. Software that finds version
+  0x03 may read ``STATUS`` bit 12; in versions 0x01 and 0x02 that bit
+  reads 0.
+- ``STATUS`` bit 12 reads the counter freeze as the ``aclk`` domain
+  applies it, that is ``CONTROL`` bit 2 after its synchroniser. After a
+  write of ``CONTROL`` it shows the new value in any ``STATUS`` read that
+  follows the write on the register port, so software can read it to
+  learn that a snapshot has begun or ended. ``aresetn`` and the channel
+  resets leave it at the freeze; ``reg_rst_n`` clears it with ``CONTROL``.
+- The layout is release 2.1's with six spare gates rewired: ``NOR3x1``,
+  ``NOR2x1`` and ``INVx1`` in ``spare_30`` and in ``spare_32``. Take the
+  timing model, netlist, SPEF and scan chain file of release 2.2
+  together (``make eco-handoff``); the chains are those of release 2.1.
+
+Release 2.1
+-----------
+
+Release 2.1 has the function, ports, pins, outline, clocks, modes and
+register map of release 2.0 (``IDENT`` 0x524D023F) on a new layout with
+spare cells:
+
+- 40 islands of 25 cells, ``spare_00`` to ``spare_39``, stand on a grid of
+  about 19.8 um over the core (the plan, section Spare cells, gives their
+  centres); every standard cell is within 14.0 um of one. Each island has
+  3 scan flip-flops, 17 gates, 2 buffers, a delay cell and a tie-high and
+  tie-low cell, 1,000 cells and 135.3 um2 in all (1.33% of the standard
+  cells). After release 2.2, 994 spares are left: every island is whole
+  but ``spare_30`` and ``spare_32``, which each lack one ``NOR3x1``, one
+  ``NOR2x1`` and one ``INVx1``. All 120 spare flops are free.
+- The spare flops are clocked on ungated leaves: 108 on ``aclk``, four each
+  on ``dfi_clk0`` (``spare_03``, ``spare_12``), ``dfi_clk1`` (``spare_21``,
+  ``spare_30``) and ``reg_clk`` (``spare_31``, ``spare_32``). They sit in
+  the scan chains of their tree: chains 0 to 12 hold 949 or 950 flops, 13
+  and 14 hold 283 and 15 holds 113. ``scan_chains.txt`` in the hand-off
+  gives the order, spare flops included.
+- Power of the standard cells at TT: 15.254 mW on the workload and 5.620
+  mW at idle; the spares leak 1.14 uW at TT (run 38).
+- Take the timing model, netlist, SPEF and scan chain file of release 2.1
+  together. The model keeps its 3,868 arcs; ``make model-changes`` lists
+  each arc's change against release 2.0 at every corner (run 38).
+
 Release 2.0
 -----------
 
