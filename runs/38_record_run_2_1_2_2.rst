@@ -196,9 +196,8 @@ each, and every spare flop is free.
 Not run in this run
 -------------------
 
-The release run (``--release``) of the final commit was not run in this
-session, so releases 2.1 and 2.2 have a record run with SIGNOFF PASS and
-no release run.
+The release run (``--release``) was not part of this run; run 39 made it
+from a clean checkout of ``f9c0030``.
 
 Hand-off
 --------
@@ -216,4 +215,5 @@ table value in the timing model, with 3,868 arcs in both models each time:
    eco-model-changes: SS 137.84  TT 86.25  FF 59.07 (2.2 against 2.1)
 
 Which arc gives the change of release 2.2, large for 16 rerouted nets, was
-not read in this run.
+not read in this run; run 39 traces it to the setup of ``csr_addr`` through
+the new ``IDENT`` term.

@@ -347,6 +347,15 @@ has its own page.
      -
      - 0
      - 10,159 (sign-off)
+   * - `39 <39_release_run_2_1_2_2.rst>`_
+     - Releases 2.1 and 2.2: release run, whole sign-off of both levels,
+       hand-off views and their changes
+     - 66.3 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 10,159 (sign-off)
 
 Sign-off
 --------
@@ -360,7 +369,16 @@ and signed both levels and wrote their rows of ``runs/signoff.csv``:
    SIGNOFF PASS rrm: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS rrm_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-No release run of releases 2.1 and 2.2 has been made yet.
+Run 39 is their release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of ``f9c0030`` with an empty build folder. It
+rebuilt both DEFs and netlists of run 38 byte for byte, signed both levels
+off with the record check passing, and ran the project's own checks on
+both layouts, all passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS rrm_eco: 31 passed; not applicable: antenna, levels, faults
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
