@@ -767,9 +767,9 @@ On run 21's views it ended as follows::
 Release 2.2
 -----------
 
-Release 2.2 has the ports, pins, outline, clocks and timing of release 2.1
-and changes the register map alone (interface description, section on
-``STATUS`` and ``IDENT``):
+Release 2.2 has the ports, pins, outline and clocks of release 2.1, and
+its timing except at the register port. It changes the register map alone
+(interface description, section on ``STATUS`` and ``IDENT``):
 
 - ``IDENT`` reads 0x524D033F, version 0x03. Software that finds version
   0x03 may read ``STATUS`` bit 12; in versions 0x01 and 0x02 that bit
@@ -784,6 +784,17 @@ and changes the register map alone (interface description, section on
   ``NOR2x1`` and ``INVx1`` in ``spare_30`` and in ``spare_32``. Take the
   timing model, netlist, SPEF and scan chain file of release 2.2
   together (``make eco-handoff``); the chains are those of release 2.1.
+- In the timing model only the register port moves. The new term of
+  ``IDENT`` bit 8 reaches ``csr_rdata[8]`` through the spare ``NOR2x1`` and
+  ``INVx1`` of ``spare_32``, 13 um from its cone, so the setup of
+  ``csr_addr[5:0]`` and ``csr_req`` to ``reg_clk`` grows by up to 137.8,
+  86.3 and 59.1 ps at SS, TT and FF (a rising ``csr_addr[0]``, by nearly
+  the same at every point of its table), their hold requirement falls by
+  up to 10.3 ps, and the minimum period of ``reg_clk`` grows from 671.3 to
+  757.6 ps at SS. With the hand-off constraints the worst path from
+  ``csr_addr[0]`` arrives 93.9 ps later at SS and keeps 5,486.6 ps of
+  slack in the 10 ns period. No other arc moves by more than 2.4 ps
+  (run 39).
 
 Release 2.1
 -----------
