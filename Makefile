@@ -137,7 +137,7 @@ signoff-run: gds rebuilt-views
 # The whole sign-off of both releases, then the project's own checks and their bad inputs
 # Release 2.1 and its ECO, release 2.2, are built first and signed off side by side.
 SIGNOFF_CHECKS := checks checks-bad check-spares-final check-spares-bad check-clocks-spare-bad equiv-rtl equiv-rtl-bad
-SIGNOFF_ECO_CHECKS := eco-checks eco-equiv eco-map-bad eco-splice-bad eco-timing-bad
+SIGNOFF_ECO_CHECKS := eco-checks eco-equiv eco-map-bad eco-splice-bad eco-timing-bad eco-hold-pad eco-hold-pad-bad
 
 signoff:
 	@status=0; \
