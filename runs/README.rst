@@ -356,6 +356,15 @@ has its own page.
      -
      - 0
      - 10,159 (sign-off)
+   * - `40 <40_release_run_hold_pad.rst>`_
+     - Releases 2.1 and 2.2: release run of the final commit, with the
+       ECO hold-pad trial
+     - 66.3 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 10,159 (sign-off)
 
 Sign-off
 --------
@@ -369,11 +378,13 @@ and signed both levels and wrote their rows of ``runs/signoff.csv``:
    SIGNOFF PASS rrm: 29 passed; not applicable: frozen, antenna, levels, faults, record
    SIGNOFF PASS rrm_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-Run 39 is their release run, ``make signoff SIGNOFF_FLAGS=--release``
-from a clean checkout of ``f9c0030`` with an empty build folder. It
-rebuilt both DEFs and netlists of run 38 byte for byte, signed both levels
-off with the record check passing, and ran the project's own checks on
-both layouts, all passing:
+Run 40 is their release run, ``make signoff SIGNOFF_FLAGS=--release``
+from a clean checkout of ``42b777d``, the final commit of the flow, with
+an empty build folder. It rebuilt both DEFs and netlists of run 38 byte
+for byte, signed both levels off with the record check passing, and ran
+the project's own checks on both layouts, the ECO hold-pad trial among
+them, all passing. Run 39, the release run of ``f9c0030`` before the trial
+was added, gave the same:
 
 .. code-block:: text
 
