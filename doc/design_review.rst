@@ -825,3 +825,9 @@ These cases were worked through the two sections and hold:
 - The ECO keeps the frozen RTL and scripts, and its patches, sign-off
   configuration, frozen table and goals are those that the requirements
   ask of an ECO.
+- A hold miss at a changed flip-flop is mended with a spare alone: the
+  nearest free ``HB1xp67`` goes in front of its D pin, the ECO runs again
+  from release 2.1, and no cell is added. Under a floor of 80 ps both
+  changed flip-flops of release 2.2 took one pad each and met it in every
+  scene, with setup met and the pads on the spare list (``make
+  eco-hold-pad``, run 40). The padded layout was not signed off.

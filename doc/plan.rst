@@ -1740,6 +1740,22 @@ miss and reports the slack at the two changed flip-flops. Both meet setup
 and hold with margin, and the worst slack of every scene stays that of
 release 2.1 (run 37).
 
+A miss is mended by the pad step (``flow/eco_pad.py``). For each changed
+flip-flop whose hold slack lies under a floor in any scene, it takes the
+free ``HB1xp67`` nearest the flip-flop, or else a free ``BUFx2``, and adds
+to the map a new net and three connections that put the cell in front of
+the D pin: the cell's input leaves its tie for the old D net, and its
+output drives the pin. The ECO then runs again from the layout of release
+2.1 with the padded map, through the same edit, held route, splice and
+timing, and the pad joins the list of used spares that the spare check
+reads. One pad a flip-flop is tried, and the stage stops if the floor is
+still missed. Release 2.2 needs no pad, so ``make eco-hold-pad`` tries the
+step on it with a floor of 80 ps, over the FF hold of both changed
+flip-flops (69.3 and 78.2 ps): both must be padded, meet the floor in
+every scene with setup met, keep the cell count, and pass the spare check.
+The padded layout stays a trial; it is not filled, streamed or signed off,
+and release 2.2 is built without it.
+
 Sign-off
 ~~~~~~~~
 
