@@ -76,7 +76,8 @@ that clock running.
      - 4 ``reg_clk`` cycles
 
 Assert ``aresetn`` and both ``dfi_rstN_n`` together at power-up, so that
-both epoch bits start at 0. Each reset input is timed only into the first
+both epoch bits start from a known value. They then read 1 (Kranj-RRM
+interface, section Epochs). Each reset input is timed only into the first
 stage of its synchroniser, within one period of that stage's clock and
 without a hold check.
 
@@ -94,6 +95,12 @@ resets were released. A splitter that discards its pending reads on
 state alone while it is in reset. Returns of channel N that arrive before
 that edge are dropped and counted in ``DROPPED0`` or ``DROPPED1``
 (Kranj-RRM interface, section Epochs).
+
+Keep ``dfi_clkN`` running from the assertion of ``aresetn`` or
+``dfi_rstN_n`` until the epoch change of channel N has ended (``STATUS``
+bit 10 + N reads 0). The block samples ``chN_drained`` on dfi edges
+alone. While the clock is held its sample still dates from before the
+reset, and a return of an old read could be taken for a new burst.
 
 Clocks
 ------
@@ -135,9 +142,13 @@ in two-flop synchronisers.
      - South, M5, x = 136.620 um
 
 You may hold ``dfi_clkN`` low for any number of ``aclk`` cycles while no
-return of channel N is in flight. Its rising edges must still fall on
-``aclk`` rising edges. The block follows the new phase (Kranj-RRM
-interface, section Clocks and resets).
+return of channel N is in flight, and only after a dfi edge with
+``chN_valid`` low. A return is in flight from the dfi edge that launches
+its lower half until the edge that captures its upper half. Reads may be
+outstanding, and be issued, while the clock is held. Its rising edges must
+still fall on ``aclk`` rising edges. The block follows the new phase
+(Kranj-RRM interface, section Clocks and resets). Do not hold the clock
+during an epoch change of channel N (see `Resets and chN_drained`_).
 
 Each clock port drives a buffer at its pin and then the root mux of its
 tree, which selects ``scan_clk`` in shift mode. The DFI and ``reg_clk``

@@ -55,10 +55,18 @@ A dfi edge is a rising edge of ``dfi_clkN``. It coincides with an ``aclk``
 rising edge. The ``aclk`` edge between two dfi edges is the mid edge.
 
 ``dfi_clkN`` may be held low for any number of ``aclk`` cycles while no
-return of channel N is in flight. Its rising edges still coincide with
-``aclk`` rising edges, but after an odd number of held cycles they fall on
-the other half of them. The block follows the new phase, and the latency
-limits under `Throughput and latency`_ hold again from the next return.
+return of channel N is in flight, and only after a dfi edge with
+``chN_valid`` low. A return is in flight from the dfi edge that launches
+its lower half until the edge that captures its upper half. Reads may be
+outstanding, and be issued, while the clock is held. The rising edges of a
+held clock still coincide with ``aclk`` rising edges, but after an odd
+number of held cycles they fall on the other half of them. The block
+follows the new phase, and the latency limits under `Throughput and
+latency`_ hold again from the next return.
+
+Keep ``dfi_clkN`` running from the assertion of ``aresetn`` or
+``dfi_rstN_n`` until the epoch change of channel N has ended (``STATUS``
+bit 10 + N reads 0, see `Epochs`_).
 
 Descriptor port
 ---------------
@@ -111,14 +119,15 @@ All signals are sampled on the rising edge of ``aclk``.
      - Current epoch bit of channel 1 (bit 1) and channel 0 (bit 0)
 
 A descriptor is accepted on an edge where ``desc_valid`` and
-``desc_ready`` are both high. ``desc_ready`` is low during ``aresetn`` and
-in the cycle after each acceptance, and it rises again once the accepted
-descriptor has been allocated. A burst of B beats (B = ``desc_beats`` + 1)
-holds C = floor(``desc_beats`` / 2) + 1 chunks of two beats each. Beat b
-is the lower half (32 bytes) of chunk b/2 when b is even and its upper
-half when b is odd. Chunk k is returned on the channel that bit k of
-``desc_map`` gives. Let C0 and C1 be the numbers of chunks on channel 0
-and channel 1.
+``desc_ready`` are both high. ``desc_valid`` may fall, and the offered
+descriptor change, before it is accepted. ``desc_ready`` is low during
+``aresetn`` and in the cycle after each acceptance, and it rises again
+once the accepted descriptor has been allocated. A burst of B beats (B =
+``desc_beats`` + 1) holds C = floor(``desc_beats`` / 2) + 1 chunks of two
+beats each. Beat b is the lower half (32 bytes) of chunk b/2 when b is
+even and its upper half when b is odd. Chunk k is returned on the channel
+that bit k of ``desc_map`` gives. Let C0 and C1 be the numbers of chunks
+on channel 0 and channel 1.
 
 The block allocates the descriptor held in its input register when all of
 the following hold: a context index is free, ring 0 has at least C0 free
@@ -133,6 +142,10 @@ then drives ``desc_alloc_valid`` high for one cycle with:
   advances tail c by Cc, modulo 64. The values are therefore exact and
   predictable, and ``desc_slotc`` is driven even when Cc is 0.
 - ``desc_epoch``: the epoch bits in force.
+
+The allocation follows some cycles after these conditions hold. A freed
+slot counts once the ring head has passed it, and the head passes one slot
+per cycle.
 
 A burst is live from its allocation until its last beat has been accepted
 on the R channel. Allocations never overlap a slot or a context that a
@@ -297,11 +310,14 @@ The sixteen queues and the two channels follow the same timing. The same
 descriptors and returns, moved to another queue, or with the channel of
 every chunk swapped, leave on the same cycles.
 
-Two latencies are fixed. Both hold without contention, that is, with
-``axi_rready`` held high, and when every beat that became deliverable
-before the beat in question has already been accepted on the R channel.
-A beat is deliverable when it and every earlier beat of its burst have
-arrived, and every earlier burst of its queue has arrived completely.
+Two latencies are fixed. Both hold with ``axi_rready`` held high, for
+every beat that meets no contention. A beat that is offered after its limit
+met contention if an earlier beat of its queue, or a beat of another queue
+that became deliverable no later than it, was offered after that limit, or
+if the R channel carried another beat in every cycle from the limit until
+the offer. A beat is deliverable when it and every earlier beat of its
+burst have arrived, and every earlier burst of its queue has arrived
+completely.
 
 - Bypass. A beat that is deliverable at the dfi edge that captures it is
   offered on the R channel (``axi_rvalid`` high with that beat) at most 6
@@ -309,6 +325,8 @@ arrived, and every earlier burst of its queue has arrived completely.
 - Slice. When the arrival of a chunk (the capture edge e of its upper
   half) makes beats b, b+1 up to b+n of a burst deliverable at once, beat
   b+i is offered at most 10 + i ``aclk`` cycles after edge e.
+
+In the slice rule i counts the beats of one burst.
 
 Epochs
 ~~~~~~
@@ -319,13 +337,16 @@ of the bursts allocated after it.
 
 - While ``aresetn`` and ``dfi_rstN_n`` are both asserted, epoch bit N is
   cleared to 0.
-- When ``aresetn`` is released while ``dfi_rstN_n`` is not asserted, or
-  ``dfi_rstN_n`` is released while ``aresetn`` is not asserted, epoch bit
-  N is inverted.
+- In the first cycle in which neither ``aresetn`` nor ``dfi_rstN_n`` is
+  asserted after one of them was, epoch bit N is inverted, also when both
+  are released together. After a power-up reset that asserts all resets
+  together, both epoch bits therefore read 1 (``STATUS`` bits 9:8 = 3).
 - From the assertion of either reset, an epoch change of channel N is
   pending. It ends at the first dfi edge, at least two dfi cycles after
   both resets have been released, at which ``chN_drained`` is high. No
   allocation is made while either channel has an epoch change pending.
+  ``dfi_clkN`` must keep running until the change has ended, as
+  `Clocks and resets`_ requires.
 
 Allocation therefore waits until every read tagged with the old epoch has
 either returned (and been dropped) or been discarded by the splitter, so
@@ -364,9 +385,9 @@ Resets
      - ``CONTROL`` returns to its default. A register access in progress
        is abandoned. Traffic continues.
 
-For a chunk whose upper half is captured within four ``aclk`` cycles of the
-assertion of ``dfi_rstN_n``, the order is free: its beats leave either
-with their data and OKAY, or with SLVERR.
+For a chunk with a half captured within four ``aclk`` cycles of the
+assertion of ``dfi_rstN_n``, the order is free: each captured beat of it
+leaves with its data and OKAY, or with SLVERR.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``desc_ready`` is low during ``aresetn``, returns are ignored during
@@ -486,7 +507,9 @@ of ``csr_ack``, so an event in that window may or may not be included.
 ``CONTROL`` lives in the ``reg_clk`` domain and reaches the ``aclk`` domain
 through synchronisers. A change takes effect within four ``aclk`` cycles
 after ``csr_ack`` rises, and a burst in progress is not affected.
-With bypass enable at 0 every beat is read back from its slice, and the
+Which beats take the bypass, and so count in ``BYPASS_BEATS``, is the
+block's choice beyond the bypass limit. With bypass enable at 0 no beat
+takes the bypass. Every beat is then read back from its slice, and the
 bypass latency no longer applies. With allocation hold at 1 accepted
 descriptors stay in the input register.
 
