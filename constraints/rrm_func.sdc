@@ -97,11 +97,12 @@ foreach {reset synchroniser clock} {
 }
 
 # Hand-off into aclk
-# The handoff_* registers of each channel load only on the aclk edge in the middle of the DFI
-# period, never on the aclk edge that coincides with a DFI edge. The assertion
-# a_handoff_phase in rrm_channel_ingress checks this in every simulation.
-# Their clock gates take the same phase-qualified enable, so the gates' enable pins get the same
-# moved check.
+# The handoff_* registers of each channel and their clock gates load on the aclk edge in the
+# middle of the DFI period while the dfi clock runs on, and these exceptions move their hold
+# check back by one aclk period. The first load after a hold of an odd number of aclk cycles
+# can fall on a dfi edge, so the ECO of release 2.3 drops both exceptions and meets the
+# same-edge hold (eco/rrm_func_sdc.patch). They stay here so that the base layout of release
+# 2.1 rebuilds as released.
 foreach channel {0 1} {
     set handoff [get_pins u_ingress${channel}.handoff_*/D]
     # Move the hold check of DFI data into the hand-off registers back by one aclk period.
@@ -113,9 +114,10 @@ foreach channel {0 1} {
 
 # Register port crossings
 # reg_clk and aclk are unrelated and meet only in the rrm_sync synchronisers of the register
-# block. The address and read word are loaded at least one cycle of the receiving clock
-# ahead of their request or answer, so a bound of one aclk period keeps every bit settled
-# before it is used.
+# block. The address is loaded a reg_clk cycle ahead of the request. The read word is loaded two
+# aclk cycles ahead of the answer and passes a synchroniser of the same depth, so with every
+# crossing wire bound to one aclk period the word has settled before any reg_clk edge that
+# takes the new answer.
 set first_stages [get_pins u_csr.u_*_sync.stage1*/D]
 # Bound reg_clk data into the aclk synchronisers to one aclk period.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to $first_stages 937

@@ -27,9 +27,10 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Functional ports
-# The tester holds the functional ports while it shifts, the resets included, which reach
-# every register through the test bypass of their synchronisers. They get the same budget
-# against scan_clk, so every path to and from them stays timed in this mode too.
+# The functional ports, the resets included, may change while the tester shifts. They get the
+# same budget against scan_clk, so their paths into the clock gate enables and the reset
+# synchronisers' first stages, and out to the functional outputs, are timed in this mode. Their
+# paths into the D pins of scan flops, which a shift never captures, are cut below.
 set held_inputs [get_ports {ch0_* ch1_* desc_valid desc_id* desc_beats* desc_map* csr_req csr_write
                             csr_addr* csr_wdata* axi_rready aresetn dfi_rst0_n dfi_rst1_n reg_rst_n}]
 set_input_delay {*}$outside -max 4000 $held_inputs
