@@ -47,12 +47,17 @@ EQUIV_LIBERTY = [$(subst $(eval) ,$(comma) ,$(strip $(foreach lib,$(EQUIV_LIBS),
 
 EQUIV = cd $(EQUIV_DIR) && eqcheck --config job.yaml
 
+# Spare flops that an ECO wired in take the names of the registers they hold, from EQUIV_NAMES,
+# since the checker pairs a new register with a flip-flop by name alone.
+EQUIV_NAMES ?=
+
 .PHONY: equiv
 equiv: global_place
 	@mkdir -p $(EQUIV_DIR)/in
 	@echo "equiv: writing the netlist of $(EQUIV_STAGE)"
 	NETLIST_DB=$(BUILD)/$(EQUIV_STAGE).odb NETLIST_OUT=$(BUILD)/$(EQUIV_STAGE).v $(NETLIST) > $(LOGS)/equiv_netlist.log 2>&1
 	python3 scripts/strip_ports.py $(BUILD)/$(EQUIV_STAGE).v $(EQUIV_DIR)/in/net.v scan_out
+	$(if $(EQUIV_NAMES),python3 scripts/rename_registers.py $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/net.v $(EQUIV_NAMES))
 	@echo "equiv: writing the reference"
 	$(EQUIV_REF) > $(LOGS)/equiv_ref.log 2>&1
 	@printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
