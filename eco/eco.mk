@@ -4,7 +4,7 @@ ECO_BUILD := build/rrm_eco
 ECO_PATCHES := eco/rrm_csr.patch $(wildcard eco/rrm_tb.patch)
 
 .PHONY: eco-sources eco-synth eco-map eco-route eco-final eco-gds eco-handoff eco-check-views eco-model-changes eco-equiv \
-        eco-signoff-run eco-checks eco-map-bad eco-splice-bad eco-timing-bad eco-hold-pad eco-hold-pad-bad
+        eco-signoff-run eco-checks eco-map-bad eco-splice-bad eco-timing-bad
 
 # Stamps, logs and reports of the ECO stages stay in the ECO folder
 # They are private, so the stages of release 2.1 behind them keep their own.
@@ -169,43 +169,3 @@ eco-timing-bad: eco-route
 	@grep -E 'eco_assemble: [0-9]+ setup or hold slacks under 1000 ps' $(LOGS)/eco_timing_bad.log || \
 	    { tail -5 $(LOGS)/eco_timing_bad.log; echo "eco-timing-bad: FAILED, the timing stopped for another reason"; exit 1; }
 	@echo "eco-timing-bad: refused as expected"
-
-# Hold padding with spare cells
-# The ECO stage stops on a hold miss. The pad step then puts the nearest island's free HB1xp67,
-# or else a spare BUFx2, in front of the D pin of each changed flop whose hold lies under the
-# floor, and the ECO runs again from release 2.1 with the padded map in a folder of its own.
-# Release 2.2 needed no pad, so this target tries the path on it: with a floor of 80 ps, over the
-# FF hold of both changed flops, both must be padded, meet the floor in every scene with setup
-# met, add no cell, and pass the spare check with the pads on the used list.
-ECO_PAD_BUILD := build/rrm_eco_pad
-ECO_PAD_FLOOR := 80
-ECO_PAD_TARGETS := eco-hold-pad eco-hold-pad-bad
-$(ECO_PAD_TARGETS): private LOGS := $(ECO_PAD_BUILD)/logs
-$(ECO_PAD_TARGETS): private STAMPS := $(ECO_PAD_BUILD)/stamps
-$(ECO_PAD_TARGETS): private REPORTS_DIR := $(ECO_PAD_BUILD)/reports
-ECO_PAD_CHECK = python3 flow/eco_pad.py check --before $(ECO_BUILD)/reports/eco_timing.rpt --spares $(ECO_PAD_BUILD)/eco_spares.txt \
-    --floor $(ECO_PAD_FLOOR) --after
-
-eco-hold-pad: eco-route
-	$(call stage,eco_pad,$(BUILD)/6_final.def $(ECO_BUILD)/eco_map.txt $(ECO_BUILD)/eco_spares.txt $(ECO_BUILD)/reports/eco_timing.rpt flow/eco_pad.py,\
-	    python3 flow/eco_pad.py pad --def $(BUILD)/6_final.def --map $(ECO_BUILD)/eco_map.txt --spares $(ECO_BUILD)/eco_spares.txt \
-	    --timing $(ECO_BUILD)/reports/eco_timing.rpt --lef $(ECO_CELL_LEFS) --floor $(ECO_PAD_FLOOR) --require \
-	    --out-map $(ECO_PAD_BUILD)/eco_map.txt --out-spares $(ECO_PAD_BUILD)/eco_spares.txt,$(ECO_PAD_BUILD)/eco_map.txt $(ECO_PAD_BUILD)/eco_spares.txt)
-	$(MAKE) --no-print-directory ECO_BUILD=$(ECO_PAD_BUILD) -o eco-map -o final eco-route
-	@start=$$(grep -m1 '^COMPONENTS' $(BUILD)/6_final.def); padded=$$(grep -m1 '^COMPONENTS' $(ECO_PAD_BUILD)/6_5_eco.def); \
-	    if [ "$$start" != "$$padded" ]; then echo "eco-hold-pad: FAILED, $$start in release 2.1 but $$padded after padding"; exit 1; fi; \
-	    echo "eco-hold-pad: $$padded as in release 2.1"
-	$(call stage,eco_pad_check,$(ECO_BUILD)/reports/eco_timing.rpt $(ECO_PAD_BUILD)/reports/eco_timing.rpt $(ECO_PAD_BUILD)/eco_spares.txt flow/eco_pad.py,\
-	    $(ECO_PAD_CHECK) $(ECO_PAD_BUILD)/reports/eco_timing.rpt,)
-	$(call stage,eco_pad_spares,$(ECO_PAD_BUILD)/6_5_eco.def $(ECO_PAD_BUILD)/eco_spares.txt $(SPARE_CHECK_INPUTS),\
-	    $(call SPARE_CHECK,$(ECO_PAD_BUILD)/6_5_eco.odb,$(ECO_PAD_BUILD)/eco_spares.txt),)
-
-# The unpadded slacks of release 2.2 must fail the padding check at the floor
-eco-hold-pad-bad: eco-hold-pad
-	@echo "eco-hold-pad-bad: the slacks of release 2.2, without pads, must miss the floor of $(ECO_PAD_FLOOR) ps"
-	@if $(ECO_PAD_CHECK) $(ECO_BUILD)/reports/eco_timing.rpt > $(LOGS)/eco_pad_bad.log 2>&1; then \
-	    echo "eco-hold-pad-bad: FAILED, the check passed hold under the floor"; exit 1; fi
-	@grep -q 'eco_pad: MISS .*floor $(ECO_PAD_FLOOR) ps' $(LOGS)/eco_pad_bad.log || \
-	    { tail -5 $(LOGS)/eco_pad_bad.log; echo "eco-hold-pad-bad: FAILED, the check stopped for another reason"; exit 1; }
-	@grep 'eco_pad: FAIL' $(LOGS)/eco_pad_bad.log
-	@echo "eco-hold-pad-bad: refused as expected"

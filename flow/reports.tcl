@@ -135,3 +135,12 @@ proc report_hold_buffers {step buffers} {
     puts "$step: hold buffers by what they serve: [join [lmap {kind count} $kinds { format "%s %d" $kind $count }] {, }]"
     if {$area > $::HOLD_AREA_SHARE / 100.0 * $cells} { error "$step: hold buffers exceed $::HOLD_AREA_SHARE% of the standard-cell area" }
 }
+
+# Describe a cell by name, kind, master and outline in um
+proc cell_line {inst kind} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    format "%s %s %s %.3f %.3f %.3f %.3f" [$inst getName] $kind [[$inst getMaster] getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]
+}

@@ -91,7 +91,9 @@ set CTS_GATE_PASSES 3
 set CTS_GATE_SPLIT 4
 
 # Timing modes
-set TIMING_MODES {func constraints/rrm_func.sdc shift constraints/rrm_shift.sdc}
+# A release built as an ECO may time its functional mode with its own constraints.
+set TIMING_MODES [list func [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rrm_func.sdc"}] \
+                      shift constraints/rrm_shift.sdc]
 set TIMING_CORNERS {SS TT FF}
 
 # Repair after the clock trees
@@ -100,6 +102,10 @@ set SETUP_MARGIN 15
 set HOLD_MARGIN 5
 # Hold buffers may take up to this share of the standard-cell area, in percent
 set HOLD_AREA_SHARE 8
+# An ECO on a routed layout mends setup by threshold swaps alone, to this slack in ps and with
+# at most this many swaps
+set ECO_SETUP_MARGIN 20
+set ECO_SWAP_LIMIT 200
 
 # Global route
 # Capacity taken off every routing layer; the platform's 0.25 left one to three edges over.

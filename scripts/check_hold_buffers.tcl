@@ -37,7 +37,7 @@ foreach tree {aclk dfi_clk0 dfi_clk1 reg_clk} {
 # Time the functional mode
 # Paths that the constraints cut are still searched, so that every buffer finds the path it
 # lies on.
-read_sdc constraints/rrm_func.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rrm_func.sdc"}]
 set_propagated_clock [all_clocks]
 add_parasitics $block
 

@@ -49,7 +49,7 @@ read_spef $::env(IDLE_SPEF)
 # The functional constraints give the clocks that decide the clock group. They are then deleted,
 # so that the timer puts no clock's own rate on any pin, and the derates go too; the drivers and
 # loads of the ports stay.
-read_sdc constraints/rrm_func.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/rrm_func.sdc"}]
 set_propagated_clock [all_clocks]
 set group [dict create]
 foreach inst [all_registers -cells] { dict set group [get_full_name $inst] sequential }

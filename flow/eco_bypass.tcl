@@ -1,0 +1,136 @@
+# Bypass ECO of rrm on the routed layout of release 2.2
+
+source flow/settings.tcl
+source $::env(TOOL_HOOKS)
+source flow/platform.tcl
+source flow/clock_trees.tcl
+source flow/reports.tcl
+read_db $::env(ECO_START)/6_final.odb
+source flow/scenes.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Read the edits
+set channel [open $::env(RESULTS_DIR)/eco_map.txt]
+set edits [lmap line [split [string trim [read $channel]] \n] { if {[string match #* $line]} continue; set line }]
+close $channel
+
+proc find {kind name} {
+    set object [[ord::get_db_block] find$kind $name]
+    if {$object eq "NULL"} { error "eco_bypass: no [string tolower $kind] $name" }
+    return $object
+}
+
+# Set the supply connections again
+# The layout of release 2.2 was read from DEF, which carries no global connection rules.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+# Take the fill out and hold every cell of the start
+# Fill goes back in at the finish, around the new cells.
+remove_fillers
+global_route -start_incremental
+set start_cells [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] ne "PLACED"} continue; set inst }]
+foreach inst $start_cells { $inst setPlacementStatus LOCKED }
+
+# Add the cells and nets, and rewire
+# A spare flop and its tie net are dont_touch where the start has them so, and the flag is
+# lifted for the edit alone.
+set changed [dict create]
+set new_cells {}
+set ties {}
+foreach edit $edits {
+    switch [lindex $edit 0] {
+        create {
+            set name [lindex $edit 1]
+            if {[$block findNet $name] ne "NULL"} { error "eco_bypass: net $name exists" }
+            odb::dbNet_create $block $name
+            dict set changed $name 1
+        }
+        add {
+            lassign $edit action name master_name x y
+            set master [[ord::get_db] findMaster $master_name]
+            if {$master eq "NULL"} { error "eco_bypass: no cell $master_name" }
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            lappend new_cells $inst
+        }
+        connect {
+            lassign $edit action name pin net_name
+            set inst [find Inst $name]
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} { error "eco_bypass: $name has no pin $pin" }
+            set net [find Net $net_name]
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                if {[$old isDoNotTouch]} { lappend ties $old }
+                $old setDoNotTouch 0
+                $iterm disconnect
+                dict set changed [$old getName] 1
+            }
+            $iterm connect $net
+            dict set changed $net_name 1
+            $inst setDoNotTouch $touch
+        }
+        default { error "eco_bypass: unknown edit $edit" }
+    }
+}
+foreach net [lsort -unique $ties] { $net setDoNotTouch 1 }
+global_connect
+puts "eco_bypass: [llength $new_cells] cells added, [dict size $changed] nets changed"
+
+# Place the new cells next to their hints
+detailed_placement
+foreach inst $new_cells {
+    if {[$inst getPlacementStatus] ne "PLACED"} { error "eco_bypass: [$inst getName] is not placed" }
+}
+
+# Buffer the new nets
+# The match flags reach all sixteen queues. Every net and cell of the start already meets its
+# limits on extracted wires, so they are held for the repair, which sees only estimates.
+estimate_parasitics -placement
+read_mode_constraints
+set held {}
+foreach object [concat $start_cells [$block getNets]] {
+    if {[$object isDoNotTouch]} continue
+    if {[string match *dbNet* $object] && [dict exists $changed [$object getName]]} continue
+    $object setDoNotTouch 1
+    lappend held $object
+}
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_design
+foreach object $held { $object setDoNotTouch 0 }
+set buffers [lmap inst [$block getInsts] { if {[dict exists $before [$inst getName]]} continue; set inst }]
+detailed_placement
+puts "eco_bypass: [llength $buffers] buffers on the new nets"
+foreach inst $start_cells { $inst setPlacementStatus PLACED }
+
+# Route the changed nets
+foreach inst [concat $new_cells $buffers] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        dict set changed [[$iterm getNet] getName] 1
+    }
+}
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+route_and_time eco_bypass 6_4_eco
+
+# List the new cells with their outlines, as the spare lists give them
+set channel [open $::env(RESULTS_DIR)/eco_cells.txt w]
+puts $channel "# Generated by flow/eco_bypass.tcl: new cell, kind, master, outline in um (x0 y0 x1 y1)"
+foreach inst [concat $new_cells $buffers] { puts $channel [cell_line $inst new] }
+close $channel
+
+# List the changed nets
+set channel [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $channel "# Generated by flow/eco_bypass.tcl: nets whose pins changed, routed again"
+foreach name [lsort [dict keys $changed]] { if {[$block findNet $name] ne "NULL"} { puts $channel $name } }
+close $channel
