@@ -6,7 +6,8 @@ BYPASS_PATCHES := $(ECO_PATCHES) eco/rrm_queues.patch eco/rrm_assertions.patch $
 BYPASS_SDC := $(BYPASS_BUILD)/constraints/rrm_func.sdc
 
 .PHONY: bypass-sources bypass-synth bypass-map bypass-route bypass-final bypass-gds bypass-handoff bypass-check-views \
-        bypass-model-changes bypass-equiv bypass-signoff-run bypass-checks bypass-map-bad bypass-timing-bad bypass-equiv-bad
+        bypass-model-changes bypass-equiv bypass-signoff-run bypass-checks bypass-map-bad bypass-timing-bad bypass-equiv-bad \
+        bypass-handoff-sdc
 
 # Stamps, logs and reports stay in the release's folder, which times its own constraints
 BYPASS_TARGETS := bypass-synth bypass-map bypass-route bypass-final bypass-gds bypass-model-changes bypass-signoff-run \
@@ -94,6 +95,20 @@ bypass-handoff: bypass-gds
 
 bypass-check-views: bypass-handoff
 	$(BYPASS_MAKE) -o gds -o handoff SIGNOFF_REPORT=build/signoff/bypass/report.json check-views check-views-bad
+
+# The hand-off SDC may not move the hold check of the hand-off registers
+# Every corner's functional SDC is read for a multicycle or false path that names a hand-off
+# register or gate. Release 2.2's, which moves that check, must be refused.
+HANDOFF_EXCEPTION = grep -lE 'set_(multicycle|false)_path.*u_ingress[01]\.handoff_'
+
+bypass-handoff-sdc: bypass-handoff eco-handoff
+	@for corner in SS TT FF; do test -s $(BYPASS_BUILD)/handoff/rrm_func_$$corner.sdc || { echo "bypass-handoff-sdc: FAILED, no rrm_func_$$corner.sdc"; exit 1; }; done
+	@if $(HANDOFF_EXCEPTION) $(BYPASS_BUILD)/handoff/rrm_func_*.sdc; then \
+	    echo "bypass-handoff-sdc: FAILED, a hand-off exception in the files above"; exit 1; fi
+	@echo "bypass-handoff-sdc: no hand-off exception in the functional SDC of any corner"
+	@if ! $(HANDOFF_EXCEPTION) $(ECO_BUILD)/handoff/rrm_func_*.sdc > /dev/null; then \
+	    echo "bypass-handoff-sdc: FAILED, the SDC of release 2.2 passed"; exit 1; fi
+	@echo "bypass-handoff-sdc: the SDC of release 2.2 was refused as expected"
 
 # What changed in the timing model against release 2.2, corner by corner
 bypass-model-changes: eco-handoff bypass-handoff
