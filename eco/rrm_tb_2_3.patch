@@ -89,7 +89,21 @@ diff -ru a/tb/rrm_tb.sv b/tb/rrm_tb.sv
      prev_rvalid = axi_rvalid;
      prev_rready = axi_rready;
      prev_rdata  = axi_rdata;
-@@ -3093,6 +3110,463 @@
+@@ -3080,6 +3097,13 @@
+       send(cases[i]);
+       wait_idle(600, $sformatf("latency case %0d without bypass", i));
+     end
++
++    // Send an in-order burst through every queue, so that every queue's match meets the
++    // disabled bypass
++    for (int queue = 0; queue < QUEUES; queue++) begin
++      send(directed(8'({4'h3, 4'(queue)}), 4, interleaved_map(0), ORDER_FORWARD));
++      wait_idle(600, $sformatf("queue %0d without bypass", queue));
++    end
+     read_register(6'(ADDR_BEATS + CNT_BYPASS), bypass_after);
+     if (bypass_after != bypass_before) fail("BYPASS_BEATS counted with the bypass disabled");
+     model.latency_armed = 0;
+@@ -3093,6 +3117,463 @@
      check_counters("latency");
    endtask
  
@@ -553,7 +567,7 @@ diff -ru a/tb/rrm_tb.sv b/tb/rrm_tb.sv
    // Constrained-random mix
    task automatic test_random();
      int rounds;
-@@ -3199,6 +3673,8 @@
+@@ -3199,6 +3680,8 @@
        "sixteen_ids":  return 30000;
        "random":       return 80000;
        "latency":      return 100000;
@@ -562,7 +576,7 @@ diff -ru a/tb/rrm_tb.sv b/tb/rrm_tb.sv
        default:        return 50000;
      endcase
    endfunction
-@@ -3231,6 +3707,8 @@
+@@ -3231,6 +3714,8 @@
        "freeze_edges": test_freeze_edges();
        "freeze_status": test_freeze_status();
        "latency":      test_latency();
