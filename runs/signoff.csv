@@ -22,6 +22,28 @@ rrm,standard_cell_power_mw,15.2538
 rrm,synth_cells,58369
 rrm,timed_endpoints,53322
 rrm,wire_length_um,611818
+rrm_bypass,bench_single_id_throughput_pct,100
+rrm_bypass,bench_sixteen_ids_lost_context,0
+rrm_bypass,bench_sixteen_ids_lost_pipeline,0
+rrm_bypass,bench_sixteen_ids_lost_ring_room,0
+rrm_bypass,bench_sixteen_ids_throughput_pct,100
+rrm_bypass,bench_throughput_pct,100
+rrm_bypass,bench_window_end_ns,7402.3
+rrm_bypass,bench_window_start_ns,1780.3
+rrm_bypass,cell_area_um2,10170.5
+rrm_bypass,core_area_um2,21176.6
+rrm_bypass,die_area_um2,22478.5
+rrm_bypass,excepted_endpoints,2653
+rrm_bypass,exceptions,16
+rrm_bypass,hold_slack_ns,0.003934
+rrm_bypass,max_delays_ns,12.811
+rrm_bypass,period_ns,0.937
+rrm_bypass,power_mw,37.1895
+rrm_bypass,setup_slack_ns,0.038565
+rrm_bypass,standard_cell_power_mw,15.3923
+rrm_bypass,synth_cells,57672
+rrm_bypass,timed_endpoints,53326
+rrm_bypass,wire_length_um,613682
 rrm_eco,bench_single_id_throughput_pct,100
 rrm_eco,bench_sixteen_ids_lost_context,0
 rrm_eco,bench_sixteen_ids_lost_pipeline,0
