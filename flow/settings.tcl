@@ -103,8 +103,10 @@ set HOLD_MARGIN 5
 # Hold buffers may take up to this share of the standard-cell area, in percent
 set HOLD_AREA_SHARE 8
 # An ECO on a routed layout mends setup by threshold swaps alone, to this slack in ps and with
-# at most this many swaps
-set ECO_SETUP_MARGIN 20
+# at most this many swaps. The flow's extraction reads the ECO paths of release 2.3 about 19 ps
+# slower than sign-off does, so they are taken near the worst slack of the base layout, where
+# the timing of the hand-off views stays within 2% of the period of sign-off's.
+set ECO_SETUP_MARGIN 55
 set ECO_SWAP_LIMIT 200
 
 # Global route
