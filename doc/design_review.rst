@@ -831,3 +831,128 @@ These cases were worked through the two sections and hold:
   changed flip-flops of release 2.2 took one pad each and met it in every
   scene, with setup met and the pads on the spare list (``make
   eco-hold-pad``, run 40). The padded layout was not signed off.
+
+Release 2.3: second match of a hand-off and the same-edge hold
+--------------------------------------------------------------
+
+The plan's sections Clocks and crossings, Queues and loaded entries,
+Channel ingress and Bypass ECO, as written for release 2.3, were read by a
+reviewer who was given only the requirements and the plan. The ids T1 to
+T9 belong to this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - After an odd hold of ``dfi_clk0`` ending with the dfi edge D, a
+       lower half captured at D and its upper half captured at D+2 are
+       handed off on the consecutive edges D+2 and D+3, because the phase
+       flag opens the enable on both. The lower half takes the bypass with
+       the upper half's data and RRESP OKAY, and its bypass comes 7 cycles
+       after its capture.
+     - serious
+     - None in the logic. The interface allows a hold only while no
+       return is in flight, so a half captured at D would have been
+       launched before the hold, and the first capture after a hold comes
+       at D+2 at the earliest. On edge D+2 the capture register still
+       holds the empty capture of D, and the return loads on D+3. The plan
+       (Channel ingress) now works this case and names the rule it rests
+       on.
+     - The interface rule (Clocks and resets); the bench's dfi clock stops
+       of one and two ``aclk`` cycles in ``latency``, whose returns all
+       meet the bypass limit after them.
+   * - T2
+     - A return captured on the last dfi edge before a hold is written
+       into its slice only when the clock runs again. The second match
+       reads it before that write, and the hand-off loads it again on
+       every mid edge of the hold, where a reused context can take it.
+     - serious
+     - The interface now allows a hold only after a dfi edge that
+       captured nothing, which also keeps a chunk's halves on adjacent
+       edges. The plan (Channel ingress) states why.
+     - The interface rule (Clocks and resets). The bench's controller
+       model keeps the rule, so no run drives the case.
+   * - T3
+     - The incremental router moves the wires of nets beside the changed
+       ones, clock leaves and M6 and M7 among them, and the frozen table
+       of release 2.3 holds no layers.
+     - moderate
+     - Release 2.3 adds cells, so every mask is new and the held route of
+       the metal-only ECO buys nothing. The moved wires count among the
+       nets routed again, and every check that judges them runs on the
+       final layout: the frozen table keeps the clock tree's cells,
+       places and sinks, and sign-off times both modes at every corner.
+       The plan (Bypass ECO) gives the count.
+     - Sign-off ``frozen`` and its figure ``nets_rerouted``, ``slack`` and
+       ``corners``; the clock check on the layout (run 41).
+   * - T4
+     - If the new ``AO221`` ORs the seen terms after the synchronous reset
+       of ``ready_q``, a match in a cycle of ``aclk`` reset sets
+       ``ready_q``, and an empty queue is granted.
+     - moderate
+     - The terms come from the bypass flops' old next states, which hold
+       the reset, so they are 0 in reset. The patched RTL puts them under
+       the reset, and the ECO netlist is proved equal to it.
+     - Sign-off ``equiv``; ``make bypass-equiv`` (run 41).
+   * - T5
+     - Goals and checks: removing the fill breaks "none removed", moving
+       every pin of a buffer of the valid tree leaves the buffer without a
+       load, the spare check fails on a spare flop whose D is not tied,
+       and the equivalence check pairs registers by name, which the seen
+       flags in spare flops lack.
+     - minor
+     - Sign-off's frozen check does not count fill. The map moves a buffer
+       whose whole tree serves the matches as one pin, so no cell is left
+       without a load. The spare check reads the used spares of both
+       ECOs. The proof names the two spare flops after the registers they
+       hold, and fails with the names swapped.
+     - Sign-off ``frozen`` and ``goals``; ``bypass-checks``,
+       ``bypass-equiv`` and ``bypass-equiv-bad`` (run 41).
+   * - T6
+     - The plan's section Shift-mode data checks says that every path
+       from a register stays timed in shift mode, while the shift
+       constraints cut the paths into the hand-off registers' D pins.
+     - minor
+     - That section now names the cut.
+     - The constraint check in CI.
+   * - T7
+     - The assertions are off while ``scan_en`` is high, but the trees run
+       on ``scan_clk`` whenever ``test_mode`` is high. In a capture cycle
+       with ``scan_en`` low they would fire.
+     - minor
+     - None. The block's modes are functional and shift, and the
+       assertions exist only in simulation. The integration notes tell
+       you to turn them off in a capture simulation.
+     - ``shift_inputs``.
+   * - T8
+     - Releases 2.1 and 2.2 were signed off under the moved hold check,
+       and nothing says that the hand-off SDC of release 2.3 must be the
+       patched one.
+     - minor
+     - The README and the integration notes say both.
+     - ``make bypass-handoff-sdc``, which finds no hand-off exception in
+       the functional SDC of release 2.3 at any corner and refuses that of
+       release 2.2 (run 41).
+   * - T9
+     - The plan gives no same-edge hold slack before repair, no breakdown
+       of the new cells and no setup slack of the changed flops.
+     - minor
+     - The plan (Bypass ECO) and run 41 give them.
+     - Run 41.
+
+These cases were worked through and hold: the second match reads its half
+three edges after the write; two queues handing off in the same cycle
+leave on consecutive cycles; a burst whose two channels hand off adjacent
+beats together leaves them on consecutive cycles; the second match never
+hits a beat already sent or one of another context; upper halves keep the
+slice path's timing; a lower half whose upper half is lost to a channel
+reset leaves with its data and OKAY; epoch and pending drops set no seen
+flag; the bypass latency stays 6 cycles and the slice latency 7 (8 after
+an odd hold) against 10; and the ECO keeps the frozen RTL and scripts,
+with its patches, configuration, frozen table and goals.

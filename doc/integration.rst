@@ -8,12 +8,12 @@ surrounding logic and the SoC must do so that the block's guarantees hold,
 and what you receive to place it. The port behaviour itself is given in
 the document Kranj-RRM interface.
 
-Release 2.0 is what the committed sources give, and section `Release
-2.0`_ gives how it differs from release 1.1 for you. The other layout
-figures on this page come from run 21, the final layout of release 1.0,
-unless a figure names another run. Run 23 rebuilt that layout byte for
-byte from a clean checkout and carried it through the whole sign-off, and
-commit ``c3db75d`` still builds it.
+The committed sources build release 2.3, an ECO on release 2.2, which is
+an ECO on the base layout of release 2.1. Section `Release 2.3`_ gives how
+it differs from release 2.2 for you, and the sections after it go back
+release by release. The other layout figures on this page come from run
+21, the final layout of release 1.0, unless a figure names another run.
+Commit ``c3db75d`` still builds that layout.
 
 Address splitter
 ----------------
@@ -305,12 +305,16 @@ shift from ``scan_clk`` at up to 100 MHz. Since release 2.0 the functional
 inputs, the resets included, may change while you shift: ``scan_en``
 selects the scan input of every scan flop and opens every clock gate, so
 nothing they bring is captured, and the shift constraints no longer time
-them against ``scan_clk``. Change ``test_mode`` and ``scan_en`` only while
+them into the data pins of scan flops. Change ``test_mode`` and ``scan_en`` only while
 the functional clocks are stopped, and start functional operation with all
 four resets asserted. ``test_mode`` is static. It switches every root mux to ``scan_clk`` and
 bypasses the reset synchronisers, so each reset port then acts directly and
 its synchroniser flops stay off the chains. No other test mode is
-constrained.
+constrained. The RTL's assertions ``a_handoff_phase`` and
+``a_read_after_write`` judge the dfi clock against ``aclk`` and are off
+while ``scan_en`` is high. In a simulation of capture cycles, with
+``test_mode`` high and ``scan_en`` low, turn them off as well, since every
+tree then runs on ``scan_clk``.
 
 The 16 chains are stitched by location after global placement, and no
 chain leaves its clock tree. Each chain starts at ``scan_in[n]`` and ends at
@@ -774,6 +778,33 @@ On run 21's views it ended as follows::
 
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
+
+Release 2.3
+-----------
+
+Release 2.3 has the ports, pins, outline, clocks, modes, scan chains and
+register map of release 2.2, and ``IDENT`` still reads 0x524D033F. For you
+the differences are these:
+
+- Two beats that the channels hand off in the same cycle now leave on
+  consecutive cycles when both are deliverable: the first from the bypass,
+  the second from its slice one cycle later. This holds whether they
+  belong to one burst or to two queues. In release 2.2 the second waited
+  for its chunk to complete and left up to 9 cycles after its capture.
+  ``BYPASS_BEATS`` counts only beats that took the bypass.
+- The functional SDC has no hold exception on the hand-off registers, and
+  the block meets their same-edge hold at every corner. Time the hand-off
+  paths with the netlist and SPEF of release 2.3 and its own SDC.
+- The layout is release 2.2's with 100 cells added beside the queues and
+  hand-off registers, 96 cells swapped to SLVT and two spare flops wired
+  in: ``spare_15_SDFHx1_2`` and ``spare_16_SDFHx1_2``, on ungated ``aclk``
+  leaves. After release 2.3, 992 spares are left: 118 of the 120 spare
+  flops and every spare gate outside ``spare_30`` and ``spare_32``. Take
+  the timing model, netlist, SPEF, SDC and scan chain file of release 2.3
+  together (``make bypass-handoff``); the chains are those of release 2.1.
+- In the timing model the clock-to-output of ``axi_rdata[113]`` grows by
+  up to 6.4 ps at SS, and no other arc moves by more than 3.9 ps at SS, TT
+  or FF; the minimum period of ``aclk`` grows by 2.7 ps at SS (run 41).
 
 Release 2.2
 -----------

@@ -101,17 +101,24 @@ Clocks and crossings
 
 ``aclk`` and both dfi clocks come from one PLL and are edge-aligned at the
 ports, so every path between them is timed. Each channel's capture
-register loads on the dfi edge. The hand-off registers load only on the
-mid edge, the ``aclk`` edge between two dfi edges, under a phase flag that
-``aclk`` derives by sampling a toggle flip-flop of the dfi domain. Data
-launched on a dfi edge therefore has one ``aclk`` period of setup and a
-full ``aclk`` period of hold margin. The functional constraints move the
-hold check of exactly those registers by one ``aclk`` period, and an RTL
-assertion shows that they never load on an ``aclk`` edge that coincides
-with a dfi edge. In shift mode the same paths run from ``scan_clk`` to
-``scan_clk`` across two trees, and the shift constraints set them false at
-the hand-off registers, because ``scan_en`` selects the scan input there.
-The scan shift simulation is the proof.
+register loads on the dfi edge. The hand-off registers load on the mid
+edge, the ``aclk`` edge between two dfi edges, under a phase flag that
+``aclk`` derives by sampling a toggle flip-flop of the dfi domain. While
+the dfi clock runs on, data launched on a dfi edge therefore has one
+``aclk`` period of setup, and the next capture comes a full ``aclk``
+period after the load. The first load after a hold of the dfi clock for an
+odd number of ``aclk`` cycles can still fall on a dfi edge, because the
+phase flag keeps its old phase until the changed toggle has been sampled.
+That load takes the capture register's value from before the edge, which
+holds only if the same-edge hold check of the capture register into the
+hand-off registers and their gates' enables is met. The functional
+constraints of release 2.3 keep that check like any other crossing, and
+the layout meets it at every corner (section Bypass ECO). The base layout
+of release 2.1 was built with the check moved back by one period, which
+the dfi clock holds make untrue. In shift mode the same paths run from
+``scan_clk`` to ``scan_clk`` across two trees, and the shift constraints
+set them false at the hand-off registers, because ``scan_en`` selects the
+scan input there. The scan shift simulation is the proof.
 
 ``reg_clk`` is asynchronous. ``CONTROL`` reaches ``aclk`` through two-flop
 synchronisers, and a register access crosses as a request level and an
@@ -261,6 +268,18 @@ in the cycle after the last beat of the previous one. When the head
 leaves, the next entry becomes the head and the third entry becomes the
 next entry.
 
+Each hand-off is matched in two cycles. In the cycle after the hand-off
+registers load, a match sets the queue's bypass register. In the cycle
+after that, the hand-off registers still hold the tag, since they reload
+on the next mid edge at the earliest, and the half has been written into
+its slice on the dfi edge between. A match in that second cycle, under a
+registered copy of ``handoff_valid``, makes the candidate eligible for a
+slice read of that half, although its chunk may not have completed. A
+beat that loses its bypass cycle to a beat handed off in the same cycle,
+of its own queue or of another, is therefore offered one cycle later from
+the slice, with no idle R cycle between. Its read comes on the fourth
+edge after the hand-off, three edges after the write.
+
 A new burst goes straight into an entry when its queue has an empty
 list, no load in flight and a free third entry. Otherwise it is added to
 the list, and the loader brings it forward. Added to an empty list, the
@@ -385,11 +404,24 @@ write and the hand-off always agree. ``write_enable``, ``write_address`` and ``w
 straight from the capture register, with no logic before the macro pins, and the macros write at
 the next dfi edge.
 
-The ``handoff_*`` registers on ``aclk`` load only on the mid edge. They take data that was
-launched on the dfi edge one ``aclk`` period earlier. The next capture is launched on the
-following dfi edge, which is one full ``aclk`` period after that load, and the hand-off registers
-never load on it. New data therefore has a full ``aclk`` period of hold margin against the last
-load, and the constraints move the hold check of these paths back by one period.
+The ``handoff_*`` registers on ``aclk`` load on the mid edge. They take data that was launched
+on the dfi edge one ``aclk`` period earlier, and while the dfi clock runs on, the next capture is
+launched one full ``aclk`` period after that load. After a hold of the dfi clock for an odd
+number of ``aclk`` cycles, ``mid_next`` keeps the old phase until the changed toggle has been
+sampled, so the load enable can be open on the dfi edge that captures the first return. The
+hand-off registers then take the capture register's old value on that edge and load the return
+on the next one. This rests on the same-edge hold of the capture register into the hand-off
+registers and their gates' enables, which the constraints time at every corner.
+
+The interface allows a hold only after a dfi edge that captured nothing and while no return is
+in flight (interface description, section Clocks and resets). The first return after a hold is
+therefore captured on the second dfi edge after it at the earliest, and the capture register is
+empty on the first. For a hold that ends with the dfi edge at ``aclk`` edge 40, where the edges
+before it fell on odd ``aclk`` edges, the enable is open at edges 42 and 43: at 42 the capture
+register still holds the empty capture of edge 40, so nothing loads, and at 43 the return of
+edge 42 loads. A return captured on the first dfi edge after an odd hold would be handed off on
+two edges in a row, and one captured on the last edge before a hold would be written into its
+slice only when the clock runs again, which is why the interface rules out both.
 
 The phase flag works as follows:
 
@@ -403,8 +435,10 @@ The phase flag works as follows:
 
 You get one ``handoff_valid`` pulse per accepted beat, in the cycle after the mid edge. The data
 fields hold until the next accepted return, which is at least two cycles. The ``a_handoff_phase``
-assertion checks every enabled load by the dfi clock level at the ``aclk`` falling edge before
-it, which avoids any race with the rising edges.
+assertion checks every enabled load of a captured return by the dfi clock level at the ``aclk``
+falling edge before it, which avoids any race with the rising edges. It is off while
+``scan_en`` is high, since every tree then runs on ``scan_clk``, and so is the slice's
+``a_read_after_write``, which reads the dfi clock level the same way.
 
 Register block
 ~~~~~~~~~~~~~~
@@ -1272,8 +1306,9 @@ from each functional input port (channel, descriptor, register port,
 test bypass of their synchronisers) to the ``D`` pins of the flip-flops in
 its fan-out. Setup and hold go together, because a port that keeps a setup
 path must keep its hold check. The scan input checks, every path that
-starts at a register, the enable pins of the clock gates and all of
-functional mode stay timed.
+starts at a register but those into the ``D`` pins of the hand-off
+registers (section `Clocks and crossings`_), the enable pins of the clock
+gates and all of functional mode stay timed.
 
 The proof is the cell's function with ``SE`` = 1, and the scan shift test
 (``make check-scan``). In that test every functional input, the resets
@@ -1749,12 +1784,11 @@ output drives the pin. The ECO then runs again from the layout of release
 2.1 with the padded map, through the same edit, held route, splice and
 timing, and the pad joins the list of used spares that the spare check
 reads. One pad a flip-flop is tried, and the stage stops if the floor is
-still missed. Release 2.2 needs no pad, so ``make eco-hold-pad`` tries the
-step on it with a floor of 80 ps, over the FF hold of both changed
-flip-flops (69.3 and 78.2 ps): both must be padded, meet the floor in
-every scene with setup met, keep the cell count, and pass the spare check.
-The padded layout stays a trial; it is not filled, streamed or signed off,
-and release 2.2 is built without it.
+still missed. Release 2.2 needs no pad. The step was tried on it with a
+floor of 80 ps, over the FF hold of both changed flip-flops (69.3 and 78.2
+ps), and both took one pad and met the floor with setup met. The trial
+runs at commit ``42b777d`` (``make eco-hold-pad``); release 2.3 mends
+hold with new buffers instead (section `Bypass ECO`_).
 
 Sign-off
 ~~~~~~~~
@@ -1781,6 +1815,99 @@ Its goals are 0 cells added, 0 cells removed and at most 1,333 nets routed
 again, 2% of release 2.1's 66,669 nets. The spare check runs on the ECO layout
 with the list of used spares, so every other spare is still held to its
 ties and chain.
+
+Bypass ECO
+----------
+
+Release 2.3 mends release 2.2 as an ECO on its routed layout. It changes
+three things and nothing else:
+
+- A beat that loses its bypass cycle to a beat handed off in the same
+  cycle is read from its slice one cycle later (section `Queues and loaded
+  entries`_). Release 2.2 matched a hand-off only in the cycle after the
+  load, so such a beat waited for its chunk to complete and left up to
+  three cycles later, with idle R cycles between.
+- The assertions ``a_handoff_phase`` and ``a_read_after_write`` are off
+  while ``scan_en`` is high (section `Channel ingress`_). This changes no
+  netlist.
+- The functional constraints time the same-edge hold of the capture
+  registers into the hand-off registers and their gates' enables (section
+  `Clocks and crossings`_).
+
+The RTL, bench and constraints of release 2.1 stay as they are. The
+changes are the patches ``eco/rrm_queues.patch``,
+``eco/rrm_assertions.patch``, ``eco/rrm_tb_2_3.patch`` and
+``eco/rrm_func_sdc.patch``, which ``make`` applies after those of release
+2.2 to copies under ``build/rrm_bypass``. The patched bench adds the runs
+``paired_handoff`` and ``shift_inputs``, and the RTL of release 2.2 fails
+both (Verification, section Release 2.3).
+
+Cells
+~~~~~
+
+The queues need a registered copy of ``handoff_valid`` for each channel,
+the seen flag, and their bypass matches split between the two cycles. In
+the netlist of release 2.2 each ``handoff_valid`` flop drives a buffer
+tree of 52 gate pins. ``flow/eco_bypass.py`` follows every pin to the
+registers it reaches: 32 reach only the queues' bypass flops of that
+channel, and these are the tags' matches. They move to the match flag,
+``handoff_valid`` OR seen, built from the two flops' QN by a ``NAND2`` (and
+an ``AND2`` for the pins that took the inverted flag); the other 20 stay
+on ``handoff_valid``. The seen flags are two spare flops of ``spare_26``,
+on ungated ``aclk`` leaves and 5.6 um from the centre of the matches, so
+no clock sink is added. In each queue the old next state of each bypass
+flop, now matching in both cycles, is masked by ``handoff_valid`` with an
+``AND2`` at the flop. An ``AO221`` ORs the two next states under their
+seen flags into the old next state of ``ready_q``, and an ``AOI221``
+takes the same terms and the inverted old next state of ``lost_q``. The
+old next states hold the queues' synchronous reset, so the new terms are
+0 in reset. The ``AO221`` and ``AOI221`` are SLVT and placed between the bypass flops'
+drivers and the queue flops, because the bypass next states are on the
+queues' slowest paths. That makes 88 gates.
+
+Layout
+~~~~~~
+
+``flow/eco_bypass.tcl`` reads the routed layout of release 2.2, takes the
+fill out, locks every cell, adds the gates at their places and rewires
+the pins. Detailed placement then moves only the new gates. The new nets
+are buffered with every net and cell of release 2.2 held, routed by
+incremental global and detailed routing, and extracted. On the extracted
+wires ``flow/eco_repair.tcl`` mends setup at SS by threshold swaps alone,
+each on the slowest cell that is not SLVT of the worst path, until the
+worst slack reaches ``ECO_SETUP_MARGIN``. A swap keeps the cell's outline
+and pins, so no wire moves. Hold is then repaired to ``HOLD_MARGIN`` at
+every corner and in both modes, and the buffers are placed and routed the
+same way. ``flow/eco_timing.tcl`` stops the build on any setup or hold
+miss on the extracted wires, and the finish of release 2.1 fills the rows
+again.
+
+On the layout of release 2.2 the same-edge hold of the hand-off paths is
+met at SS and TT and misses at FF by up to 4.7 ps on two ends of channel 0,
+where the gated clock of the hand-off registers arrives 44 ps after the
+capture register's. The bypass next states arrive about 1,060 ps into the
+cycle at SS, 60 to 130 ps before their flops need them, so the new gates
+cost setup: -49.8 ps after the edit. The flow's extraction reads these
+paths about 19 ps slower than sign-off does, so the swaps take them to
+55.4 ps, near the base layout's worst of 57.1 ps, and the timing of the
+hand-off views stays within 2% of the period of sign-off's: 96 swaps. Three
+hold buffers then go before hand-off data pins, and hold at FF is 5.2 ps
+again, on the scan hop of release 2.1 (run 41). The router gives the 100
+new nets their wires and rewires 353 existing nets, 78 whose pins changed
+and 275 others, two ``aclk`` leaf nets and wires on M6 and M7 among
+them. That matters little here, since the new cells change every mask,
+and every moved wire is timed again.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rrm_bypass.toml`` has the limits of release 2.1, times the
+patched constraints and compares the ECO netlist with the patched RTL,
+resynthesised. Its ``[frozen]`` table starts from the final DEF of release
+2.2 and keeps the ports, pin shapes, pin order, outline and die, the clock
+trees with their sinks, and the place of every cell of release 2.2, fill
+aside. Its goals are at most 150 cells added, none removed and at most
+1,333 nets routed again, 2% of the 66,675 nets of release 2.2.
 
 Port budgets
 ------------

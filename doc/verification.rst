@@ -286,6 +286,66 @@ On the patched RTL all twelve runs pass (run 35). On the RTL of release
 2.0 every run fails on ``IDENT``, and ``freeze_status`` also fails on bit
 12 from its first write of the freeze (``STATUS bit 12 = 0, expected 1``).
 
+Release 2.3 runs
+----------------
+
+The testbench patch of release 2.3 (``eco/rrm_tb_2_3.patch``) applies after
+that of release 2.2 and adds two runs, which the sign-off runs in the
+entries ``+test=latency,paired_handoff`` and ``+test=alloc_wait,shift_inputs``,
+so that the list keeps twelve entries. The ``latency`` run also sends a
+4-beat in-order burst through each of the sixteen queues with the bypass
+disabled, and ``BYPASS_BEATS`` must not change. Every other run is that of
+release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``paired_handoff``
+     - Parks the reads of each case and lets each controller go on a set
+       dfi edge, so that both channels hand off a beat on the same edge.
+       (a) One 4-beat burst, ``desc_id`` 0x42, chunk 0 on one channel and
+       chunk 1 on the other: beat 0 on edge 0, beats 1 and 2 on edge 2,
+       beat 3 on edge 4. (b) The same with the channels swapped. (c) Two
+       4-beat bursts in two queues, one on each channel, both handing off
+       on edges 0, 2, 4 and 6. (d) A 6-beat burst whose head reads beat 2
+       from its slice while beats 3 and 4 are handed off together. (e) A
+       3-beat burst split as in (a), and a 1-beat burst of the same ID
+       captured on edge 4. Each case runs in queues 2, 9 and 15, with the
+       channels both ways round and the dfi edges on either half of the
+       ``aclk`` edges, 48 cases in all.
+     - Each half is captured on its planned edge. Every beat that is
+       deliverable at its capture is offered at most 6 cycles after that
+       edge, or the R channel carries another beat in every cycle from
+       that limit until its offer. In (a) beat 2 is offered after edge 9
+       at the latest, right after beat 1. Data, response and order as in
+       every run.
+   * - ``shift_inputs``
+     - Stops the functional clocks, raises ``test_mode`` and ``scan_en``,
+       runs ``scan_clk`` at 100 MHz and holds the four resets low for 8
+       shift cycles. Then three passes of 300 shift cycles with random
+       ``scan_in``: ``ch0_valid`` toggling, every functional input at
+       random with the resets too, and every input at random with the
+       resets released. Leaves shift with the resets asserted and passes
+       24 bursts.
+     - No assertion fires. The bursts after shift leave with their data.
+
+The contention check of ``paired_handoff`` is stricter than the rule of
+the interface description: it excuses a late beat only by a busy R
+channel, not by an earlier or competing beat offered after the limit.
+Its 48 cases pass under both forms. The reference model's own latency
+check, in every run, still holds the bypass limit only for the first of
+two beats of one burst that complete at the same edge; the cases of
+``paired_handoff`` check the second. On the patched RTL both runs pass
+and the twelve runs of release 2.2 still do. On the RTL of release 2.2
+``paired_handoff`` fails in each of the cases (a) to (e) (in (a) beat 2 is offered after
+edge 11, with ``axi_rvalid`` low after edges 9 and 10), and
+``shift_inputs`` fails on ``a_handoff_phase`` at the second shift cycle
+and on ``a_read_after_write`` in its third pass.
+
 Counterexamples of the protocol models
 --------------------------------------
 
@@ -466,6 +526,16 @@ all modules and 17 of 20 in control logic on the RTL of release 2.0
 (run 35), where the bars are 26 and 14. The ECO configuration of release
 2.2, with the patched RTL and bench, draws the same 50 mutants and gives
 26 of 30 and 17 of 20 (run 35).
+
+The configuration of release 2.3 draws its own 50 mutants from the
+patched RTL. Mutant 1 held bypass enable at 1 in the new match of queue
+14 and survived the twelve runs, because the latency run sent traffic
+with the bypass disabled through queues 1 to 9 only. That run now also
+sends an in-order burst through every queue with the bypass off, and an
+edit with the mutant's effect, applied to a copy of the patched RTL, fails
+it on ``BYPASS_BEATS``. The bench then catches 26 of 30 and 17 of 20
+(run 41). The survivors are the seven below, drawn there as mutants 5, 8,
+19, 26, 94, 101 and 102.
 
 No legal stimulus shows the seven survivors below, and the sign-off's
 proofs replaced none of them. The reasons were worked out from the RTL and

@@ -365,6 +365,15 @@ has its own page.
      -
      - 0
      - 10,159 (sign-off)
+   * - `41 <41_bypass_eco.rst>`_
+     - Release 2.3: ECO on release 2.2, second match of a hand-off and the
+       same-edge hold; record run
+     - 65.6 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 10,171 (sign-off)
 
 Sign-off
 --------

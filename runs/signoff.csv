@@ -38,12 +38,12 @@ rrm_bypass,exceptions,16
 rrm_bypass,hold_slack_ns,0.003934
 rrm_bypass,max_delays_ns,12.811
 rrm_bypass,period_ns,0.937
-rrm_bypass,power_mw,37.1895
-rrm_bypass,setup_slack_ns,0.038565
-rrm_bypass,standard_cell_power_mw,15.3923
+rrm_bypass,power_mw,37.1916
+rrm_bypass,setup_slack_ns,0.065569
+rrm_bypass,standard_cell_power_mw,15.3944
 rrm_bypass,synth_cells,57672
 rrm_bypass,timed_endpoints,53326
-rrm_bypass,wire_length_um,613682
+rrm_bypass,wire_length_um,613687
 rrm_eco,bench_single_id_throughput_pct,100
 rrm_eco,bench_sixteen_ids_lost_context,0
 rrm_eco,bench_sixteen_ids_lost_pipeline,0
