@@ -374,6 +374,14 @@ has its own page.
      -
      - 0
      - 10,171 (sign-off)
+   * - `42 <42_release_run_2_3.rst>`_
+     - Releases 2.1 and 2.3: release run of ``9308bfe``
+     - 65.6 (sign-off)
+     - 0
+     - 3.9 (sign-off)
+     -
+     - 0
+     - 10,171 (sign-off)
 
 Sign-off
 --------
@@ -399,6 +407,19 @@ was added, gave the same:
 
    SIGNOFF PASS rrm: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS rrm_eco: 31 passed; not applicable: antenna, levels, faults
+
+Run 41 made release 2.3 as an ECO on the layout of release 2.2 and ended
+with its record run, ``signoff run signoff/rrm_bypass.toml --record`` on the
+layout of ``9bd3c6e``, which wrote the rows of ``rrm_bypass``. Run 42 is the
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of ``9308bfe``, which rebuilt all three layouts, release 2.3's as in run 41
+byte for byte, and signed releases 2.1 and 2.3 off with the record check
+passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS rrm_bypass: 30 passed; not applicable: lock, antenna, levels, faults
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
