@@ -134,21 +134,23 @@ signoff-run: gds rebuilt-views
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
-# The whole sign-off of releases 2.1 and 2.3, then the project's own checks and their bad inputs
-# Release 2.1, its ECO of release 2.2 and the ECO of release 2.3 on that are built first, and
-# releases 2.1 and 2.3 are signed off side by side. The checks of release 2.2's ECO stages guard
-# the start of release 2.3.
+# The whole sign-off of releases 2.1 and 2.4, then the project's own checks and their bad inputs
+# Release 2.1 and the ECOs of releases 2.2, 2.3 and 2.4 on it are built first, and releases 2.1
+# and 2.4 are signed off side by side. The checks of the earlier ECOs' stages guard the start of
+# release 2.4.
 SIGNOFF_CHECKS := checks checks-bad check-spares-final check-spares-bad check-clocks-spare-bad equiv-rtl equiv-rtl-bad
 SIGNOFF_ECO_CHECKS := eco-map-bad eco-splice-bad eco-timing-bad
-SIGNOFF_BYPASS_CHECKS := bypass-checks bypass-equiv bypass-equiv-bad bypass-map-bad bypass-timing-bad
+SIGNOFF_BYPASS_CHECKS := bypass-equiv bypass-equiv-bad bypass-map-bad bypass-timing-bad
+SIGNOFF_READY_CHECKS := ready-checks ready-equiv ready-equiv-bad ready-map-bad ready-timing-bad
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k gds eco-gds bypass-gds bypass-synth rebuilt-views || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run bypass-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k gds eco-gds bypass-gds ready-gds ready-synth rebuilt-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run ready-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_BYPASS_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_READY_CHECKS) || status=1; \
 	exit $$status
 
 signoff-quick: gds
@@ -375,6 +377,7 @@ include tools/checks.mk
 -include model/model.mk
 -include eco/eco.mk
 -include eco/bypass.mk
+-include eco/ready.mk
 
 # Test command
 # Sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its

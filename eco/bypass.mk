@@ -18,23 +18,25 @@ $(BYPASS_TARGETS): private REPORTS_DIR := $(BYPASS_BUILD)/reports
 $(BYPASS_TARGETS): private export SDC_FILE := $(BYPASS_SDC)
 
 # Patch a copy of the RTL, the testbench and the constraints
-# The patches of release 2.2 go first. The copy is made again on every call, and a folder of it
+# Earlier releases' patches go first. The copy is made again on every call, and a folder of it
 # replaces the one in use only where it differs, so that a sign-off reading that one can go on.
-BYPASS_PATCHED := $(BYPASS_BUILD)/patched
-
-bypass-sources:
-	@rm -rf $(BYPASS_PATCHED)
-	@mkdir -p $(BYPASS_PATCHED)
-	@cp -r rtl tb constraints $(BYPASS_PATCHED)/
-	@for patch in $(BYPASS_PATCHES); do \
-	    patch --quiet --no-backup-if-mismatch -p1 -d $(BYPASS_PATCHED) < $$patch || { echo "bypass-sources: $$patch does not apply"; exit 1; }; \
+define patch_sources
+	@rm -rf $(1)/patched
+	@mkdir -p $(1)/patched
+	@cp -r rtl tb constraints $(1)/patched/
+	@for patch in $(2); do \
+	    patch --quiet --no-backup-if-mismatch -p1 -d $(1)/patched < $$patch || { echo "$(3): $$patch does not apply"; exit 1; }; \
 	done
 	@for folder in rtl tb constraints; do \
-	    if ! diff -rq $(BYPASS_PATCHED)/$$folder $(BYPASS_BUILD)/$$folder > /dev/null 2>&1; then \
-	        rm -rf $(BYPASS_BUILD)/$$folder && cp -r $(BYPASS_PATCHED)/$$folder $(BYPASS_BUILD)/$$folder; \
+	    if ! diff -rq $(1)/patched/$$folder $(1)/$$folder > /dev/null 2>&1; then \
+	        rm -rf $(1)/$$folder && cp -r $(1)/patched/$$folder $(1)/$$folder; \
 	    fi; \
 	done
-	@echo "bypass-sources: $(BYPASS_PATCHES) applied in $(BYPASS_BUILD)"
+	@echo "$(3): $(2) applied in $(1)"
+endef
+
+bypass-sources:
+	$(call patch_sources,$(BYPASS_BUILD),$(BYPASS_PATCHES),bypass-sources)
 
 # Synthesise the patched RTL
 # Sign-off and equivalence compare the ECO netlist with this one. The layout is never built from it.
@@ -63,8 +65,8 @@ bypass-map: eco-final bypass-sources
 # Every cell of release 2.2 keeps its place. The fill comes out for the new cells and goes back
 # at the finish.
 bypass-route: bypass-map
-	$(call stage,bypass_edit,$(ECO_BUILD)/6_final.odb $(BYPASS_BUILD)/eco_map.txt flow/eco_bypass.tcl $(TIMED) $(BYPASS_SDC),\
-	    $(BYPASS_ENV) $(LAYOUT) flow/eco_bypass.tcl,$(BYPASS_BUILD)/6_4_eco.odb $(BYPASS_BUILD)/6_4_eco.spef $(BYPASS_BUILD)/eco_nets.txt $(BYPASS_BUILD)/eco_cells.txt)
+	$(call stage,bypass_edit,$(ECO_BUILD)/6_final.odb $(BYPASS_BUILD)/eco_map.txt flow/eco_edit.tcl $(TIMED) $(BYPASS_SDC),\
+	    $(BYPASS_ENV) $(LAYOUT) flow/eco_edit.tcl,$(BYPASS_BUILD)/6_4_eco.odb $(BYPASS_BUILD)/6_4_eco.spef $(BYPASS_BUILD)/eco_nets.txt $(BYPASS_BUILD)/eco_cells.txt)
 	$(call stage,bypass_repair,$(BYPASS_BUILD)/6_4_eco.odb $(BYPASS_BUILD)/6_4_eco.spef flow/eco_repair.tcl $(TIMED) $(BYPASS_SDC),\
 	    $(BYPASS_ENV) $(LAYOUT) flow/eco_repair.tcl,$(BYPASS_BUILD)/6_5_eco.odb $(BYPASS_BUILD)/6_5_eco.def $(BYPASS_BUILD)/6_5_eco.spef $(BYPASS_BUILD)/eco_nets_final.txt $(BYPASS_BUILD)/eco_cells_final.txt)
 	$(call stage,bypass_timing,$(BYPASS_BUILD)/6_5_eco.def $(BYPASS_BUILD)/6_5_eco.spef flow/eco_timing.tcl $(TIMED) $(BYPASS_SDC),\
@@ -101,14 +103,18 @@ bypass-check-views: bypass-handoff
 # register or gate. Release 2.2's, which moves that check, must be refused.
 HANDOFF_EXCEPTION = grep -lE 'set_(multicycle|false)_path.*u_ingress[01]\.handoff_'
 
-bypass-handoff-sdc: bypass-handoff eco-handoff
-	@for corner in SS TT FF; do test -s $(BYPASS_BUILD)/handoff/rrm_func_$$corner.sdc || { echo "bypass-handoff-sdc: FAILED, no rrm_func_$$corner.sdc"; exit 1; }; done
-	@if $(HANDOFF_EXCEPTION) $(BYPASS_BUILD)/handoff/rrm_func_*.sdc; then \
-	    echo "bypass-handoff-sdc: FAILED, a hand-off exception in the files above"; exit 1; fi
-	@echo "bypass-handoff-sdc: no hand-off exception in the functional SDC of any corner"
+define handoff_sdc_check
+	@for corner in SS TT FF; do test -s $(1)/handoff/rrm_func_$$corner.sdc || { echo "$(2): FAILED, no rrm_func_$$corner.sdc"; exit 1; }; done
+	@if $(HANDOFF_EXCEPTION) $(1)/handoff/rrm_func_*.sdc; then \
+	    echo "$(2): FAILED, a hand-off exception in the files above"; exit 1; fi
+	@echo "$(2): no hand-off exception in the functional SDC of any corner"
 	@if ! $(HANDOFF_EXCEPTION) $(ECO_BUILD)/handoff/rrm_func_*.sdc > /dev/null; then \
-	    echo "bypass-handoff-sdc: FAILED, the SDC of release 2.2 passed"; exit 1; fi
-	@echo "bypass-handoff-sdc: the SDC of release 2.2 was refused as expected"
+	    echo "$(2): FAILED, the SDC of release 2.2 passed"; exit 1; fi
+	@echo "$(2): the SDC of release 2.2 was refused as expected"
+endef
+
+bypass-handoff-sdc: bypass-handoff eco-handoff
+	$(call handoff_sdc_check,$(BYPASS_BUILD),bypass-handoff-sdc)
 
 # What changed in the timing model against release 2.2, corner by corner
 bypass-model-changes: eco-handoff bypass-handoff

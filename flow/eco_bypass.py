@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).parent))
-from eco_map import Netlist, centre, lef_sizes, read_def, read_liberty, spare_line, write_edits, write_spares  # noqa: E402
+from eco_map import Edits, centre, lef_sizes, read_layout, spare_line, write_edits, write_spares  # noqa: E402
 
 # Hand-off valid flops of the two channels and the queue flops whose next states change
 VALID = r"u_ingress{channel}.handoff_valid$_SDFF_PP0_"
@@ -42,10 +42,7 @@ def main():
     arguments = parser.parse_args()
 
     log(f"reading {arguments.layout}")
-    components, nets, units = read_def(arguments.layout)
-    pins_section = Path(arguments.layout).read_text().split("\nPINS ", 1)[1].split("\nEND PINS", 1)[0]
-    cells = read_liberty(arguments.liberty)
-    netlist = Netlist(components, nets, cells, dict(re.findall(r"- (\S+) \+ NET \S+ \+ DIRECTION (\w+)", pins_section)))
+    components, nets, units, cells, netlist = read_layout(arguments.layout, arguments.liberty)
     log(f"{len(components)} cells, {len(nets)} nets")
     sinks, outputs = {}, {}
     for (instance, pin), net in netlist.pin_net.items():
@@ -129,21 +126,10 @@ def main():
         if line and not line.startswith("#"):
             used.add(line.split()[0])
 
-    edits = []
+    edits = Edits(CELL, units)
+    add, create = edits.add, edits.create
     placed = []
     spares = []
-    new_cells = 0
-
-    def add(kind, name, near, connections):
-        nonlocal new_cells
-        edits.append(("add", name, CELL[kind], f"{near[0] / units:.3f}", f"{near[1] / units:.3f}"))
-        for pin, net in connections:
-            edits.append(("connect", name, pin, net))
-        new_cells += 1
-
-    def create(net):
-        edits.append(("create", net))
-        return net
 
     # Split each hand-off valid tree
     # The gate pins whose registers are all bypass flops are the tags' matches, which take the
@@ -200,7 +186,7 @@ def main():
         match[channel] = create(f"{prefix}_match")
         match_n[channel] = create(f"{prefix}_match_n")
         seen_n = pin_net(spare, "QN")
-        edits.append(("connect", spare, "D", valid[channel]))
+        edits.connect(spare, "D", valid[channel])
         add("inv", f"{prefix}_valid_inv", place(flop), [("A", valid_n[channel]), ("Y", valid[channel])])
         add("inv", f"{prefix}_seen_inv", near, [("A", seen_n), ("Y", seen[channel])])
         add("nand", f"{prefix}_match_nand", near, [("A", valid_n[channel]), ("B", seen_n), ("Y", match[channel])])
@@ -208,7 +194,7 @@ def main():
 
         # Move the match pins onto the valid or seen flag
         for sink, pin, inverted in matches:
-            edits.append(("connect", sink, pin, match_n[channel] if inverted else match[channel]))
+            edits.connect(sink, pin, match_n[channel] if inverted else match[channel])
         placed.append(spare)
 
     # Split each queue's next states
@@ -224,22 +210,22 @@ def main():
             flop = queue_flops[(queue, f"bypass{channel}")]
             nxt = create(f"{prefix}_bypass_{channel}")
             add("and", f"{prefix}_bypass_{channel}_and", place(flop), [("A", old[channel]), ("B", valid[channel]), ("Y", nxt)])
-            edits.append(("connect", flop, "D", nxt))
+            edits.connect(flop, "D", nxt)
         ready_next, lost_next, lost_old_n = create(f"{prefix}_ready"), create(f"{prefix}_lost"), create(f"{prefix}_lost_n")
         add("ao221", f"{prefix}_ready_ao", centre(drivers + [place(ready)]),
             [("A1", old[0]), ("A2", seen[0]), ("B1", old[1]), ("B2", seen[1]), ("C", pin_net(ready, "D")), ("Y", ready_next)])
         add("fast_inv", f"{prefix}_lost_inv", place(lost), [("A", pin_net(lost, "D")), ("Y", lost_old_n)])
         add("aoi221", f"{prefix}_lost_aoi", centre(drivers + [place(lost)]),
             [("A1", old[0]), ("A2", seen[0]), ("B1", old[1]), ("B2", seen[1]), ("C", lost_old_n), ("Y", lost_next)])
-        edits.append(("connect", ready, "D", ready_next))
-        edits.append(("connect", lost, "D", lost_next))
+        edits.connect(ready, "D", ready_next)
+        edits.connect(lost, "D", lost_next)
 
     # Write the edits and the spares they use
     sizes = lef_sizes(arguments.lef)
-    write_edits(arguments.map, "flow/eco_bypass.py", edits)
+    write_edits(arguments.map, "flow/eco_bypass.py", edits.lines)
     write_spares(arguments.spares, "flow/eco_bypass.py",
                  [spare_line(cell, island, master(cell), place(cell), units, sizes, flop) for cell, island, flop in spares])
-    log(f"wrote {arguments.map} ({len(edits)} edits, {new_cells} new cells) and {arguments.spares} ({len(spares)} spares)")
+    log(f"wrote {arguments.map} ({len(edits.lines)} edits, {edits.new_cells} new cells) and {arguments.spares} ({len(spares)} spares)")
 
 
 if __name__ == "__main__":

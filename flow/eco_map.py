@@ -431,6 +431,48 @@ def main():
     log(f"wrote {arguments.map} ({len(edits)} edits) and {arguments.spares} ({len(used)} spares)")
 
 
+# Progress and failure messages of a script
+def reporter(prefix):
+    def log(message):
+        print(f"{prefix}: {message}", flush=True)
+
+    def fail(message):
+        print(f"{prefix}: FAIL, {message}", flush=True)
+        sys.exit(1)
+
+    return log, fail
+
+
+# Edits of a map: new nets, new cells beside their hints, and pins to connect
+class Edits:
+    def __init__(self, masters, units):
+        self.masters, self.units = masters, units
+        self.lines = []
+        self.new_cells = 0
+
+    def add(self, kind, name, near, connections):
+        self.lines.append(("add", name, self.masters[kind], f"{near[0] / self.units:.3f}", f"{near[1] / self.units:.3f}"))
+        for pin, net in connections:
+            self.connect(name, pin, net)
+        self.new_cells += 1
+
+    def create(self, net):
+        self.lines.append(("create", net))
+        return net
+
+    def connect(self, instance, pin, net):
+        self.lines.append(("connect", instance, pin, net))
+
+
+# Read a routed layout with the functions of its cells
+def read_layout(path, liberty):
+    components, nets, units = read_def(path)
+    pins_section = Path(path).read_text().split("\nPINS ", 1)[1].split("\nEND PINS", 1)[0]
+    cells = read_liberty(liberty)
+    netlist = Netlist(components, nets, cells, dict(re.findall(r"- (\S+) \+ NET \S+ \+ DIRECTION (\w+)", pins_section)))
+    return components, nets, units, cells, netlist
+
+
 # Outlines of the cells in LEF, in um
 def lef_sizes(paths):
     sizes = {}
