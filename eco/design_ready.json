@@ -91,7 +91,7 @@
             "+test=entry_resets",
             "+test=alloc_wait,shift_inputs",
             "+test=registers,back_to_back,freeze,freeze_edges,freeze_status",
-            "+test=latency,paired_handoff",
+            "+test=latency,paired_handoff,missed_match",
             "+test=random +seed=7"
         ]
     },
