@@ -18,7 +18,7 @@ LAYOUT_STRICT = laypnr -threads $(THREADS) -no_init --no-guess -exit tools/stric
 # Pictures come from OpenROAD itself, which reads the layout as DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -exit
 
-TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version; z3 --version
 
 # The GDS is merged by KLayout, which takes its inputs from GDS_* variables in the environment.
 GDS_MERGE = klayout -zz -r flow/merge_gds.py
