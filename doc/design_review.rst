@@ -956,3 +956,76 @@ reset leaves with its data and OKAY; epoch and pending drops set no seen
 flag; the bypass latency stays 6 cycles and the slice latency 7 (8 after
 an odd hold) against 10; and the ECO keeps the frozen RTL and scripts,
 with its patches, configuration, frozen table and goals.
+
+Release 2.4: a head that waits in its slice
+-------------------------------------------
+
+The plan's sections Queues and loaded entries and Waiting-head ECO, the
+RTL patch, the cell map and the bench run ``missed_match``, as written for
+release 2.4, were reviewed against the requirements and the interface
+description, and R1 was simulated on the RTL of releases 2.3 and 2.4 with
+a directed case outside the bench. The ids R1 to R3 belong to this
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Queue 3 holds three 1-beat bursts in its entries and a 2-beat burst
+       B4 in its list. Counting ``aclk`` edges, the three are captured on
+       -12, -8 and 0 and offered after 6, 7 and 8, and B4's lower half is
+       captured on edge 2, so its limit is edge 8. B4 is picked by the
+       loader as the first entry frees and lands in the cycle after its
+       second match cycle, so no candidate carries it in either, and it
+       waits for its chunk: offered after edge 11, with ``axi_rvalid`` low
+       after 9 and 10 and no contention. With a 2-beat first burst the
+       beat is offered after 13 against a limit of 10. The plan's first
+       argument for a half that is not found assumed an earlier beat at
+       the head, which does not hold here.
+     - moderate
+     - None in release 2.4. A match of the landing entry would still
+       offer the beat after edge 10, since the loader's three cycles and
+       the three entries put it 2 cycles past the limit; the mend is a
+       faster loader or a fourth entry, an RTL change and a new layout.
+       The plan (Queues and loaded entries), the integration notes and
+       the README's open items now state the case.
+     - No bench run. The directed case failed on both releases in the
+       same way.
+   * - R2
+     - No bench run holds a waiting head across a channel reset of its
+       channel, ``aresetn``, or ``axi_rready`` low long enough to use up
+       the credits, and the slice limit is not checked with the channels
+       on alternate edges.
+     - minor
+     - None. The review worked these cases from the RTL: a channel reset
+       marks the head lost one cycle after ``lost_set``, ``aresetn``
+       clears ``ready_q``, and a head without credit stays ready and
+       unchanged. The Verification section lists them as unchecked.
+     - Review only.
+   * - R3
+     - ``a_ready_head`` holds by induction and cannot see a head held
+       ready for a half that was never written.
+     - minor
+     - None. ``a_read_after_write`` in the slice fails a read of a word
+       not written since reset, in every run.
+     - ``a_read_after_write``.
+
+These cases were worked through and hold: a head that is ready and not
+lost has its half in its slice, since the match finds it only after the
+dfi edge that writes it and a dfi clock may not stop after a capture; the
+head, its beat, slot and half change only on a grant, and the slot is
+freed only when the beat is accepted; a head ready only because it is
+lost is not held; a ready head is valid in every state; requests are a
+superset of release 2.3's, so throughput cannot fall, and the landing
+pipeline and the skid are unchanged; a written lower half whose upper
+half is lost to a channel reset leaves with SLVERR from the cycle after
+the lost bit reaches the head, and with its data and OKAY only in the
+window in which the interface leaves the order free; and the cell map
+equals the RTL's next states, the old next states holding the reset and
+queue 6's grant being taken inverted.

@@ -8,10 +8,10 @@ surrounding logic and the SoC must do so that the block's guarantees hold,
 and what you receive to place it. The port behaviour itself is given in
 the document Kranj-RRM interface.
 
-The committed sources build release 2.3, an ECO on release 2.2, which is
-an ECO on the base layout of release 2.1. Section `Release 2.3`_ gives how
-it differs from release 2.2 for you, and the sections after it go back
-release by release. The other layout figures on this page come from run
+The committed sources build release 2.4, an ECO on release 2.3, which is
+an ECO on release 2.2, itself an ECO on the base layout of release 2.1.
+Section `Release 2.4`_ gives how it differs from release 2.3 for you, and
+the sections after it go back release by release. The other layout figures on this page come from run
 21, the final layout of release 1.0, unless a figure names another run.
 Commit ``c3db75d`` still builds that layout.
 
@@ -311,10 +311,11 @@ four resets asserted. ``test_mode`` is static. It switches every root mux to ``s
 bypasses the reset synchronisers, so each reset port then acts directly and
 its synchroniser flops stay off the chains. No other test mode is
 constrained. The RTL's assertions ``a_handoff_phase`` and
-``a_read_after_write`` judge the dfi clock against ``aclk`` and are off
-while ``scan_en`` is high. In a simulation of capture cycles, with
+``a_read_after_write`` judge the dfi clock against ``aclk``, and
+``a_ready_head`` judges the order queues' state. All three are off while
+``scan_en`` is high. In a simulation of capture cycles, with
 ``test_mode`` high and ``scan_en`` low, turn them off as well, since every
-tree then runs on ``scan_clk``.
+tree then runs on ``scan_clk`` and the flops hold shifted values.
 
 The 16 chains are stitched by location after global placement, and no
 chain leaves its clock tree. Each chain starts at ``scan_in[n]`` and ends at
@@ -778,6 +779,45 @@ On run 21's views it ended as follows::
 
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
+
+Release 2.4
+-----------
+
+Release 2.4 has the ports, pins, outline, clocks, modes, scan chains,
+constraints and register map of release 2.3, and ``IDENT`` still reads
+0x524D033F. For you the differences are these:
+
+- A beat that is deliverable at its capture and is found written to its
+  slice by its queue's second match stays ready for a slice read until it
+  is granted, however many cycles it loses to other queues. It never
+  waits for its chunk to complete while the R channel idles, and it meets
+  the bypass limit of the interface description, with contention as
+  defined there, also when the two channels capture on alternate
+  ``aclk`` edges after a dfi clock was held for an odd number of cycles.
+  In release 2.3 such a beat, always the lower half of a chunk, waited
+  for its chunk and could leave 9 cycles after its capture with an idle R
+  cycle before it. Two beats handed off in the same cycle still leave on
+  consecutive cycles when nothing else competes, and ``BYPASS_BEATS``
+  still counts only beats that took the bypass.
+- A beat that is handed off while an earlier beat of its queue stays the
+  head through both match cycles still waits for its chunk. That earlier
+  beat then leaves after the later beat's limit, which the interface
+  counts as contention.
+- The bypass limit is still missed, with no contention, by the first beat
+  of a burst that is fetched from its queue's list while the three
+  entries ahead of it drain, which only a queue of short bursts does. With
+  three 1-beat bursts and a 2-beat burst in one queue, the 2-beat burst's
+  first beat, captured after the other three, is offered 9 cycles after
+  its capture instead of 6. The slice limit held in the cases found.
+- The layout is release 2.3's with 80 gates added beside the queues'
+  ``ready_q`` and ``lost_q`` flops and 103 cells swapped to SLVT. No spare
+  cell is used, so the 992 spares of release 2.3 are left. Take the timing
+  model, netlist, SPEF, SDC and scan chain file of release 2.4 together
+  (``make ready-handoff``); the chains and the SDC are those of release
+  2.3.
+- In the timing model no arc moves by more than 2.9 ps at SS,
+  2.8 ps at TT or 3.1 ps at FF against release 2.3, and the
+  minimum period of ``aclk`` grows by 0.6 ps at SS (run 43).
 
 Release 2.3
 -----------

@@ -274,11 +274,33 @@ after that, the hand-off registers still hold the tag, since they reload
 on the next mid edge at the earliest, and the half has been written into
 its slice on the dfi edge between. A match in that second cycle, under a
 registered copy of ``handoff_valid``, makes the candidate eligible for a
-slice read of that half, although its chunk may not have completed. A
-beat that loses its bypass cycle to a beat handed off in the same cycle,
-of its own queue or of another, is therefore offered one cycle later from
-the slice, with no idle R cycle between. Its read comes on the fourth
-edge after the hand-off, three edges after the write.
+slice read of that half, although its chunk may not have completed. Its
+read comes on the fourth edge after the hand-off at the earliest, three
+edges after the write.
+
+A head that is ready and not lost stays ready in every cycle in which it
+is not granted. Its half stays in the slice until the beat leaves, so a
+beat that the second match found written is read in the first cycle that
+it wins the round-robin, however many it loses before, and never waits
+for its chunk to complete. A beat that loses its bypass cycle to a beat
+handed off in the same cycle, of its own queue or of another, is
+therefore offered from the slice right after the beats that won. A
+channel reset still turns a waiting head into a lost read, since its
+candidate is then ready and lost by itself.
+
+The match sees only the candidates of the next cycle. A half that no
+candidate of its queue carries in either match cycle is not found, and
+its beat waits for its chunk. That happens in two ways. Either an earlier
+beat of its queue is still the head after the second match cycle, and is
+then offered after the later beat's bypass limit, which the interface
+counts as contention. Or the half's burst is still in the loader in both
+cycles, after the three entries of its queue drained, which only short
+bursts do. That burst misses the bypass limit with no contention: with
+three 1-beat bursts in the entries and a 2-beat burst behind them in the
+list, the 2-beat burst's first beat is offered 9 cycles after its
+capture, with idle R cycles before it. The loader's three cycles alone
+would put it 2 cycles past the limit even if the match found it, so this
+case needs a faster loader or a fourth entry, not a longer match.
 
 A new burst goes straight into an entry when its queue has an empty
 list, no load in flight and a free third entry. Otherwise it is added to
@@ -1868,7 +1890,7 @@ queues' slowest paths. That makes 88 gates.
 Layout
 ~~~~~~
 
-``flow/eco_bypass.tcl`` reads the routed layout of release 2.2, takes the
+``flow/eco_edit.tcl`` reads the routed layout of release 2.2, takes the
 fill out, locks every cell, adds the gates at their places and rewires
 the pins. Detailed placement then moves only the new gates. The new nets
 are buffered with every net and cell of release 2.2 held, routed by
@@ -1908,6 +1930,69 @@ resynthesised. Its ``[frozen]`` table starts from the final DEF of release
 trees with their sinks, and the place of every cell of release 2.2, fill
 aside. Its goals are at most 150 cells added, none removed and at most
 1,333 nets routed again, 2% of the 66,675 nets of release 2.2.
+
+Waiting-head ECO
+----------------
+
+Release 2.4 mends release 2.3 as an ECO on its routed layout. It changes
+one thing: a head that is ready and not lost stays ready until its grant
+(section `Queues and loaded entries`_). In release 2.3 a beat that the
+second match found written, and that lost the round-robin in that cycle
+too, was made ready again only by its chunk's arrival, which for a lower
+half comes two cycles later, so the R channel could idle while it waited.
+The RTL and bench change by the patches ``eco/rrm_queues_2_4.patch`` and
+``eco/rrm_tb_2_4.patch``, which ``make`` applies after those of release
+2.3 to copies under ``build/rrm_ready``. The bench adds the run
+``missed_match``, and the RTL of release 2.3 fails it (Verification,
+section Release 2.4 runs).
+
+Cells
+~~~~~
+
+The new term of each queue is ``ready_q`` AND NOT ``lost_q`` AND NOT the
+queue's grant, outside the synchronous reset. The old next states of
+``ready_q`` and ``lost_q`` are the outputs of release 2.3's ``AO221`` and
+``AOI221``, and they already hold the reset. ``flow/eco_ready.py`` finds
+the grant and the reset among the nets in the fan-in of the old ready
+candidate, the ``AO221``'s input C: 1,024 random states of the selector's
+round-robin registers, the queues' request flops and the reset
+synchroniser pick the nets that match, and the solver must prove the one
+that is taken equal to the grant, or to the reset, in every state. In
+queue 11 the nearest matching net was not the grant and was passed over.
+Each queue then takes five gates beside its flops: an inverter that gives
+``lost_q`` (``ready_q`` in queue 6, whose grant is found inverted), a
+``NOR3`` or ``AND3`` for the term and an ``OR3`` or ``NAND3`` for its
+complement, an ``AO21`` that ORs the term, gated by the inverted reset,
+into the next state of ``ready_q``, and an ``OA21`` that keeps ``lost_q``
+at 0 for a waiting head unless the old candidate is ready by itself,
+as it is after a channel reset. The gates that the grant drives are SLVT.
+That makes 80 gates, and no spare cell is used.
+
+Layout
+~~~~~~
+
+``flow/eco_edit.tcl``, ``flow/eco_repair.tcl`` and ``flow/eco_timing.tcl``
+run as for release 2.3, from the routed layout of release 2.3. The term
+itself is not critical: the grant reaches it at about 780 ps into the
+cycle at SS, and its path ends 293 ps before the flop needs it. The cost is the new ``AO21``
+and ``OA21`` behind the old ``AO221`` and ``AOI221``, which end the
+queues' slowest paths, so the flow's extraction reads setup at -62.1 ps
+after the edit. 103 threshold swaps take it to 54.9 ps, and no hold
+buffer is needed (run 43). The router gives the 80 new nets their wires
+and rewires 407 existing nets, 104 whose pins changed and 303 others, two
+``aclk`` leaf nets and wires on M6 and M7 among them. Every moved wire is
+timed again.
+
+Sign-off
+~~~~~~~~
+
+``signoff/rrm_ready.toml`` has the limits of release 2.1, times the
+constraints of release 2.3 and compares the ECO netlist with the patched
+RTL, resynthesised. Its ``[frozen]`` table starts from the final DEF of
+release 2.3 and keeps the ports, pin shapes, pin order, outline and die,
+the clock trees with their sinks, and the place of every cell of release
+2.3, fill aside. Its goals are at most 150 cells added, none removed and
+at most 1,335 nets routed again, 2% of the 66,775 nets of release 2.3.
 
 Port budgets
 ------------

@@ -333,18 +333,95 @@ release 2.2.
        24 bursts.
      - No assertion fires. The bursts after shift leave with their data.
 
-The contention check of ``paired_handoff`` is stricter than the rule of
-the interface description: it excuses a late beat only by a busy R
-channel, not by an earlier or competing beat offered after the limit.
-Its 48 cases pass under both forms. The reference model's own latency
-check, in every run, still holds the bypass limit only for the first of
-two beats of one burst that complete at the same edge; the cases of
-``paired_handoff`` check the second. On the patched RTL both runs pass
+The reference model's own latency check, in every run, holds the bypass
+limit only for the first of two beats of one burst that complete at the
+same edge; the cases of ``paired_handoff`` check the second. On the
+patched RTL both runs pass
 and the twelve runs of release 2.2 still do. On the RTL of release 2.2
 ``paired_handoff`` fails in each of the cases (a) to (e) (in (a) beat 2 is offered after
 edge 11, with ``axi_rvalid`` low after edges 9 and 10), and
 ``shift_inputs`` fails on ``a_handoff_phase`` at the second shift cycle
 and on ``a_read_after_write`` in its third pass.
+
+Release 2.4 runs
+----------------
+
+The testbench patch of release 2.4 (``eco/rrm_tb_2_4.patch``) applies after
+that of release 2.3 and adds the run ``missed_match``, which the sign-off
+runs in the entry ``+test=latency,paired_handoff,missed_match``. The bench
+now clocks each channel model and sampler on the edges of its own dfi
+clock, so that one clock can be held for an odd number of ``aclk`` cycles
+and the two channels capture on alternate ``aclk`` edges. With both clocks
+in phase, every earlier run does what it did before.
+
+Every beat that is deliverable at the edge that captures it is judged
+against the bypass limit with the whole definition of contention in the
+interface description: a late beat passes if an earlier beat of its
+queue, or a beat of another queue that became deliverable no later, was
+offered after its limit, or if the R channel carried another beat in
+every cycle from the limit until its offer. ``paired_handoff`` uses the
+same check, and its verdicts are unchanged. A beat that has not left,
+``axi_rready`` low after the first capture, or an R cycle that is no
+longer known fails the check instead of passing it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``missed_match``
+     - Writes ``CONTROL`` = 0x1 and holds ``dfi_clk1`` low for one extra
+       ``aclk`` cycle after two dfi edges with ``ch1_valid`` low. Two
+       bursts: ``desc_id`` 0x78, 6 beats, chunk 0 on channel 0 and chunks
+       1 and 2 on channel 1, and ``desc_id`` 0x7D, 2 beats on channel 0.
+       Counted in ``aclk`` edges from the capture of beat 4 of 0x78,
+       channel 1 captures beats 2 to 5 on edges -8, -6, 0 and 2, and
+       channel 0 captures beats 0 and 1 on -5 and -3 and the other burst
+       on -1 and 1. The case runs in queues 8 and 13, 2 and 7, and 15 and
+       4, then with ``dfi_clk0`` held instead and the maps mirrored. After
+       the first round, 3,000 cycles of random traffic in every queue, 1
+       to 16 beats, with the bypass on, ``axi_rready`` high and the
+       channels on alternate edges.
+     - Each half is captured on its planned edge, and the two channels on
+       alternate edges. Every beat deliverable at its capture meets the
+       bypass limit or its contention, in the six cases and in the random
+       part, which must check at least one beat. Data, response and order
+       as in every run.
+
+On the RTL of release 2.3 ``missed_match`` fails 9 times. In each of the
+six cases beat 4 of the 6-beat burst is captured on edge 0 and offered
+after edge 9, past its limit of 6 with ``axi_rvalid`` low after edge 8, and
+in the random part three lower halves (beat 2 of a 12-beat burst, beat 12
+of a 16-beat burst and beat 2 of a 4-beat burst) miss the limit with an
+idle R cycle. Every other run passes there. On the patched RTL all twelve
+runs pass. In the case, beat 4 is offered after edge 8, right after beat 1
+of the other burst, with no idle R cycle after edge 2, and the random part
+checks 1,395 beats, 703 of them late and each with contention (run 43).
+
+The check has these weaknesses:
+
+- The second clause is read as written: a beat of another queue that
+  became deliverable no later and was offered after the limit excuses a
+  late beat even when it left after that beat. In the random part this
+  excuses 507 of the 703 late beats, the R channel 58 and the queue 138,
+  so under heavy traffic the check bites mainly through idle R cycles. A
+  stricter trial that counted the other beat only if it left first also
+  passed on release 2.4 and failed 10 times on release 2.3. It is not in
+  the bench.
+- The random part runs once, with ``dfi_clk1`` held. With the channels on
+  alternate edges, no run drives channel resets, ``aresetn``, scan shift
+  or a stop of both clocks, and the slice limit is not checked there. No
+  run holds a waiting head across a channel reset, ``aresetn`` or a stop
+  for want of credit (design review, item R2).
+- No run drives the case of a burst fetched from its queue's list while
+  the entries ahead of it drain, which misses the bypass limit on
+  releases 2.3 and 2.4 (design review, item R1). A directed case of it
+  was simulated outside the bench and failed on both.
+- ``a_ready_head`` only checks that a ready head is valid. A head held
+  ready for a half never written would show only as a failure of
+  ``a_read_after_write`` (design review, item R3).
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -537,9 +614,15 @@ it on ``BYPASS_BEATS``. The bench then catches 26 of 30 and 17 of 20
 (run 41). The survivors are the seven below, drawn there as mutants 5, 8,
 19, 26, 94, 101 and 102.
 
-No legal stimulus shows the seven survivors below, and the sign-off's
+The configuration of release 2.4 draws its own 50 mutants from its patched
+RTL, and the bench catches 26 of 30 and 16 of 20, with one more in control
+logic proved to change no output (run 43). The survivors are the seven
+below, drawn there as mutants 5, 8, 19, 28, 94, 102 and 103, and one in
+the new term, mutant 101, listed last.
+
+No legal stimulus shows the survivors below, and the sign-off's
 proofs replaced none of them. The reasons were worked out from the RTL and
-were not checked by a tool. Mutants 8, 18, 24 and 94 change what the order
+were not checked by a tool. Mutants 8, 18, 24, 94 and 101 of release 2.4 change what the order
 queues hold only in states that no input sequence reaches from reset. An
 assertion on the internal invariant would need the bench to reach inside
 ``dut``, which the sign-off does not allow and the netlist runs could not
@@ -580,6 +663,14 @@ follow.
      - As in release 1.1. The bench can't require the word of the cycle
        in which the request is seen, because the specification allows any
        cycle of the access.
+   * - 101 of release 2.4, ``lost_q`` stuck at 0 in the waiting term of
+       queue 14
+     - The term then also holds a head that is ready and lost. Such a head
+       is ready only because the lost bit of its beat's channel is set,
+       and that bit stays set until the head changes, which needs a grant,
+       so its candidate is ready and lost by itself in every cycle that
+       the term covers. Next states differ only in states that no input
+       sequence reaches from reset.
 
 The loader sweeps in ``reset_dfi`` and ``alloc_wait`` were each seen to
 fail on a copy of the order queues with one fault. Without the read-stage

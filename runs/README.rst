@@ -382,6 +382,15 @@ has its own page.
      -
      - 0
      - 10,171 (sign-off)
+   * - `43 <43_ready_eco.rst>`_
+     - Release 2.4: ECO on release 2.3, a head that waits in its slice
+       stays ready; record run
+     - 66.3 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     -
+     - 0
+     - 10,178 (sign-off)
 
 Sign-off
 --------
@@ -420,6 +429,14 @@ passing:
 
    SIGNOFF PASS rrm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS rrm_bypass: 30 passed; not applicable: lock, antenna, levels, faults
+
+Run 43 made release 2.4 as an ECO on the layout of release 2.3 and ended
+with its record run, ``make ready-signoff-run SIGNOFF_FLAGS=--record`` on
+the layout of ``8a10ca8``, which wrote the rows of ``rrm_ready``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm_ready: 30 passed; not applicable: antenna, levels, faults, record
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the

@@ -67,3 +67,25 @@ rrm_eco,standard_cell_power_mw,15.2545
 rrm_eco,synth_cells,57681
 rrm_eco,timed_endpoints,53322
 rrm_eco,wire_length_um,611969
+rrm_ready,bench_single_id_throughput_pct,100
+rrm_ready,bench_sixteen_ids_lost_context,0
+rrm_ready,bench_sixteen_ids_lost_pipeline,0
+rrm_ready,bench_sixteen_ids_lost_ring_room,0
+rrm_ready,bench_sixteen_ids_throughput_pct,100
+rrm_ready,bench_throughput_pct,100
+rrm_ready,bench_window_end_ns,7402.3
+rrm_ready,bench_window_start_ns,1780.3
+rrm_ready,cell_area_um2,10178.4
+rrm_ready,core_area_um2,21176.6
+rrm_ready,die_area_um2,22478.5
+rrm_ready,excepted_endpoints,2653
+rrm_ready,exceptions,16
+rrm_ready,hold_slack_ns,0.004158
+rrm_ready,max_delays_ns,12.811
+rrm_ready,period_ns,0.937
+rrm_ready,power_mw,37.0994
+rrm_ready,setup_slack_ns,0.066277
+rrm_ready,standard_cell_power_mw,15.3101
+rrm_ready,synth_cells,57897
+rrm_ready,timed_endpoints,53326
+rrm_ready,wire_length_um,614910
