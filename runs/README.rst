@@ -391,6 +391,14 @@ has its own page.
      -
      - 0
      - 10,178 (sign-off)
+   * - `44 <44_release_run_2_4.rst>`_
+     - Releases 2.1 and 2.4: release run of ``1e5e848``
+     - 66.3 (sign-off)
+     - 0
+     - 4.2 (sign-off)
+     -
+     - 0
+     - 10,178 (sign-off)
 
 Sign-off
 --------
@@ -437,6 +445,16 @@ the layout of ``8a10ca8``, which wrote the rows of ``rrm_ready``:
 .. code-block:: text
 
    SIGNOFF PASS rrm_ready: 30 passed; not applicable: antenna, levels, faults, record
+
+Run 44 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of ``1e5e848``, which rebuilt all four layouts, release
+2.4's as in run 43 byte for byte, and signed releases 2.1 and 2.4 off with
+the record check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS rrm_ready: 30 passed; not applicable: lock, antenna, levels, faults
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
