@@ -288,13 +288,17 @@ arbitrates among queues round-robin.
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``axi_rready`` high, the block sends one beat in every ``aclk`` cycle
-when both controllers return at their full rate (one beat per dfi cycle on
-each) within the reorder window, and every burst has an even number of
-beats. This holds for any mix of IDs, from one ID with 2-beat bursts to
-sixteen IDs with bursts of 2 to 64 beats. The discarded upper half of an
-odd burst takes a dfi edge without carrying a beat, so odd bursts lower the
-rate that the channels can supply.
+With ``axi_rready`` high, the block sends one beat per ``aclk`` cycle on
+average when both controllers return at their full rate (one beat per dfi
+cycle on each) within the reorder window, and every burst has an even
+number of beats. This holds for any mix of IDs, from one ID with 2-beat
+bursts to sixteen IDs with bursts of 2 to 64 beats. A cycle can pass
+without a beat when out-of-order returns leave no beat deliverable, or
+while a beat that arrived behind waiting beats of its queue waits for its
+chunk; the beats held leave later. With returns in random order within the
+window, the rate over a steady window of at least 4,000 cycles is at least
+99.9%. The discarded upper half of an odd burst takes a dfi edge without
+carrying a beat, so odd bursts lower the rate that the channels can supply.
 
 The testbench measures the rate as 100 times the beats accepted over the
 cycles with ``axi_rready`` high, in a steady window of at least 4,000
