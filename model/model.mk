@@ -57,6 +57,13 @@ LOADER := s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 5;/; s/^  QUEUE_COUNT : 2;/ 
 LOADER_TWO_BEATS := s/^  REGISTER_ENTRIES : 3;/  REGISTER_ENTRIES : 2;/; s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 4;/; s/^  QUEUE_COUNT : 2;/  QUEUE_COUNT : 1;/; s/^  MAX_BEATS : 3;/  MAX_BEATS : 2;/
 LOADER_TWO_QUEUES := s/^  REGISTER_ENTRIES : 3;/  REGISTER_ENTRIES : 1;/; s/^  CONTEXT_COUNT : 2;/  CONTEXT_COUNT : 4;/; s/^  MAX_BEATS : 3;/  MAX_BEATS : 1;/
 
+# Release 2.5's loader, at the same sizes. Its mutants pick again beside a
+# read but take the stale list head, or pick again while the list holds only
+# the burst being read.
+LOADER_2_5 := s/^  LOADER_2_5 : false;/  LOADER_2_5 : true;/
+STALE_HEAD := s/links\[queues\[pick_queue\]\.list_head\]/queues[pick_queue].list_head/
+PAST_TAIL := /^           & !(reading(q) & queues\[q\]\.list_head = queues\[q\]\.list_tail)/d
+
 .PHONY: model model-tools
 
 model: model-tools
@@ -73,6 +80,13 @@ model: model-tools
 	$(call model_check,rrm_pipeline_pick_in_consecutive_cycles,rrm_pipeline,$(LOADER); s/^         & !(picked.valid & picked.queue = q)//,picked burst is not the list head\|loader reads a burst that is not the list head)
 	$(call model_check,rrm_pipeline_loads_not_counted,rrm_pipeline,$(LOADER); s/^\(         & queues\[q\].held\) + loads_in_flight(q)/\1/,load lands with no free entry)
 	$(call model_check,rrm_pipeline_no_pending_link,rrm_pipeline,$(LOADER); /^    elsif linking & joining.queue = target then/d; /^      queues\[target\].list_head := joining.context;/d,order queue differs from the allocation order)
+	$(call model_check,rrm_pipeline_2_5,rrm_pipeline,$(LOADER_2_5),pass)
+	$(call model_check,rrm_pipeline_2_5_loader,rrm_pipeline,$(LOADER); $(LOADER_2_5),pass)
+	$(call model_check,rrm_pipeline_2_5_loader_two_beats,rrm_pipeline,$(LOADER_TWO_BEATS); $(LOADER_2_5),pass)
+	$(call model_check,rrm_pipeline_2_5_loader_two_queues,rrm_pipeline,$(LOADER_TWO_QUEUES); $(LOADER_2_5),pass)
+	$(call model_check,rrm_pipeline_2_5_pick_stale_head,rrm_pipeline,$(LOADER); $(LOADER_2_5); $(STALE_HEAD),loader picks a burst that is not first in its list)
+	$(call model_check,rrm_pipeline_2_5_pick_past_tail,rrm_pipeline,$(LOADER); $(LOADER_2_5); $(PAST_TAIL),loader picks from a list with no burst left to pick)
+	$(call model_check,rrm_pipeline_2_5_loads_not_counted,rrm_pipeline,$(LOADER); $(LOADER_2_5); s/^\(           & queues\[q\].held\) + loads_in_flight(q)/\1/,load lands with no free entry)
 
 # Install the model checker from the Debian archive when it is missing.
 model-tools:

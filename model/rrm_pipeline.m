@@ -16,6 +16,11 @@ const
   -- and the run ends with the counterexample that model.mk expects.
   FREE_AT_ACCEPT : true;
 
+  -- Loader of release 2.5. With true, the pick addresses the context store
+  -- and the read stage lands the entry, so a load takes two cycles, and a
+  -- queue may be picked again while its list head is being read.
+  LOADER_2_5 : false;
+
 type
   Context : scalarset(CONTEXT_COUNT);
   Queue : scalarset(QUEUE_COUNT);
@@ -233,6 +238,24 @@ begin
   return 0;
 end;
 
+-- Bursts at the front of the reference whose last beat is granted
+function finished_bursts(q : Queue) : Depth;
+var
+  count : Depth;
+  burst : Context;
+begin
+  count := 0;
+  for p : Position do
+    if p < expected[q].depth then
+      burst := expected[q].entries[p].context;
+      if !bursts[burst].held | bursts[burst].granted = expected[q].entries[p].beats then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 function slot_busy_on_r(c : Channel; s : Slot) : boolean;
 begin
   return exists ctx : Context do
@@ -321,13 +344,42 @@ begin
   return count;
 end;
 
+-- List head in the read stage
+function reading(q : Queue) : boolean;
+begin
+  return picked.valid & picked.queue = q;
+end;
+
 -- A load counts as in flight up to the edge at which it lands, and the held
--- entries are counted before the pop of the cycle.
+-- entries are counted before the pop of the cycle. In release 2.5 a queue
+-- whose list head is being read is picked again only if the list holds a
+-- burst behind that head.
 function pickable(q : Queue) : boolean;
 begin
+  if LOADER_2_5 then
+    return queues[q].listed
+           & !(reading(q) & queues[q].list_head = queues[q].list_tail)
+           & queues[q].held + loads_in_flight(q) < REGISTER_ENTRIES;
+  end;
   return queues[q].listed
          & !(picked.valid & picked.queue = q)
          & queues[q].held + loads_in_flight(q) < REGISTER_ENTRIES;
+end;
+
+-- The reference holds the finished bursts, the entries, the loads, the rest
+-- of the list and the joining burst, in that order. The load in the read
+-- stage is also the list head until the end of its cycle.
+function first_unpicked(q : Queue) : 0..CONTEXT_COUNT + REGISTER_ENTRIES + 2;
+begin
+  return finished_bursts(q) + queues[q].held + loads_in_flight(q);
+end;
+
+function list_end(q : Queue) : Depth;
+begin
+  if joining.valid & joining.queue = q then
+    return expected[q].depth - 1;
+  end;
+  return expected[q].depth;
 end;
 
 function joins_directly(q : Queue) : boolean;
@@ -634,6 +686,7 @@ var
   new_match : array [Channel] of boolean;
   allocating : boolean;
   lands : 0..3;
+  emptied : boolean;
   picking : boolean;
   pick_queue : Queue;
   pick_context : Context;
@@ -674,6 +727,22 @@ begin
     end;
   end;
 
+  -- match hand-offs against a load that lands in a queue left with no entry
+  -- In release 2.5 such a load is the candidate of its landing cycle, so a
+  -- hand-off of its first beat in that cycle can send the beat by bypass.
+  if LOADER_2_5 & picked.valid then
+    target := picked.queue;
+    emptied := queues[target].held = 0
+               | (queues[target].held = 1 & granted & grant_queue = target
+                  & needed_beat(target) = bursts[head_context(target)].desc.beats - 1);
+    for c : Channel do
+      if emptied & handoff[c].first & handoff[c].tag.context = picked.entry.context
+         & 2 * handoff[c].tag.chunk + handoff[c].tag.half = 0 then
+        new_match[c] := true;
+      end;
+    end;
+  end;
+
   allocating := can_allocate();
 
   -- pick a queue for the loader, round-robin
@@ -685,9 +754,27 @@ begin
       pick_queue := q2;
     end;
   end;
+
+  -- take the list head, or the link read beside a head in the read stage
+  -- The join writes a link at its own edge, so the links already hold the
+  -- word that the block takes from the pending link register.
   undefine pick_context;
   if picking then
-    pick_context := queues[pick_queue].list_head;
+    if LOADER_2_5 then
+      assert first_unpicked(pick_queue) < list_end(pick_queue)
+             "loader picks from a list with no burst left to pick";
+    end;
+    if LOADER_2_5 & reading(pick_queue) then
+      pick_context := links[queues[pick_queue].list_head];
+    else
+      pick_context := queues[pick_queue].list_head;
+    end;
+
+    -- check the burst that addresses the context store
+    if LOADER_2_5 then
+      assert pick_context = expected[pick_queue].entries[first_unpicked(pick_queue)].context
+             "loader picks a burst that is not first in its list";
+    end;
   end;
 
   -- place the joining burst, and note the list tail for the read stage
@@ -819,7 +906,9 @@ begin
   end;
 
   -- Read the context store, tracker row and link. A link that the join
-  -- writes in this cycle reaches the read as the pending word.
+  -- writes in this cycle reaches the read as the pending word. In release
+  -- 2.5 the entry lands in the same cycle, and the arrivals of the cycle
+  -- merge into it as into the held entries.
   undefine assembling;
   assembling.valid := false;
   if picked.valid then
@@ -827,10 +916,18 @@ begin
     burst := picked.entry.context;
     assert queues[target].listed & queues[target].list_head = burst
            "loader reads a burst that is not the list head";
-    assembling.valid := true;
-    assembling.queue := target;
-    assembling.entry.context := burst;
-    assembling.entry.arrived := bursts[burst].arrived;
+    if LOADER_2_5 then
+      -- land the entry in the first entry free after the pop
+      assert queues[target].held < REGISTER_ENTRIES "load lands with no free entry";
+      queues[target].entries[queues[target].held].context := burst;
+      queues[target].entries[queues[target].held].arrived := bursts[burst].arrived;
+      queues[target].held := queues[target].held + 1;
+    else
+      assembling.valid := true;
+      assembling.queue := target;
+      assembling.entry.context := burst;
+      assembling.entry.arrived := bursts[burst].arrived;
+    end;
     if burst != read_tail then
       queues[target].list_head := links[burst];
     elsif linking & joining.queue = target then
@@ -1108,15 +1205,7 @@ begin
   end;
 
   -- compare with the reference, past the bursts whose last beat is granted
-  skipped := 0;
-  for p : Position do
-    if p < expected[q].depth then
-      burst := expected[q].entries[p].context;
-      if !bursts[burst].held | bursts[burst].granted = expected[q].entries[p].beats then
-        skipped := skipped + 1;
-      end;
-    end;
-  end;
+  skipped := finished_bursts(q);
   if count + skipped != expected[q].depth then
     return false;
   end;
@@ -1131,6 +1220,8 @@ end;
 invariant "order queue differs from the allocation order"
   forall q : Queue do in_allocation_order(q) end;
 
+-- In release 2.5 a pick beside a read takes the link, which is the list head
+-- once that read ends.
 invariant "picked burst is not the list head"
   picked.valid -> queues[picked.queue].listed
                   & queues[picked.queue].list_head = picked.entry.context;
