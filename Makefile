@@ -73,9 +73,13 @@ place: global_place
 	$(call stage,detail_place,$(BUILD)/5_gpl.def flow/detail_place.tcl flow/clock_trees.tcl flow/report_timing.tcl flow/timing_setup.tcl $(LAYOUT_COMMON) $(CONSTRAINTS),\
 	    $(LAYOUT) flow/detail_place.tcl,$(BUILD)/6_dpl.odb)
 
+# Pictures of the placed and routed layout
+PLACED_PICTURE ?= doc/images/placed.png
+ROUTED_PICTURE ?= doc/images/routed.png
+
 image: place
 	$(call stage,image,$(BUILD)/6_dpl.def flow/image.tcl flow/shrink_image.py,\
-	    $(PICTURE) flow/image.tcl && python3 flow/shrink_image.py $(BUILD)/placed.ppm doc/images/placed.png,doc/images/placed.png)
+	    $(PICTURE) flow/image.tcl && python3 flow/shrink_image.py $(BUILD)/placed.ppm $(PLACED_PICTURE),$(PLACED_PICTURE))
 
 # Clock trees and the repair behind them
 # Both modes are timed at every corner from here on, so the views' other corners count too.
@@ -104,7 +108,7 @@ final: route
 	    $(LAYOUT) flow/final_report.tcl,$(REPORTS_DIR)/final_timing.rpt)
 	$(call stage,routed_image,$(BUILD)/6_final.def flow/routed_image.tcl flow/shrink_image.py,\
 	    $(PICTURE) flow/routed_image.tcl && python3 flow/shrink_image.py --script flow/routed_image.tcl \
-	    $(BUILD)/routed.ppm doc/images/routed.png,doc/images/routed.png)
+	    $(BUILD)/routed.ppm $(ROUTED_PICTURE),$(ROUTED_PICTURE))
 
 # GDS with the platform's cells; the SRAMs stay black boxes
 GDS_ENV = GDS_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_DEF=$(BUILD)/6_final.def GDS_OUT=$(BUILD)/6_final.gds GDS_TOP=$(DESIGN) \
@@ -134,23 +138,25 @@ signoff-run: gds rebuilt-views
 	@echo "signoff: running, log in $(LOGS)/signoff.log"
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full > $(LOGS)/signoff.log 2>&1; status=$$?; tail -3 $(LOGS)/signoff.log; exit $$status
 
-# The whole sign-off of releases 2.1 and 2.4, then the project's own checks and their bad inputs
-# Release 2.1 and the ECOs of releases 2.2, 2.3 and 2.4 on it are built first, and releases 2.1
-# and 2.4 are signed off side by side. The checks of the earlier ECOs' stages guard the start of
-# release 2.4.
+# The whole sign-off of releases 2.1 and 2.5, then the project's own checks and their bad inputs
+# Release 2.1, the ECOs of releases 2.2, 2.3 and 2.4 on it, and the new layout of release 2.5 are
+# built first, and releases 2.1 and 2.5 are signed off side by side. Release 2.4 holds the
+# outline and pins that release 2.5 keeps, and the checks of the ECOs' stages still guard it.
 SIGNOFF_CHECKS := checks checks-bad check-spares-final check-spares-bad check-clocks-spare-bad equiv-rtl equiv-rtl-bad
 SIGNOFF_ECO_CHECKS := eco-map-bad eco-splice-bad eco-timing-bad
 SIGNOFF_BYPASS_CHECKS := bypass-equiv bypass-equiv-bad bypass-map-bad bypass-timing-bad
 SIGNOFF_READY_CHECKS := ready-checks ready-equiv ready-equiv-bad ready-map-bad ready-timing-bad
+SIGNOFF_LOAD_CHECKS := load-checks load-equiv load-equiv-bad load-check-views load-handoff-sdc load-model-changes
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k gds eco-gds bypass-gds ready-gds ready-synth rebuilt-views || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-run ready-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k gds eco-gds bypass-gds ready-gds ready-synth load-gds rebuilt-views || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-run load-signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_BYPASS_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_READY_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(SIGNOFF_LOAD_CHECKS) || status=1; \
 	exit $$status
 
 signoff-quick: gds
@@ -378,6 +384,7 @@ include tools/checks.mk
 -include eco/eco.mk
 -include eco/bypass.mk
 -include eco/ready.mk
+-include eco/load.mk
 
 # Test command
 # Sign-off of lock, design, bench, coverage and mutants, the flow through global placement with its

@@ -118,11 +118,7 @@ bypass-handoff-sdc: bypass-handoff eco-handoff
 
 # What changed in the timing model against release 2.2, corner by corner
 bypass-model-changes: eco-handoff bypass-handoff
-	@for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $(ECO_BUILD)/handoff/rrm_$$corner.lib $(BYPASS_BUILD)/handoff/rrm_$$corner.lib \
-	        > $(BYPASS_BUILD)/model_changes_$$corner.txt || { cat $(BYPASS_BUILD)/model_changes_$$corner.txt; exit 1; }; \
-	    echo "bypass-model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(BYPASS_BUILD)/model_changes_$$corner.txt | tr '\n' ' ')"; \
-	done
+	$(call model_changes,$(ECO_BUILD)/handoff,$(BYPASS_BUILD),bypass-model-changes)
 
 # Equivalence of the ECO netlist with the patched RTL
 # The two spare flops of the seen flags are named after the registers they hold.

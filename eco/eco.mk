@@ -100,12 +100,18 @@ eco-check-views: eco-handoff
 # 2.1 may come from another folder, for example one built with BUILD set to a copy of its layout.
 ECO_BASE_VIEWS ?= $(BUILD)/handoff
 
-eco-model-changes: handoff eco-handoff
+# Compare the timing models of two releases, corner by corner
+# Arguments: views of the earlier release, folder of the later release, target name.
+define model_changes
 	@for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $(ECO_BASE_VIEWS)/rrm_$$corner.lib $(ECO_BUILD)/handoff/rrm_$$corner.lib \
-	        > $(ECO_BUILD)/model_changes_$$corner.txt || { cat $(ECO_BUILD)/model_changes_$$corner.txt; exit 1; }; \
-	    echo "eco-model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(ECO_BUILD)/model_changes_$$corner.txt | tr '\n' ' ')"; \
+	    python3 scripts/compare_models.py $(1)/rrm_$$corner.lib $(2)/handoff/rrm_$$corner.lib \
+	        > $(2)/model_changes_$$corner.txt || { cat $(2)/model_changes_$$corner.txt; exit 1; }; \
+	    echo "$(3): $$corner: $$(grep -E '^(arcs in both|largest change)' $(2)/model_changes_$$corner.txt | tr '\n' ' ')"; \
 	done
+endef
+
+eco-model-changes: handoff eco-handoff
+	$(call model_changes,$(ECO_BASE_VIEWS),$(ECO_BUILD),eco-model-changes)
 	@head -c 300000 $(ECO_BASE_VIEWS)/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.lib
 	@if python3 scripts/compare_models.py $(ECO_BUILD)/model_cut_SS.lib $(ECO_BUILD)/handoff/rrm_SS.lib > $(ECO_BUILD)/model_cut_SS.txt; then \
 	    echo "eco-model-changes: a model cut off at 300 kB was read as whole"; exit 1; fi

@@ -86,11 +86,7 @@ ready-handoff-sdc: ready-handoff eco-handoff
 
 # What changed in the timing model against release 2.3, corner by corner
 ready-model-changes: bypass-handoff ready-handoff
-	@for corner in SS TT FF; do \
-	    python3 scripts/compare_models.py $(BYPASS_BUILD)/handoff/rrm_$$corner.lib $(READY_BUILD)/handoff/rrm_$$corner.lib \
-	        > $(READY_BUILD)/model_changes_$$corner.txt || { cat $(READY_BUILD)/model_changes_$$corner.txt; exit 1; }; \
-	    echo "ready-model-changes: $$corner: $$(grep -E '^(arcs in both|largest change)' $(READY_BUILD)/model_changes_$$corner.txt | tr '\n' ' ')"; \
-	done
+	$(call model_changes,$(BYPASS_BUILD)/handoff,$(READY_BUILD),ready-model-changes)
 
 # Equivalence of the ECO netlist with the patched RTL
 # The two spare flops of release 2.3's seen flags are named after the registers they hold.

@@ -37,6 +37,7 @@ signoff_step() {
 mkdir -p build/signoff
 step "sign-off of lock, design, bench, coverage and mutants" signoff_step signoff/rrm.toml build/signoff/ci --only lock,design,bench,coverage,mutants
 step "release 2.4 patches and their bench" eval 'make ready-sources && signoff_step signoff/rrm_ready.toml build/signoff/ci_ready --only lock,design,bench'
+step "release 2.5 patches and their bench" eval 'make load-sources && signoff_step signoff/rrm_load.toml build/signoff/ci_load --only lock,design,bench'
 step "flow through global placement" make ci-flow
 step "equivalence of the placed netlist" make equiv
 step "equivalence of the RTL with release 1.1" make equiv-rtl
