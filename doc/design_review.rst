@@ -1029,3 +1029,66 @@ the lost bit reaches the head, and with its data and OKAY only in the
 window in which the interface leaves the order free; and the cell map
 equals the RTL's next states, the old next states holding the reset and
 queue 6's grant being taken inverted.
+
+Release 2.5: a two-cycle loader
+-------------------------------
+
+The plan's section Queues and loaded entries, the RTL patch and the bench
+run ``loaded_burst``, as written for release 2.5, were reviewed against the
+requirements and the interface description. Item R1 of release 2.4 is
+mended by this release: the loader lands a burst two cycles after its
+pick, a queue can be picked in consecutive cycles, and a burst that lands
+in a queue with no entry is its candidate in its landing cycle. The ids
+S1 to S3 belong to this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The loader picks one queue a cycle. When two queues drain short
+       bursts and both need a pick in the same cycle, one waits a cycle,
+       and a burst behind its short bursts can land a cycle after the
+       cycle in which it should have been the candidate. Whether this can
+       happen with no contention and with the R channel idle was not
+       settled.
+     - minor
+     - None. Where the two queues drain together the R channel carries
+       their beats in turn, so each queue needs a pick at most every
+       second cycle.
+     - ``loaded_burst`` random traffic in four queues, in both phases,
+       found no late beat without contention.
+   * - S2
+     - The pick in the cycle after a pick of the same queue takes the
+       link read in that cycle, with the pending link word, and is
+       allowed only when the list holds more than the burst being read. A
+       pick of the stale list head, or of a list that empties in that
+       cycle, would load one burst twice or a burst of another queue.
+     - major if wrong
+     - None needed: the RTL takes the link and checks head and tail.
+     - Every bench run checks order and data per ID; ``loaded_burst``
+       picks one queue in consecutive cycles in its cases with four and
+       five short bursts.
+   * - S3
+     - The store is read in the pick cycle, so its address comes from
+       the round-robin and the list registers through one multiplexer,
+       and the store's read data reach the ready and lost flops of every
+       queue in the read cycle.
+     - minor
+     - None. Both paths are timed, and the layout of run 45 meets setup
+       at SS.
+     - Sign-off ``slack``.
+
+These cases were worked through and hold: a load still always finds a
+free entry, since the pick counts held entries and loads in flight at the
+start of the cycle and entries only fall before the landing; a queue has
+at most two loads in flight; the landing candidate is taken only when the
+queue is left with no head and no next entry, so it is the burst that
+becomes the head; its arrival bits include the chunks completing in its
+landing cycle, and its lost bits that cycle's channel resets; and the
+direct path, the list updates and the link writes are unchanged.

@@ -8,10 +8,11 @@ surrounding logic and the SoC must do so that the block's guarantees hold,
 and what you receive to place it. The port behaviour itself is given in
 the document Kranj-RRM interface.
 
-The committed sources build release 2.4, an ECO on release 2.3, which is
-an ECO on release 2.2, itself an ECO on the base layout of release 2.1.
-Section `Release 2.4`_ gives how it differs from release 2.3 for you, and
-the sections after it go back release by release. The other layout figures on this page come from run
+The committed sources build release 2.5, a new layout in the outline and
+pins of release 2.4. Release 2.4 is an ECO on release 2.3, which is an ECO
+on release 2.2, itself an ECO on the base layout of release 2.1. Section
+`Release 2.5`_ gives how it differs from release 2.4 for you, and the
+sections after it go back release by release. The other layout figures on this page come from run
 21, the final layout of release 1.0, unless a figure names another run.
 Commit ``c3db75d`` still builds that layout.
 
@@ -779,6 +780,35 @@ On run 21's views it ended as follows::
 
     check_views: MISS model at SS: axi_rready setup -40.0 ps
     check_views: FAIL the timing model differs from the block at 1 port checks by more than 5.0 ps
+
+Release 2.5
+-----------
+
+Release 2.5 has the ports, pins, pin order, outline, clocks, modes, scan
+chains, constraints and register map of release 2.4, and ``IDENT`` still
+reads 0x524D033F. It is a new layout of changed RTL, so for you the
+differences are these:
+
+- The first beat of a burst that waits in its queue's list behind short
+  bursts now meets the bypass limit of the interface description, with
+  contention as defined there, with the channels in phase or on
+  alternate ``aclk`` edges. With three 1-beat bursts and a 2-beat burst in
+  one queue, the 2-beat burst's first beat is offered 6 cycles after its
+  capture, or right behind the last short burst when that one leaves at
+  the limit. Release 2.4 offered it 7 or 9 cycles after its capture with
+  idle R cycles before it.
+- A beat that is handed off while an earlier beat of its queue stays the
+  head through both match cycles still waits for its chunk. That earlier
+  beat then leaves after the later beat's limit, which the interface
+  counts as contention.
+- Every cell is placed again and the clock trees are built again. All
+  1,000 spare cells stand unused in their 40 islands, as in release 2.1.
+  Take the timing model, netlist, SPEF, SDC, LEF, GDS and scan chain file
+  of release 2.5 together (``make load-handoff``). The scan chains keep
+  their count and ports, but their order follows the new placement.
+- The timing model keeps its arcs. The changes against release 2.4 are
+  listed in ``build/rrm_load/model_changes_*.txt`` after ``make
+  load-model-changes`` (run 45).
 
 Release 2.4
 -----------

@@ -266,7 +266,9 @@ on, and the next entry at beat 0. The grant of that queue selects one of
 them, so a queue can be granted in every cycle and the next burst starts
 in the cycle after the last beat of the previous one. When the head
 leaves, the next entry becomes the head and the third entry becomes the
-next entry.
+next entry. A queue that is left with no entry takes a fourth candidate,
+the burst that the loader lands in it in that cycle, at beat 0, so a
+loaded burst can take a hand-off match in its landing cycle.
 
 Each hand-off is matched in two cycles. In the cycle after the hand-off
 registers load, a match sets the queue's bypass register. In the cycle
@@ -290,48 +292,52 @@ candidate is then ready and lost by itself.
 
 The match sees only the candidates of the next cycle. A half that no
 candidate of its queue carries in either match cycle is not found, and
-its beat waits for its chunk. That happens in two ways. Either an earlier
-beat of its queue is still the head after the second match cycle, and is
-then offered after the later beat's bypass limit, which the interface
-counts as contention. Or the half's burst is still in the loader in both
-cycles, after the three entries of its queue drained, which only short
-bursts do. That burst misses the bypass limit with no contention: with
-three 1-beat bursts in the entries and a 2-beat burst behind them in the
-list, the 2-beat burst's first beat is offered 9 cycles after its
-capture, with idle R cycles before it. The loader's three cycles alone
-would put it 2 cycles past the limit even if the match found it, so this
-case needs a faster loader or a fourth entry, not a longer match.
+its beat waits for its chunk. That happens only while an earlier beat of
+its queue is still the head after the second match cycle, and that beat
+is then offered after the later beat's bypass limit, which the interface
+counts as contention. A burst that waits in the list behind short bursts
+becomes a candidate in time. 1-beat bursts leave at one per cycle, and
+the loader brings one burst per cycle forward in two cycles, so a burst
+behind three of them lands in the cycle in which the last of them is
+granted, unless the loader serves another queue in its pick cycle. With three 1-beat bursts in the entries and a 2-beat burst in the
+list, the 2-beat burst's first beat is offered within its bypass limit,
+or in the cycle after the last short burst when that one leaves at the
+limit.
 
 A new burst goes straight into an entry when its queue has an empty
 list, no load in flight and a free third entry. Otherwise it is added to
 the list, and the loader brings it forward. Added to an empty list, the
 burst becomes both list head and tail. Added to a list that is not empty,
 it is linked behind the tail. The loader picks one queue per cycle in
-round-robin order and takes three cycles: pick the queue and register the
-list head, read the context store, the tracker row and the link, then
-assemble the entry. Arrivals and channel resets of each cycle are merged
-at every stage. The link is written one cycle after the allocation, and a
-link read in that cycle takes the pending word. The read stage replaces
-the list head with the link and empties the list when the head was the
-tail, unless a burst is added in the same cycle, which then becomes the
-new head.
+round-robin order and takes two cycles. In the pick cycle the queue's
+first burst that is not yet picked addresses the context store. In the
+read cycle the store word comes out, the tracker row and the link are
+read, and the entry is assembled, with that cycle's arrivals and channel
+resets merged, and lands at the end of the cycle. The link is written
+one cycle after the allocation, and a link read in that cycle takes the
+pending word. The read cycle replaces the list head with the link and
+empties the list when the head was the tail, unless a burst is added in
+the same cycle, which then becomes the new head.
 
 A direct burst and a loaded burst both take the first entry that is free
 after that cycle's pop, so the occupied entries are always the first one,
 two or three.
 
-A queue may be picked when its list is not empty, it was not picked in
-the cycle before (its list head is replaced at the end of the read
-stage), and its held entries plus its loads in flight number fewer than
-three. Both counts are registered at the start of the cycle, before that
-cycle's pop, so the pick does not wait for the grant. A load therefore always finds a free entry when it lands, and a
-queue can have two loads in flight, picked two cycles apart. With one ID
-and 2-beat bursts the head leaves every second cycle. The load for the
-burst three places behind it is picked in the cycle after a pop and lands
-one cycle before the next entry is needed, so the R channel carries one
-beat per cycle. The third entry holds a load that lands while the head
-waits for data or for ``axi_rready``, so a stalled queue never holds up
-the loader.
+A queue may be picked when its list holds a burst that is not yet picked
+and its held entries plus its loads in flight number fewer than three.
+Both counts are registered at the start of the cycle, before that
+cycle's pop, so the pick does not wait for the grant, and a load always
+finds a free entry when it lands. The list head is replaced at the end
+of the read cycle, so in the cycle after a pick the list head is the
+burst being read. The link read beside it then names the burst to pick,
+and the queue may be picked again when the list holds more than that
+burst. A queue can therefore be picked in consecutive cycles and have
+two loads in flight. With one ID and 2-beat bursts the head leaves every
+second cycle, and the load for the burst three places behind it is
+picked in the cycle after a pop and lands two cycles before that burst
+is needed, so the R channel carries one beat per cycle. The third entry
+holds a load that lands while the head waits for data or for
+``axi_rready``, so a stalled queue never holds up the loader.
 
 Contexts and slot rings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -2129,6 +2135,34 @@ so the model is run at several sizes:
      - 1
      - 3,799,682
      - 185
+   * - ``rrm_pipeline_2_5``
+     - 3
+     - 2
+     - 2
+     - 1 to 3
+     - 5,164,881
+     - 100
+   * - ``rrm_pipeline_2_5_loader``
+     - 3
+     - 5
+     - 1
+     - 1
+     - 1,468,757
+     - 48
+   * - ``rrm_pipeline_2_5_loader_two_beats``
+     - 2
+     - 4
+     - 1
+     - 1 or 2
+     - 2,338,978
+     - 59
+   * - ``rrm_pipeline_2_5_loader_two_queues``
+     - 1
+     - 4
+     - 2
+     - 1
+     - 3,450,833
+     - 95
 
 The first run never fills the list, because two contexts fit in the
 three entries. ``rrm_pipeline_loader`` keeps the block's three entries
@@ -2138,6 +2172,27 @@ third entry while the head waits. It has three slots per ring.
 two beats. ``rrm_pipeline_loader_two_queues`` has loads of two queues in
 the loader stages at once. Three more runs weaken the loader and must stop
 at a counterexample (see the next section).
+
+The constant ``LOADER_2_5`` switches the model to the loader of release
+2.5, and the runs named ``rrm_pipeline_2_5`` repeat the four sizes with
+it. The pick then addresses the context store and the read stage lands the
+entry, a queue whose list head is being read may be picked again, taking
+that head's link, if the list holds a burst behind it, and a load that
+lands in a queue left with no entry can take a hand-off match of its first
+beat in its landing cycle. Two more checks hold there: every pick takes
+the first burst of its queue that is neither held nor loading, and no pick
+is made from a list with no such burst. Three runs weaken this loader and
+must stop: a pick beside a read that takes the stale list head stops at
+"loader picks a burst that is not first in its list", a pick again while
+the list holds only the burst being read stops at "loader picks from a
+list with no burst left to pick", and a pick that leaves the loads in
+flight out of the count stops at "load lands with no free entry". The
+base size reaches no list, and with one entry a queue is never picked
+again while its head is read, so the loader and two-beat sizes are the
+ones that reach the new pick. The model has no pending link register, so
+a fault in the link bypass of that pick is not modelled. The state counts
+and seconds of the runs with ``LOADER_2_5`` are from the ``make model``
+of run 45, on four threads.
 
 Deadlock freedom is shown by an invariant that some forward step is
 always available, because Rumur's liveness check does not finish at
@@ -2239,10 +2294,12 @@ pipeline model also assumes the following for the loader:
 - The round-robin pointer names the queue picked last, and a queue that
   may not be picked is skipped.
 - An entry that lands or joins at the head of an empty queue can be
-  granted in the next cycle. The block grants such a head one cycle later,
-  because only the three candidates that the specification names are
-  judged. The model is therefore one cycle early there, which its checks
-  of order, ownership and progress do not depend on.
+  granted in the next cycle. Up to release 2.4 the block grants such a
+  head one cycle later, because only the three candidates that the
+  specification names are judged, and in release 2.5 this still holds for
+  a burst that joins directly. The model is therefore one cycle early
+  there, which its checks of order, ownership and progress do not depend
+  on.
 
 RTL freeze
 ----------

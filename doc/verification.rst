@@ -415,13 +415,72 @@ The check has these weaknesses:
   or a stop of both clocks, and the slice limit is not checked there. No
   run holds a waiting head across a channel reset, ``aresetn`` or a stop
   for want of credit (design review, item R2).
-- No run drives the case of a burst fetched from its queue's list while
-  the entries ahead of it drain, which misses the bypass limit on
-  releases 2.3 and 2.4 (design review, item R1). A directed case of it
-  was simulated outside the bench and failed on both.
+- No run of release 2.4 drives the case of a burst fetched from its
+  queue's list while the entries ahead of it drain (design review, item
+  R1). Release 2.5 adds ``loaded_burst`` for it.
 - ``a_ready_head`` only checks that a ready head is valid. A head held
   ready for a half never written would show only as a failure of
   ``a_read_after_write`` (design review, item R3).
+
+Release 2.5 runs
+----------------
+
+The testbench patch of release 2.5 (``eco/rrm_tb_2_5.patch``) applies after
+that of release 2.4 and adds the run ``loaded_burst``, which the sign-off
+runs in the entry ``+test=latency,paired_handoff,missed_match,loaded_burst``.
+It checks every beat deliverable at its capture against the bypass limit
+with the same check and the same three clauses of contention as
+``missed_match``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Run
+     - What it does
+     - What it checks
+   * - ``loaded_burst``
+     - Writes ``CONTROL`` = 0x1. Three 1-beat bursts of one ID, then a
+       2-beat burst of the same ID, so that the 2-beat burst waits in the
+       queue's list. Counted in ``aclk`` edges from the capture of the
+       2-beat burst's lower half (edge 0), the first placement captures
+       the short bursts on -4 (the first, on the other channel), -12 and
+       -8 (the 2-beat burst's channel). The second captures them on -2,
+       -4 and -6, the first and third on the other channel. Each runs in
+       queues 3 and 12 with the channels swapped, first with the dfi
+       clocks in phase, then with ``dfi_clk1`` held one extra ``aclk``
+       cycle, where the other channel's edges move to -3, -1 and -5.
+       Then 24 random placements of three to five short bursts in each
+       phase, and 3,000 cycles of random traffic of mostly 1-beat bursts
+       (1 to 4 beats) in one queue and in four queues, returned out of
+       order within a window of four reads, in each phase.
+     - Each half is captured on its planned edge. Every beat deliverable
+       at its capture meets the bypass limit or its contention, in the
+       cases and in both random parts, each of which must check at least
+       one beat. Data, response and order as in every run.
+
+On the RTL of release 2.4, with the bench's stop after 20 errors lifted,
+``loaded_burst`` misses the bypass limit with no contention 97 times: in
+the first placement in both phases (beat 0 of the 2-beat burst offered
+after edge 7 with ``axi_rvalid`` low after edge 6), in the second in phase
+(offered after edge 9), in 17 random placements and 68 times in the random
+traffic, 63 of them in one queue. With the stop in place it fails after
+20. On the patched RTL every run passes. In the first placement beat 0
+is offered after edge 6 in both phases. In the second it is offered after
+edge 7 in phase, right behind the last short burst, which leaves at the
+limit. A cycle apart, the last short burst leaves after edge 7, past the
+limit, and beat 0 follows after edge 9 with ``axi_rvalid`` low after edge
+8, which the interface counts as contention. The random traffic checks
+about 1,000 beats in each of its four parts, every late one with
+contention (run 45).
+
+The run has these weaknesses:
+
+- Its random traffic uses at most four queues and bursts of at most 4
+  beats. The loader serves one queue a cycle, and no run forces it to
+  serve another queue in the cycle a short burst needs it.
+- The second clause of contention is read as written, as in
+  ``missed_match``.
 
 Counterexamples of the protocol models
 --------------------------------------
@@ -620,6 +679,13 @@ logic proved to change no output (run 43). The survivors are the seven
 below, drawn there as mutants 5, 8, 19, 28, 94, 102 and 103, and one in
 the new term, mutant 101, listed last.
 
+The configuration of release 2.5 draws its own 50 mutants from its patched
+RTL, and the bench catches 26 of 30 and 17 of 20, with one more in control
+logic set aside by the sign-off's rule (run 45). The survivors are the
+seven of the table below, drawn there as mutants 5, 8, 18, 28, 94, 102 and
+103. Mutant 28 is the one listed as 24, and mutants 102 and 103 those
+listed as 101 and 102.
+
 No legal stimulus shows the survivors below, and the sign-off's
 proofs replaced none of them. The reasons were worked out from the RTL and
 were not checked by a tool. Mutants 8, 18, 24, 94 and 101 of release 2.4 change what the order
@@ -679,7 +745,11 @@ stops in ``reset_dfi``. Without the lost bit of a burst that goes straight
 into an entry, ``reset_dfi`` stops as well. Without the term that keeps a
 queue from being picked in the cycle after its last pick, ``alloc_wait``
 sends a listed burst twice. A list head that is not written when a burst
-joins an empty list fails ten of the twelve runs. Either lost merge alone
+joins an empty list fails ten of the twelve runs. In release 2.5 that
+term lets the queue be picked again with the link read in that cycle. A
+copy that picks the stale list head instead fails ``alloc_wait`` and
+``loaded_burst`` on order and data, and a copy that picks again when the
+list holds only the burst being read fails both on ``a_ready_head``. Either lost merge alone
 can be dropped without a visible change, because a reset of one dfi cycle
 sets the lost bits for two ``aclk`` cycles and the other stage or the
 tracker row then covers it.

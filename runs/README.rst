@@ -399,6 +399,14 @@ has its own page.
      -
      - 0
      - 10,178 (sign-off)
+   * - `45 <45_load_layout.rst>`_
+     - Release 2.5: new layout with a two-cycle loader; record run
+     - 28.6 (sign-off)
+     - 0
+     - 4.1 (sign-off)
+     -
+     - 0
+     - 10,223 (sign-off)
 
 Sign-off
 --------
@@ -455,6 +463,18 @@ the record check passing:
 
    SIGNOFF PASS rrm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
    SIGNOFF PASS rrm_ready: 30 passed; not applicable: lock, antenna, levels, faults
+
+Run 45 made release 2.5 as a new layout of its patched RTL and ended with
+its record run, ``make load-signoff-run SIGNOFF_FLAGS=--record``, which
+failed only the bench's count of entries and wrote the rows of
+``rrm_load``. Once the new bench run shared an entry, the checks that read
+the bench were recorded again on the same layout with ``signoff run
+signoff/rrm_load.toml --record --only design,bench,coverage,mutants,gatesim``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rrm_load (not signed off): 29 passed; failed: design; not applicable: antenna, levels, faults, record
+   SIGNOFF PARTIAL rrm_load (not signed off): 5 passed; not applicable: record; not run: lock, size, equiv, ...
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the

@@ -67,6 +67,28 @@ rrm_eco,standard_cell_power_mw,15.2545
 rrm_eco,synth_cells,57681
 rrm_eco,timed_endpoints,53322
 rrm_eco,wire_length_um,611969
+rrm_load,bench_single_id_throughput_pct,100
+rrm_load,bench_sixteen_ids_lost_context,0
+rrm_load,bench_sixteen_ids_lost_pipeline,0
+rrm_load,bench_sixteen_ids_lost_ring_room,0
+rrm_load,bench_sixteen_ids_throughput_pct,100
+rrm_load,bench_throughput_pct,100
+rrm_load,bench_window_end_ns,7402.3
+rrm_load,bench_window_start_ns,1780.3
+rrm_load,cell_area_um2,10223.2
+rrm_load,core_area_um2,21176.6
+rrm_load,die_area_um2,22478.5
+rrm_load,excepted_endpoints,2650
+rrm_load,exceptions,16
+rrm_load,hold_slack_ns,0.00406
+rrm_load,max_delays_ns,12.811
+rrm_load,period_ns,0.937
+rrm_load,power_mw,37.2287
+rrm_load,setup_slack_ns,0.02855
+rrm_load,standard_cell_power_mw,15.4564
+rrm_load,synth_cells,57810
+rrm_load,timed_endpoints,53150
+rrm_load,wire_length_um,610962
 rrm_ready,bench_single_id_throughput_pct,100
 rrm_ready,bench_sixteen_ids_lost_context,0
 rrm_ready,bench_sixteen_ids_lost_pipeline,0
