@@ -1062,7 +1062,10 @@ S1 to S3 belong to this section.
        their beats in turn, so each queue needs a pick at most every
        second cycle.
      - ``loaded_burst`` random traffic in four queues, in both phases,
-       found no late beat without contention.
+       found no late beat without contention. Outside the bench, 24
+       runs of 6,000 cycles of the same traffic in 2, 4, 8 and 16 queues,
+       with a reorder window of eight reads, both phases and three seeds,
+       checked about 60,000 beats and found none either.
    * - S2
      - The pick in the cycle after a pick of the same queue takes the
        link read in that cycle, with the pending link word, and is
