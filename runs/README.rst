@@ -407,6 +407,14 @@ has its own page.
      -
      - 0
      - 10,223 (sign-off)
+   * - `46 <46_release_run_2_5.rst>`_
+     - Releases 2.1 and 2.5: release run of ``1d7ef83``
+     - 28.6 (sign-off)
+     - 0
+     - 4.1 (sign-off)
+     -
+     - 0
+     - 10,223 (sign-off)
 
 Sign-off
 --------
@@ -475,6 +483,16 @@ signoff/rrm_load.toml --record --only design,bench,coverage,mutants,gatesim``:
 
    SIGNOFF FAIL rrm_load (not signed off): 29 passed; failed: design; not applicable: antenna, levels, faults, record
    SIGNOFF PARTIAL rrm_load (not signed off): 5 passed; not applicable: record; not run: lock, size, equiv, ...
+
+Run 46 is the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of ``1d7ef83``, which rebuilt all five layouts, release
+2.5's as in run 45 byte for byte, and signed releases 2.1 and 2.5 off with
+the record check passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS rrm: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS rrm_load: 30 passed; not applicable: lock, antenna, levels, faults
 
 Run 34 made release 2.0. The record run, ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of ``cf9ddf6``, rebuilt the
